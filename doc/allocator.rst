@@ -1,0 +1,219 @@
+Notch allocator
+===============
+
+The allocator places the tiles' notches on the strongest carriers that the spectral monitor finds.
+It works in rounds, one per completed accumulation. In each round it reads the notches of the
+accumulation's chain, reads the 256 bins, and then makes at most one change per notch it owns plus
+at most one seed. It never writes a notch that software owns, and the tile refuses such a write in
+any case. Software sets the allocator up through ``ALLOC_CFG`` and ``ALLOC_THRESH`` and watches it
+through ``ALLOC_STATUS`` (*Control*).
+
+Bins and frequency words
+------------------------
+
+The monitor delivers bins in natural order (*Spectral monitor*). Bin ``k`` holds the power at
+``k/256`` of the chain's sample rate, and bins 128 to 255 are the negative frequencies
+``(k - 256)/256``. A tone ``exp(j 2 pi F n / 65536)`` therefore peaks at bin ``F/256``, which is the
+sign convention of the notch's frequency word. The allocator seeds and retunes with ``F = 256 k``
+and takes the bin of a running notch as ``k = round(F / 256)`` modulo 256. For example, on a chain
+of 2,496 MS/s a carrier 39 MHz above the channel centre peaks at bin 4 and is seeded with
+F = 0x0400, and one 39 MHz below it peaks at bin 252 and is seeded with F = 0xFC00.
+
+Round
+-----
+
+A round starts when ``acc_ready`` is high, ``acc_count`` differs from the count of the previous
+round and ``ALLOC_CFG.enable`` is 1. The round takes the chain from ``acc_chain`` and goes through
+these steps:
+
+#. Read ``TILE_INFO`` of that tile, and ``NOTCH_STATUS`` and ``NOTCH_DEPTH`` of each notch that
+   ``TILE_INFO.NOTCHES`` reports (at most two). The enable and owner bits are read again in every
+   round, so a change by software is always seen.
+#. Raise ``reading``, so the monitor keeps the accumulation, and read bins 0 to 255.
+#. Decide for each notch that the allocator owns, and write the result.
+#. Seed the lowest free notch with the new peak, if there is one.
+
+A round reads five registers and 256 bins and writes at most two registers, which takes about 300
+cycles when the bin port grants every cycle. That is well within one burst (about 1,100 cycles),
+so the allocator keeps up even with an accumulation of one burst.
+
+Peak search
+~~~~~~~~~~~
+
+A bin counts only when its value is above ``ALLOC_THRESH``. A bin is inside the guard of a notch
+when the notch is enabled, whoever owns it, and the ring distance between the bin and the notch's
+bin is at most ``guard``. The search finds:
+
+* the new peak, which is the largest bin that is inside no guard;
+* for each notch, its local peak, which is the largest bin inside that notch's guard.
+
+When two bins are equal the lower index wins.
+
+Decisions
+~~~~~~~~~
+
+For a notch that is enabled and owned by the allocator, in this order:
+
+#. Release when the depth reading is valid (not 0xFFFFFFFF) and the two powers are close, that is
+   when the input power field is at most the output power field or exceeds it by less than
+   ``16 x margin``.
+   The write is ``NOTCH_CTRL = 0``.
+#. Otherwise retune when the notch has a local peak whose ring distance from the notch's bin is
+   more than ``retune`` bins. The write is ``NOTCH_CTRL`` with enable 1, the local peak's F, and
+   the track enable and gain from ``ALLOC_CFG``.
+
+After both notches, the new peak seeds the lowest notch that was free when the round read it, with
+the same fields as a retune. A notch released in this round is free for the next round.
+
+The power fields are 16-bit floating-point values whose upper six bits are the exponent, so a
+difference of 1,024 is a factor of two. A ``margin`` of 64 releases a notch whose depth is less than
+3 dB. Because the tile returns 0xFFFFFFFF from a seed or retune until a full window after the
+switch has ended, a notch is never released on a reading taken before it was placed.
+
+Refusals
+~~~~~~~~
+
+The tile answers a write with ``ctl_rdata = 1`` when software took the notch between the
+allocator's read and its write. The allocator counts the refusal and moves on. The next round reads
+the notch again and leaves it alone.
+
+Freeze and MBIST
+----------------
+
+When ``freeze`` rises the allocator abandons its round. It issues no new transfer, waits for the
+tile transfer in flight and for every bin read it was granted, drops ``reading`` and then raises
+``frozen``. When ``freeze`` falls it records ``acc_count``, so the next round starts only on an
+accumulation that completes after MBIST. The monitor restarts its accumulation when MBIST ends, so
+that accumulation is a full one.
+
+Disabling
+---------
+
+When ``ALLOC_CFG.enable`` falls, the allocator finishes its round and then releases every notch it
+owns on all eight tiles. This is the way for software to take a notch back from the allocator.
+``ALLOC_STATUS`` shows the sweep as pending until it has ended.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and synchronous reset
+   * - ``alloc_cfg[31:0]``, ``alloc_thresh[31:0]``
+     - in
+     - register values
+   * - ``alloc_status[31:0]``
+     - out
+     - status register value
+   * - ``freeze``
+     - in
+     - stop for MBIST
+   * - ``frozen``
+     - out
+     - idle and holding
+   * - ``acc_ready``, ``acc_chain[2:0]``, ``acc_count[15:0]``
+     - in
+     - completed accumulation from the monitor
+   * - ``bin_req``, ``bin_addr[7:0]``
+     - out
+     - bin read request, held until granted
+   * - ``bin_gnt``
+     - in
+     - the request is taken in this cycle
+   * - ``bin_rdata[31:0]``, ``bin_rvalid``
+     - in
+     - read data, in grant order
+   * - ``reading``
+     - out
+     - the completed accumulation must be kept
+   * - ``tb_req``, ``tb_write``, ``tb_tile[2:0]``, ``tb_addr[6:0]``, ``tb_wdata[31:0]``
+     - out
+     - tile bus transfer, ``tb_req`` is a one-cycle strobe
+   * - ``tb_ack``, ``tb_rdata[31:0]``
+     - in
+     - end of the transfer, one at a time
+
+Registers
+---------
+
+.. list-table:: ``ALLOC_CFG``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - enable
+     - run rounds
+   * - 1
+     - track
+     - track enable written with a seed or retune
+   * - 5:2
+     - mu
+     - loop gain shift written with a seed or retune
+   * - 9:6
+     - guard
+     - guard around an enabled notch, in bins (0 to 15)
+   * - 12:10
+     - retune
+     - distance in bins that a local peak must exceed for a retune (0 to 7)
+   * - 20:13
+     - margin
+     - release when the powers differ by less than ``16 x margin`` in float units
+   * - 31:21
+     - (none)
+     - ignored
+
+We suggest 0x00080513 to start: enable, tracking on, gain shift 4, guard 4, retune beyond one bin,
+and release below 3 dB.
+
+``ALLOC_THRESH`` is the bin value, in the monitor's units after its power shift, that a peak must
+exceed.
+
+.. list-table:: ``ALLOC_STATUS``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - busy, a round or sweep is in progress
+   * - 1
+     - frozen
+   * - 2
+     - the last round found a new peak
+   * - 5:3
+     - chain of the last round
+   * - 6
+     - waiting for an accumulation after MBIST
+   * - 7
+     - release sweep pending
+   * - 11:8
+     - seeds written, modulo 16
+   * - 15:12
+     - retunes written, modulo 16
+   * - 19:16
+     - releases written, modulo 16
+   * - 23:20
+     - writes refused by a tile, modulo 16
+   * - 31:24
+     - bin of the last round's new peak (0 when none was found)
+
+Model and tests
+---------------
+
+``model/allocator.py`` gives the writes of one round from the configuration, the tile's registers
+and the bins, in the order that the RTL issues them. ``tests/cases/gen_allocator.py`` draws random
+rounds (free, software-owned and allocator-owned notches, invalid, close, deep and boundary depth
+readings, peaks inside and outside the guards, equal bins, refusals, tiles with 0, 1, 2 or 5
+notches) and writes them with the model's writes and status. ``tests/test/allocator_tb.sv`` plays
+each round to the RTL with random bin grants and checks every write and the status word. In about
+one round in seven it raises ``freeze`` during the bin read and checks that the allocator freezes,
+that it does not act on the old accumulation after ``freeze`` falls, and that the round then runs
+in full on the next one. It ends with the release sweep. Each run takes 200 rounds, and the bench
+passes in Verilator and in the four-state simulator for seeds 1 to 6.

@@ -1,0 +1,2 @@
+rtl/top/nbic_allocator.sv
+tests/test/allocator_tb.sv

@@ -1,0 +1,394 @@
+// TAP and MBIST testbench
+`timescale 1ps/1ps
+module mbist_tb;
+
+  localparam int TCK_HALF = 10000;
+  localparam int CORE_HALF = 370;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14E4_3001;
+  localparam int STUCK_BIN_ADDR = 8'h5A;
+  localparam int STUCK_CAPTURE_ADDR = 8'h21;
+  localparam int STUCK_DELAY_ADDR = 6'h2C;
+
+  logic core_clk = 1'b0;
+  logic core_rst_in_n = 1'b1;
+  logic core_rst_n;
+  logic tck = 1'b0;
+  logic trst_n = 1'b1;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+
+  logic mbist_run;
+  logic [76:0] mbist_status;
+  logic mbist_active;
+  logic mbist_req;
+  logic mbist_idle;
+  logic freeze;
+  logic frozen;
+  logic bist_sel;
+
+  logic [3:0] capture_bist_ce;
+  logic [3:0] capture_bist_we;
+  logic [3:0][7:0] capture_bist_addr;
+  logic [3:0][63:0] capture_bist_wdata;
+  logic [3:0][63:0] capture_bist_rdata;
+  logic [1:0] bin_bist_ce;
+  logic [1:0] bin_bist_we;
+  logic [1:0][7:0] bin_bist_addr;
+  logic [1:0][31:0] bin_bist_wdata;
+  logic [1:0][31:0] bin_bist_rdata;
+  logic delay_bist_ce;
+  logic delay_bist_we;
+  logic [5:0] delay_bist_addr;
+  logic [63:0] delay_bist_wdata;
+  logic [63:0] delay_bist_rdata;
+
+  logic inject_faults = 1'b0;
+  int errors = 0;
+  int idle_delay = 0;
+  int frozen_delay = 0;
+
+  always #CORE_HALF core_clk = ~core_clk;
+
+  // Design under test
+  nbic_reset_sync u_core_reset (
+    .clk(core_clk),
+    .rst_in_n(core_rst_in_n),
+    .test_mode(1'b0),
+    .rst_n(core_rst_n)
+  );
+
+  nbic_tap u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .mbist_run(mbist_run),
+    .mbist_status(mbist_status)
+  );
+
+  nbic_mbist_ctrl u_mbist (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .mbist_run(mbist_run),
+    .mbist_status(mbist_status),
+    .mbist_active(mbist_active),
+    .mbist_req(mbist_req),
+    .mbist_idle(mbist_idle),
+    .freeze(freeze),
+    .frozen(frozen),
+    .bist_sel(bist_sel),
+    .capture_bist_ce(capture_bist_ce),
+    .capture_bist_we(capture_bist_we),
+    .capture_bist_addr(capture_bist_addr),
+    .capture_bist_wdata(capture_bist_wdata),
+    .capture_bist_rdata(capture_bist_rdata),
+    .bin_bist_ce(bin_bist_ce),
+    .bin_bist_we(bin_bist_we),
+    .bin_bist_addr(bin_bist_addr),
+    .bin_bist_wdata(bin_bist_wdata),
+    .bin_bist_rdata(bin_bist_rdata),
+    .delay_bist_ce(delay_bist_ce),
+    .delay_bist_we(delay_bist_we),
+    .delay_bist_addr(delay_bist_addr),
+    .delay_bist_wdata(delay_bist_wdata),
+    .delay_bist_rdata(delay_bist_rdata)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : g_capture
+    logic [63:0] func_rdata;
+    nbic_capture_bank u_bank (
+      .clk(core_clk),
+      .func_ce(1'b0),
+      .func_we(1'b0),
+      .func_addr(8'd0),
+      .func_wdata(64'd0),
+      .func_rdata(func_rdata),
+      .bist_sel(bist_sel),
+      .bist_ce(capture_bist_ce[i]),
+      .bist_we(capture_bist_we[i]),
+      .bist_addr(capture_bist_addr[i]),
+      .bist_wdata(capture_bist_wdata[i]),
+      .bist_rdata(capture_bist_rdata[i])
+    );
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_bin
+    logic [31:0] func_rdata;
+    nbic_bin_bank u_bank (
+      .clk(core_clk),
+      .func_ce(1'b0),
+      .func_we(1'b0),
+      .func_addr(8'd0),
+      .func_wdata(32'd0),
+      .func_rdata(func_rdata),
+      .bist_sel(bist_sel),
+      .bist_ce(bin_bist_ce[i]),
+      .bist_we(bin_bist_we[i]),
+      .bist_addr(bin_bist_addr[i]),
+      .bist_wdata(bin_bist_wdata[i]),
+      .bist_rdata(bin_bist_rdata[i])
+    );
+  end
+
+  logic [63:0] delay_func_rdata;
+  nbic_delay_line u_delay (
+    .clk(core_clk),
+    .func_wen(1'b0),
+    .func_waddr(6'd0),
+    .func_wdata(64'd0),
+    .func_ren(1'b0),
+    .func_raddr(6'd0),
+    .func_rdata(delay_func_rdata),
+    .bist_sel(bist_sel),
+    .bist_ce(delay_bist_ce),
+    .bist_we(delay_bist_we),
+    .bist_addr(delay_bist_addr),
+    .bist_wdata(delay_bist_wdata),
+    .bist_rdata(delay_bist_rdata)
+  );
+
+  // Stuck bits
+  // Bin bank 1 bit 3 stuck at one, capture bank 2 bit 60 and delay line bit 17 stuck at zero.
+  always @(negedge core_clk) begin
+    if (inject_faults) begin
+      g_bin[1].u_bank.u_ram.mem[STUCK_BIN_ADDR][3] = 1'b1;
+      g_capture[2].u_bank.u_ram.mem[STUCK_CAPTURE_ADDR][60] = 1'b0;
+      u_delay.u_ram.mem[STUCK_DELAY_ADDR][17] = 1'b0;
+    end
+  end
+
+  // Monitor and allocator stand-ins
+  int idle_count = 0;
+  int frozen_count = 0;
+
+  always @(posedge core_clk) begin
+    if (!mbist_req) begin
+      idle_count <= 0;
+    end else if (idle_count < 1000) begin
+      idle_count <= idle_count + 1;
+    end
+    if (!freeze) begin
+      frozen_count <= 0;
+    end else if (frozen_count < 1000) begin
+      frozen_count <= frozen_count + 1;
+    end
+  end
+
+  assign mbist_idle = mbist_req && (idle_count > idle_delay);
+  assign frozen = freeze && (frozen_count > frozen_delay);
+
+  // Sequencing checks
+  logic bist_sel_last = 1'b0;
+  always @(posedge core_clk) begin
+    bist_sel_last <= bist_sel;
+    if (core_rst_n) begin
+    if (bist_sel && !(mbist_idle && frozen && mbist_active)) begin
+      $display("ERROR bist_sel while the monitor or allocator is active");
+      errors++;
+    end
+    if (!bist_sel_last && bist_sel && (idle_count <= idle_delay || frozen_count <= frozen_delay)) begin
+      $display("ERROR bist_sel rose before idle and frozen");
+      errors++;
+    end
+    if (core_rst_n && !mbist_active && (|capture_bist_ce || |bin_bist_ce || delay_bist_ce)) begin
+      $display("ERROR March engine active outside MBIST");
+      errors++;
+    end
+    end
+  end
+
+  // TAP access
+  task automatic tap_cycle(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_HALF);
+    tdo_value = tdo;
+    tck = 1'b1;
+    #(TCK_HALF);
+    tck = 1'b0;
+  endtask
+
+  task automatic tap_move(input logic tms_value);
+    logic unused;
+    tap_cycle(tms_value, 1'b0, unused);
+  endtask
+
+  // Shift n bits from Run-Test/Idle through a register and back to Run-Test/Idle.
+  task automatic shift_register(input bit ir, input int n, input logic [127:0] data_in,
+                                output logic [127:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_move(1'b1);
+    if (ir) begin
+      tap_move(1'b1);
+    end
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < n; i++) begin
+      tap_cycle(i == n - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic load_instruction(input logic [3:0] code, output logic [3:0] captured);
+    logic [127:0] out_bits;
+    shift_register(1'b1, 4, {124'd0, code}, out_bits);
+    captured = out_bits[3:0];
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      $display("ERROR %s", message);
+      errors++;
+    end
+  endtask
+
+  task automatic read_status(output logic [76:0] status);
+    logic [3:0] captured;
+    logic [127:0] out_bits;
+    load_instruction(4'h9, captured);
+    shift_register(1'b0, 77, '0, out_bits);
+    status = out_bits[76:0];
+  endtask
+
+  task automatic run_mbist(output logic [76:0] status);
+    logic [3:0] captured;
+    logic [127:0] out_bits;
+    load_instruction(4'h8, captured);
+    shift_register(1'b0, 1, 128'd1, out_bits);
+    status = '0;
+    for (int poll = 0; poll < 40; poll++) begin
+      read_status(status);
+      if (status[0] && status[11] && status[22] && status[33] && status[44] && status[55] && status[66]) begin
+        break;
+      end
+    end
+  endtask
+
+  logic [76:0] status;
+  logic [3:0] captured;
+  logic [127:0] out_bits;
+  logic [10:0] field;
+  int seed;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    idle_delay = 5 + ($urandom(seed) % 200);
+    frozen_delay = 1 + ($urandom % 50);
+
+    // Reset with TCK stopped
+    #1;
+    trst_n = 1'b0;
+    core_rst_in_n = 1'b0;
+    #(3 * TCK_HALF);
+    check(u_tap.state == u_tap.TEST_LOGIC_RESET, "TAP not in Test-Logic-Reset with TCK stopped");
+    check(u_tap.instruction == 4'h1, "IDCODE not selected after trst_n");
+    check(mbist_run == 1'b0, "MBIST start pulse high after trst_n");
+    check(tdo == 1'b0, "TDO unknown or high after trst_n");
+    #(20 * CORE_HALF);
+    core_rst_in_n = 1'b1;
+    #(40 * CORE_HALF);
+    check(bist_sel == 1'b0, "wrappers not on the functional path after reset");
+    check(mbist_active == 1'b0, "MBIST active after reset");
+    check(mbist_req == 1'b0 && freeze == 1'b0, "monitor or allocator held after reset");
+    trst_n = 1'b1;
+    tap_move(1'b0);
+
+    // IDCODE and instruction capture
+    shift_register(1'b0, 32, '0, out_bits);
+    check(out_bits[31:0] == IDCODE_VALUE, $sformatf("IDCODE read %h", out_bits[31:0]));
+    load_instruction(4'hF, captured);
+    check(captured == 4'b0001, $sformatf("IR capture %b", captured));
+
+    // BYPASS
+    shift_register(1'b0, 9, 128'h1B5, out_bits);
+    check(out_bits[8:0] == 9'h16A, $sformatf("BYPASS shifted %h", out_bits[8:0]));
+    load_instruction(4'h3, captured);
+    shift_register(1'b0, 9, 128'h0C3, out_bits);
+    check(out_bits[8:0] == 9'h186, $sformatf("unused code not BYPASS %h", out_bits[8:0]));
+
+    // Clean run
+    run_mbist(status);
+    for (int i = 0; i < 7; i++) begin
+      field = status[11 * i +: 11];
+      check(field == 11'b000_0000_0011, $sformatf("SRAM %0d clean status %b", i, field));
+    end
+    #(40 * CORE_HALF);
+    check(!mbist_active && !bist_sel && !mbist_req && !freeze, "MBIST did not release");
+
+    // Faulty run
+    inject_faults = 1'b1;
+    run_mbist(status);
+    for (int i = 0; i < 7; i++) begin
+      field = status[11 * i +: 11];
+      if (i == 5) begin
+        check(field == {8'(STUCK_BIN_ADDR), 3'b101}, $sformatf("bin bank 1 status %b", field));
+      end else if (i == 2) begin
+        check(field == {8'(STUCK_CAPTURE_ADDR), 3'b101}, $sformatf("capture bank 2 status %b", field));
+      end else if (i == 6) begin
+        check(field == {8'(STUCK_DELAY_ADDR), 3'b101}, $sformatf("delay line status %b", field));
+      end else begin
+        check(field == 11'b000_0000_0011, $sformatf("SRAM %0d status %b", i, field));
+      end
+    end
+    inject_faults = 1'b0;
+
+    // A zero update starts nothing
+    load_instruction(4'h8, captured);
+    shift_register(1'b0, 1, 128'd0, out_bits);
+    #(400 * CORE_HALF);
+    check(!mbist_active, "an update of zero started MBIST");
+
+    // Start while the core is in reset
+    core_rst_in_n = 1'b0;
+    #(10 * CORE_HALF);
+    shift_register(1'b0, 1, 128'd1, out_bits);
+    #(10 * CORE_HALF);
+    core_rst_in_n = 1'b1;
+    #(400 * CORE_HALF);
+    check(!mbist_active && !bist_sel, "start during core reset acted");
+    read_status(status);
+    check(status == '0, "status not cleared by core reset");
+
+    // Reset in mid-run
+    load_instruction(4'h8, captured);
+    shift_register(1'b0, 1, 128'd1, out_bits);
+    wait (bist_sel);
+    #(($urandom % 2000) * 2 * CORE_HALF);
+    core_rst_in_n = 1'b0;
+    #(4 * CORE_HALF);
+    check(!bist_sel && !mbist_active && !mbist_req && !freeze, "core reset did not end MBIST");
+    core_rst_in_n = 1'b1;
+
+    // TAP reset with TCK stopped in mid-scan
+    load_instruction(4'h8, captured);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    trst_n = 1'b0;
+    #(TCK_HALF);
+    check(u_tap.state == u_tap.TEST_LOGIC_RESET && u_tap.instruction == 4'h1, "trst_n in Shift-DR");
+    trst_n = 1'b1;
+
+    if (errors == 0) begin
+      $display("TEST PASS mbist_tb");
+    end else begin
+      $fatal(1, "TEST FAIL mbist_tb %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(64'd400_000_000);
+    $fatal(1, "TEST FAIL mbist_tb watchdog");
+  end
+
+endmodule
