@@ -1,0 +1,117 @@
+// Tile unit bench: drives one vector a cycle and compares the tile's outputs with the model's
+module tb_tile;
+
+  parameter int NOTCHES = 2;
+  parameter int MAX_CYCLES = 300000;
+
+  // Vector fields, nibble aligned so that an input can be given as x
+  localparam int WIDTH = 188;
+
+  logic [WIDTH-1:0] vectors [MAX_CYCLES];
+
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic [47:0] din;
+  logic        din_valid;
+  logic [47:0] dout;
+  logic        dout_valid;
+  logic        ctl_req;
+  logic        ctl_write;
+  logic [7:0]  ctl_addr;
+  logic [31:0] ctl_wdata;
+  logic [31:0] ctl_rdata;
+  logic        ctl_ack;
+  logic [3:0]  scan_out;
+
+  nbic_tile #(
+    .NOTCHES (NOTCHES)
+  ) dut (
+    .core_clk   (clk),
+    .core_rst_n (rst_n),
+    .din        (din),
+    .din_valid  (din_valid),
+    .dout       (dout),
+    .dout_valid (dout_valid),
+    .ctl_req    (ctl_req),
+    .ctl_write  (ctl_write),
+    .ctl_addr   (ctl_addr),
+    .ctl_wdata  (ctl_wdata),
+    .ctl_rdata  (ctl_rdata),
+    .ctl_ack    (ctl_ack),
+    .scan_in    (4'd0),
+    .scan_out   (scan_out),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0)
+  );
+
+  always #5 clk = ~clk;
+
+  task automatic apply(input logic [WIDTH-1:0] vector);
+    rst_n = vector[185];
+    din_valid = vector[184];
+    din = vector[183:136];
+    ctl_req = vector[132];
+    ctl_write = vector[128];
+    ctl_addr = vector[127:120];
+    ctl_wdata = vector[119:88];
+  endtask
+
+  int errors = 0;
+  int checked = 0;
+  int outputs = 0;
+  int cycles;
+  string path;
+
+  task automatic compare(input int cycle, input logic [WIDTH-1:0] vector);
+    logic check;
+    logic known;
+    logic        want_valid;
+    logic [47:0] want_dout;
+    logic        want_ack;
+    logic [31:0] want_rdata;
+    check = vector[187];
+    known = vector[186];
+    want_valid = vector[84];
+    want_dout = vector[83:36];
+    want_ack = vector[32];
+    want_rdata = vector[31:0];
+    if (known && $isunknown({dout_valid, ctl_ack, ctl_rdata, scan_out})) begin
+      errors++;
+      if (errors <= 20) $display("cycle %0d: unknown control output valid=%b ack=%b rdata=%h",
+                                 cycle, dout_valid, ctl_ack, ctl_rdata);
+    end
+    if (check) begin
+      checked++;
+      if (dout_valid !== want_valid || (want_valid && dout !== want_dout)) begin
+        errors++;
+        if (errors <= 20) $display("cycle %0d: dout %b %h, model %b %h",
+                                   cycle, dout_valid, dout, want_valid, want_dout);
+      end
+      if (ctl_ack !== want_ack || ctl_rdata !== want_rdata) begin
+        errors++;
+        if (errors <= 20) $display("cycle %0d: ack %b rdata %h, model %b %h",
+                                   cycle, ctl_ack, ctl_rdata, want_ack, want_rdata);
+      end
+      if (want_valid) outputs++;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors=FILE");
+    if (!$value$plusargs("cycles=%d", cycles)) $fatal(1, "no +cycles=N");
+    if (cycles > MAX_CYCLES) $fatal(1, "%0d cycles exceed the bench's %0d", cycles, MAX_CYCLES);
+    $readmemh(path, vectors, 0, cycles - 1);
+    apply(vectors[0]);
+    for (int cycle = 1; cycle < cycles; cycle++) begin
+      @(posedge clk);
+      #1;
+      compare(cycle, vectors[cycle]);
+      apply(vectors[cycle]);
+    end
+    $display("TILE cycles %0d checked %0d pairs %0d errors %0d", cycles, checked, outputs, errors);
+    if (errors != 0) $fatal(1, "TILE FAIL");
+    $display("TILE PASS");
+    $finish;
+  end
+
+endmodule
