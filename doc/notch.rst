@@ -1,0 +1,361 @@
+Notch section
+=============
+
+A notch section removes one narrowband carrier from a stream of complex
+samples that arrives two samples per core cycle. It is the first-order notch
+
+.. code-block:: text
+
+   v[n] = x[n] - c x[n-1]         c = exp(j w)
+   y[n] = v[n] + a y[n-1]         a = r c
+
+with the zero on the unit circle at the carrier and the pole just inside it
+at radius r. At two samples a cycle the recursion can't close in one cycle,
+so we transform it over eight samples:
+
+.. code-block:: text
+
+   y[n] = u[n] + a^8 y[n-8]
+   u    = (1 + a z^-1)(1 + a^2 z^-2)(1 + a^4 z^-4) v
+
+The product in front of v cancels seven of the eight poles of the new
+recursion, so the response is the same as the first-order notch. Sample n-8
+sits in the same lane (lane 0 holds the even samples, lane 1 the odd ones)
+four pairs back, so each lane's recursion has four cycles for one complex
+multiply-add. The coefficients c, a, a^2, a^4 and a^8 form one set. The
+numerator and the recursion must use the same set, or the cancellation fails
+and a spurious response appears at the seven cancelled poles.
+
+The section also follows its carrier. A tracking loop measures the phase
+advance of the output from one sample to the next, integrates it into the
+frequency word and loads a new set. The module is ``nbic_notch`` in
+``rtl/tile``, and ``model/notch.py`` is its bit-accurate model.
+
+Ports
+-----
+
+All ports are on ``clk``, the free-running core clock.
+
+============== ===== ====== ==========================================================
+port           width dir    use
+============== ===== ====== ==========================================================
+clk            1     in     core clock
+rst_n          1     in     synchronous reset, active low, already synchronized
+sample_en      1     in     the tile's sample enable, gates the datapath clock
+scan_en        1     in     test enable of the datapath clock gate
+din            48    in     input pair {Q1, I1, Q0, I0}, sample 0 the earlier
+din_valid      1     in     valid bit that travels with the pair
+dout           48    out    output pair, same layout, each value saturated to 12 bits
+dout_valid     1     out    the valid bit of the pair on dout
+load           1     in     one-cycle strobe: a seed, retune or release was accepted
+load_enable    1     in     1 for a seed or retune, 0 for a release
+load_freq      16    in     frequency word F of the load
+load_radius    16    in     pole radius r of the load, unsigned Q0.16
+track_enable   1     in     tracking on
+mu             4     in     gain shift of the tracking loop
+busy           1     out    a load is not yet fully switched (switch pending)
+freq_now       16    out    current frequency word, tracked
+switch_out     1     out    strobe in the cycle the first pair built with a new set shows on dout
+============== ===== ====== ==========================================================
+
+The frequency word gives w = 2 pi F / 65536 rad per sample. ``load``,
+``load_enable``, ``load_freq`` and ``load_radius`` are read in the strobe's
+cycle only, while ``track_enable`` and ``mu`` are read in every cycle.
+
+Number formats
+--------------
+
+Each complex value is a pair of two's-complement words (real part, then
+imaginary part). Every rounding in the section is round half up, that is
+``(p + 2^(s-1)) >> s`` with an arithmetic shift, and the model uses exactly
+the same expressions.
+
+=============================== ====== ============ ======================================
+quantity                        bits   format       note
+=============================== ====== ============ ======================================
+input x, output y on dout       12     integer      output saturated to -2048..2047
+c, a, a^2, a^4, a^8             16     signed Q1.14 1.0 is 16384
+r, r^2, r^4, r^8                16     unsigned Q0.16
+v, numerator outputs, u, y      16     signed Q13.2 saturated to 16 bits
+table values                    15     unsigned Q1.14
+frequency word F                16     unsigned     w = 2 pi F / 65536
+integrator                      24     unsigned     F in bits 23..8
+phase error                     26     signed
+=============================== ====== ============ ======================================
+
+The internal width follows from the response. The impulse response of the
+zero with any part of the numerator has coefficients 1, (a - c) a^k and
+-c a^m, whose magnitudes add up to exactly 2. Every internal signal is
+therefore bounded by twice the input's peak, which is 2 x 2048 x sqrt(2) =
+5,793 and fits 14 integer bits. The two fraction bits keep the rounding
+noise of the recursion below the output's own quantization.
+
+Arithmetic of each stage
+------------------------
+
+Every stage is one complex multiply-add ``nbic_cmul`` that computes the exact
+product, adds the shifted addend, rounds once and saturates to 16 bits:
+
+================ ===================================================== ======
+stage            result (per real and imaginary part)                  shift
+================ ===================================================== ======
+zero             v = sat(round(4x[n] 2^12 - c x[n-1], 12))             12
+numerator 1      w1 = sat(round(v[n] 2^14 + a v[n-1], 14))             14
+numerator 2      w2 = sat(round(w1[n] 2^14 + a^2 w1[n-2], 14))         14
+numerator 3      u = sat(round(w2[n] 2^14 + a^4 w2[n-4], 14))          14
+recursion        y = sat(round(u[n] 2^14 + a^8 y[n-8], 14))            14
+output           dout = sat12((y + 2) >> 2)                            2
+================ ===================================================== ======
+
+With every coefficient zero the section returns x exactly, because
+v = 4x, and (4x + 2) >> 2 = x.
+
+Sine and cosine table
+---------------------
+
+``nbic_trig_rom`` is a combinational table of 256 entries that returns
+sin(pi m / 512) and cos(pi m / 512) in Q1.14 (15 bits, up to 16384) for
+m = 0..255. ``model/gen_trig_rom.py`` writes it as ``floor(16384 x value +
+0.5)``, and the model reads the same function. A 16-bit angle A (the word F
+shifted left by k for the power 2^k) is rounded to the nearest of 1024 table
+angles, t = (A >> 6) + A[5], with the remainder b = A[5:0] taken as a signed
+number from -32 to 31. The top two bits of t give the quadrant and the low
+eight bits m select the entry:
+
+======== ========== ==========
+quadrant sine       cosine
+======== ========== ==========
+0        sin[m]     cos[m]
+1        cos[m]     -sin[m]
+2        -sin[m]    -cos[m]
+3        -cos[m]    sin[m]
+======== ========== ==========
+
+The remainder is then corrected to first order. One remainder unit is
+2 pi / 65536 rad, which is 1608 / 2^24, so with the slope
+``s = (1608 b + 128) >> 8``:
+
+.. code-block:: text
+
+   c_re = cos - ((s sin + 2^15) >> 16)
+   c_im = sin + ((s cos + 2^15) >> 16)
+
+The correction is at most 50 LSB, and c is within 1.1 LSB of 16384 exp(jw)
+for every one of the 65,536 words (the table's own rounding included). Without
+it a table this size would place the notch up to 32 words off, where a pole
+at r = 0.99 leaves only about 10 dB of depth.
+
+Radius powers
+-------------
+
+When a load starts, ``nbic_notch_radius`` takes r (zero for a release) and
+squares it three times with one 16 x 16 multiplier of two stages:
+
+.. code-block:: text
+
+   r2 = (r  r  + 2^15) >> 16
+   r4 = (r2 r2 + 2^15) >> 16
+   r8 = (r4 r4 + 2^15) >> 16
+
+This takes six cycles. The powers stay in registers until the next load and
+scale every set that tracking builds.
+
+Coefficient lookup
+------------------
+
+``nbic_notch_lookup`` builds a set from a frequency word. It issues the
+angles F, 2F, 4F and 8F through the single table on four consecutive cycles,
+and each goes through three registered steps: table, first-order correction,
+and scaling by its power of r. The scaled value is ``(c r^k + 2^15) >> 16``
+for each part. The result for F is written both as c and, scaled by r, as a.
+A release goes through the same path with its values forced to zero. The
+last of the four values is written seven cycles after the launch.
+
+Datapath pipeline
+-----------------
+
+The datapath advances one pair on every cycle with ``sample_en`` high,
+because its clock passes through ``nbic_clock_gate`` with that enable. The
+gate is also open while ``rst_n`` is low. Each multiply-add takes two
+registers. The stage registers hold every coefficient as eight radix-4 Booth
+digits (24 bits), encoded when the register loads, with one copy per lane.
+The first stage therefore only selects the Booth rows of each of the four
+real products and reduces them to a sum word and a carry word
+(``nbic_booth_product``), with no carry propagation. The second stage adds
+the four words of a part, the shifted addend and the rounding constant, then
+shifts and saturates. The result is the exact product rounded once, so the
+model computes it directly.
+
+The first-stage registers of the multiply-adds have no reset. ``rst_n`` must
+be held low for at least two cycles: the first clears the operands and the
+second refills those registers from them.
+
+============================ ========= ===========================
+part                         registers pair position (0 = input)
+============================ ========= ===========================
+input register               1         0
+zero section                 2         1, 2
+numerator 1 (delay 1)        2         3, 4
+numerator 2 (delay 2)        2         5, 6
+numerator 3 (delay 4)        2         7, 8
+recursion                    2         9, 10
+output rounding              1         11
+============================ ========= ===========================
+
+The latency is 12 pairs: the pair taken from din on one advance shows on
+dout after the twelfth advance, with its valid bit. The valid bit, and the
+switch marker described below, travel in a shift register beside the data.
+On gap cycles every datapath register holds, so dout and dout_valid hold too.
+A pair is new on dout in the cycle after each cycle with ``sample_en`` high.
+
+The numerator stages take their delayed operand from registers on the same
+gated clock. Delay 1 crosses lanes (lane 0 uses lane 1 of the pair before,
+lane 1 uses lane 0 of the same pair), delay 2 is one pair back in the same
+lane, and delay 4 two pairs back.
+
+Pole loop
+---------
+
+Each lane's loop runs through exactly four registers: the two registers of
+the multiply-add, then two plain registers that carry y back to the
+multiplier input. The value that enters the multiplier is therefore y of the
+same lane four pairs earlier, which is y[n-8]. The two plain registers give
+the loop's wiring a cycle each. The loop saturates, so the recursion can't
+wrap.
+
+Seeds, retunes and releases
+---------------------------
+
+A load is held as a request and handled by ``nbic_notch_sequencer``:
+
+#. The radius powers are computed (six cycles).
+#. The lookup builds the new set into the next-set registers (seven cycles).
+#. The set is armed. The next pair that enters the section, valid or not,
+   carries a marker.
+#. Each stage takes the new set in the cycle the marked pair reaches it.
+   The zero section loads c as the pair enters, numerator 1 loads a as the
+   pair enters position 2, numerator 2 and 3 as it enters 4 and 6, and the
+   recursion loads a^8 as the pair enters position 8. Each stage thus
+   switches in the cycle its multiplier first works on the marked pair.
+#. When the marked pair shows on dout, ``switch_out`` is asserted for one
+   cycle, ``busy`` falls, the integrator takes {F, 0} and the enable of the
+   new set becomes the current one.
+
+Every output from the marked sample on is thus computed with the new set at
+every stage, which is the switch at one sample index. ``busy`` is high from
+the cycle after the strobe until ``switch_out``. A later load replaces a
+request that has not yet switched and starts over, but a request that arrives
+while a marker is inside the pipeline waits until that marker leaves, so two
+sets never mix in flight. A switch needs pairs to move. While the input stands
+still (``sample_en`` low) an armed set waits, with ``busy`` high. A release
+is a load with ``load_enable`` low. Its set is all zero, so the section then
+passes its input unchanged with the same 12-pair latency.
+
+Tracking loop
+-------------
+
+The loop runs on the free clock in rounds. A round starts when a new valid
+pair shows on dout while tracking is allowed and no round is open. Tracking
+is allowed when the current set is enabled, ``track_enable`` is high, the
+section is not busy and no load strobe is present. Pairs that arrive during a
+round are not used.
+
+The phase detector forms err = Im(y1 conj(y0) conj(c)) from the two samples
+of the pair and the c in use. For a residual tone at w_in this is
+|y|^2 sin(w_in - w), positive when the notch sits below the tone.
+
+======= ===============================================================
+cycle   step
+======= ===============================================================
+0       the pair on dout and c are captured (top ten bits of each value)
+1       y1 conj(y0), four 10 x 10 products
+2       p = (sum + 8) >> 4, 17 bits
+3       p_im c_re - p_re c_im in carry-save form
+4       err = (sum + 32) >> 6, 26 bits
+5       integrator += clamp(err >> mu, -STEP_MAX, +STEP_MAX), mod 2^24
+6 to 9  lookup issues F, 2F, 4F and 8F
+10      first-order correction of 8F
+11, 12  scaling of 8F by r^8, written into the next set
+13      every stage loads the set on the same cycle
+14      the recursion can use the new a^8
+======= ===============================================================
+
+The budget from the pair entering the detector to the first cycle in which
+the recursion can use the new a^8 is therefore 14 cycles, against a limit of
+16. It splits into phase error 5 (one of them the capture, because the pair
+comes from the gated clock), integration 1, table lookup and correction 5,
+radius scaling 2 and load 1. The recursion reads a^8 from its coefficient
+register without a further register, so the cycle after the load is the
+first in which a pair can use it. On a gap cycle no pair uses either set.
+
+STEP_MAX is 256 integrator units, which is one frequency-word LSB per update
+(2 pi / 65536 rad, about 38 kHz at 2,496 MS/s). One round takes 14 cycles,
+so the notch can move by at most 38 kHz every 10.4 ns, and it pulls in half
+a monitor bin (128 words) in about 1.3 us. At mu = 0 nearly every step clamps,
+and each increment of mu halves the gain. A small gain (mu of about 8) is
+needed for a deep notch, because a single pair gives a noisy error.
+
+The RTL contains an assertion, outside synthesis, that counts the cycles
+from the pair that started a round to the first cycle in which the recursion
+holds a new a^8 while no load was pending, and fails above 16.
+
+Tracking against loads
+----------------------
+
+A tracking update must never overtake a seed or retune that is still moving
+through the pipeline. From the load strobe until the marked pair reaches the
+phase detector (the ``switch_out`` cycle), tracking is not allowed: an open
+round is dropped, a lookup in flight for it is aborted, and the integrator
+holds. At ``switch_out`` the integrator takes the loaded word, and the marked
+pair itself may start the next round.
+
+Mixed-set transient
+-------------------
+
+A tracking load changes every stage at once, so the pairs between the input
+register and the recursion (at most nine pairs, 18 samples) are built partly
+with the old set and partly with the new one. The two sets differ by one
+step, so a^k turns by at most k x 2 pi / 65536 rad. The change of each stage
+times its operand bound (max|x| for the zero, 2 max|x| after it) and the gain
+of the stages behind it (at most 8, 4 and 2) add up to 32 steps of max|x|, and
+a^8 against y adds 16 more. One sample's error in y is therefore at most
+48 x 2 pi / 65536 x max|x| = 0.0046 max|x|. The 18 samples fall on eight
+chains of the recursion, at most three on one chain, so the transient is at
+most 0.014 max|x| (-37 dB of the input's peak) and decays by r^8 every four
+cycles.
+
+Size and timing
+---------------
+
+A trial synthesis of ``nbic_notch`` alone at the slow corner (RVT and LVT
+cells, 741 ps) gives the figures below. The balanced build gives up on the
+clock once one path misses, so the speed-weighted build shows what the
+structure can reach.
+
+=================================== ======= ========= =============
+build                               cells   registers period
+=================================== ======= ========= =============
+balanced (the default)              39,557  4,812     misses by 92 ps
+period weighted 5 to 1 against area 44,966  4,812     733 ps
+=================================== ======= ========= =============
+
+Each of the ten complex multiply-adds takes about 3,000 cells, of which 280
+are the carry-save registers of its first stage. The tracking loop, lookup,
+radius powers and coefficient registers take about 9,000 together. The
+longest path of the speed-weighted build is the lookup's table stage (the
+choice between a seed's word and the tracked word, the address rounding, the
+table and the quadrant signs). These figures are estimates from synthesis
+alone, before placement.
+
+Verification
+------------
+
+``tests/notch/run_notch.py`` builds a stimulus of about 14,000 cycles (a
+tone with noise, valid gaps at the front-end's rate, flushes, input stops,
+seeds, superseded retunes, releases, tracking at the largest step and at
+random gains, and a reset in mid-traffic). It runs the model, writes the
+inputs and expected outputs to a vector file, and runs
+``tests/notch/tb_notch.sv`` in Verilator and in the four-state simulator.
+The testbench compares every output bit in every cycle and repeats the
+tracking-latency assertion from outside the design. The four-state simulator
+command is taken from ``FOUR_STATE_SIM``, and a run without it fails.
