@@ -1,0 +1,134 @@
+Floorplan, power grid and scan
+==============================
+
+The canceller is laid out in two levels. The tile ``nbic_tile`` is a square block that is placed eight times in one row along the north side of ``nbic_top``. Samples enter every tile from the south and leave it to the north, so a chain's data runs straight up through the die from its input pins to its output pins. Below the tiles a strip holds the top's own logic and the seven SRAMs, with the spectral monitor in the middle, where the selection tree converges. The layout scripts are in ``flow/``, one folder per level, and each level's numbers are set in its ``settings.tcl``.
+
+Sizes
+-----
+
+Every size follows from the synthesized cell area, so that a change of the netlist or of ``NOTCHES`` carries through the floorplan by itself. The figures below are those of the present netlists (``NOTCHES`` = 1, 47,363 tile cells and 39,383 top cells).
+
+Tile side
+~~~~~~~~~
+
+The tile core is sized for a final cell area of 68% of the core. Scan flops are larger than plain ones (SDFHx1 is 0.3645 um2 against 0.2916 um2 for DFFHQNx1), and placement repair, the clock tree and hold repair add about 12% more after placement. We therefore size the core as
+
+    core side = sqrt(scan area x 1.12 / 0.68), rounded up to 1.08 um (four rows)
+
+and add a margin of 1.08 um on each side for the pins.
+
+=====================================  ==============
+Synthesized cell area                  6,281 um2
+After the scan swap (5,005 flops)      6,646 um2
+Expected final area (x 1.12)           7,443 um2
+Core side                              104.76 um
+Tile side T                            106.92 um
+Placed utilization (first run)         63.6%
+=====================================  ==============
+
+Top outline
+~~~~~~~~~~~
+
+The die width is eight tiles, seven channels and two side margins, and the height is the width over 5.5:
+
+    W = 8 T + 7 c + 2 m,    H = W / 5.5
+
+The channels are 12 um wide at most. We place the tiles on a pitch rounded down to 0.108 um, which makes each channel 11.988 um. The strip below the tiles must hold the 42 um SRAMs with their 2.16 um halos and at least 10.8 um of rows under them, so its height is at least 57.12 um. The side margin m is the larger of 5.4 um and the margin that gives the strip that height. The tiles end 5.4 um below the north edge, where the output ports get their buffers.
+
+=====================================  ==============
+Tile row (8 T + 7 c)                   939.3 um
+Side margin m                          5.4 um
+Die (W x H)                            950.40 x 172.80 um
+Tile row, bottom edge                  60.48 um
+Strip height (core edge to halo)       57.24 um
+=====================================  ==============
+
+With a larger tile the strip grows faster than it needs to, since H grows with 8T / 5.5 while the tile takes only T of it. With a smaller tile the side margins widen to keep the strip at its least height.
+
+Tile
+----
+
+The tile routes signals on M2 to M6. M1 carries only the cell pins and rails. Its pins sit on M5 at the south and north edges.
+
+===============================================  =======  ============================
+Pins                                             Edge     Span (share of T from west)
+===============================================  =======  ============================
+``din[47:0]``, ``din_valid``, in bit order       south    0.06 to 0.40
+``scan_in[3:0]``, ``scan_out[3:0]``              south    0.42 to 0.48
+``core_clk``                                     south    0.50 exactly
+``core_rst_n``, ``scan_en``, ``test_mode``       south    0.52 to 0.58
+``ctl_*``                                        south    0.60 to 0.94
+``dout[47:0]``, ``dout_valid``, in bit order     north    0.06 to 0.40
+===============================================  =======  ============================
+
+The sample outputs sit straight above the sample inputs, and the top's pins of chain k sit at the same spans under and over tile k, so the sample buses cross the strip and the north margin without a turn.
+
+Top
+---
+
+The tiles are placed at R0. The SRAMs are spread evenly over the middle half of the strip, under tiles 2 to 5, with their tops 2.16 um below the tile halo. All their pins are on one edge (M4, at the left in R0), and that edge faces the centre of the die. The four on the west side (capture banks 0 and 1, bin bank 0 and the delay line) are therefore mirrored (MY), and the three on the east side (bin bank 1, capture banks 2 and 3) are at R0. The monitor logic fills the space between the two groups. Spread this way, each SRAM lies under a bump column of its own (on the present die, seven of the 19 columns).
+
+Row pieces shorter than 14 um get no tap cell, so the floorplan drops them. This empties the channels between the tiles and any side margin under 14 um.
+
+=========================================================  =======  ================================
+Pins                                                       Edge     Place
+=========================================================  =======  ================================
+``dinK[47:0]``, ``dinK_valid``                             south    under tile K, 0.06 to 0.40 of T
+``scan_in[4K+3:4K]``, ``scan_out[4K+3:4K]``                south    under tile K, 0.42 to 0.48 of T
+``core_clk``                                               south    centre of the die
+``core_rst_n``, ``scan_en``, ``test_mode``                 south    12 um east of the centre
+``doutK[47:0]``, ``doutK_valid``                           north    over tile K, 0.06 to 0.40 of T
+AHB-Lite, JTAG, ``scan_in[35:32]``, ``scan_out[35:32]``    west     beside the strip
+=========================================================  =======  ================================
+
+The top routes signals on M2 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+=======  ==========  ========  ==========  ==============================================
+Layer    Direction   Width     Pitch       Use
+=======  ==========  ========  ==========  ==============================================
+M1, M2   rows        0.018 um  0.54 um     rails at both levels
+M5       vertical    0.12 um   4.32 um     straps in the tile and the strip
+M6       horizontal  0.288 um  4.32 um     straps in the tile and the strip, tile supply pins
+M7       vertical    0.544 um  10.8 um     straps over the whole top, tiles included
+M8       horizontal  1.6 um    10 um       straps over the whole top
+M9       vertical    1.6 um    100 um      three straps under each bump, top supply pins
+=======  ==========  ========  ==========  ==============================================
+
+Each pitch holds one VDD and one VSS strap. The tile's M6 straps reach its edges and are its supply pins, and the top's M7 straps cross them with vias at every crossing, so every tile is fed along its whole height. The SRAMs join the M5 straps at their M4 supply pins.
+
+The bumps lie on a 50 um grid that starts 25 um in from the lower left corner. Bump columns alternate between VDD and VSS, so the bumps of one net are 100 um apart along a row and 50 um apart along a column. On the present die there are 19 columns and 3 rows, which is 30 VDD and 27 VSS bumps, or about 5,800 um2 per bump of each net. Under each 16 um bump pad run three M9 straps of that column's net. The floorplan writes the feed points (three a bump, one on each strap at the bump's centre line) to ``reports/power_sources.toml`` for the IR-drop analysis of the top.
+
+Vias between M6 and M7 are placed on a 0.078 um cut pitch, and between M8 and M9 on 0.114 um, because the default via arrays break the kit's cut spacing rules there.
+
+Scan
+----
+
+Every flop except those with an asynchronous reset (the TAP and the reset synchronizers) is swapped for the SDFH scan flop of the same drive and threshold right after the floorplan. SDFH has the same inverted output as DFFHQN, so the swap changes no logic. Its scan enable is tied to ``scan_en``.
+
+After global placement the flops are stitched into four chains per level, in placement order:
+
+1. The flops are split into four bands of equal count. Tile chains run north and south in four bands side by side, since their ports are on the south edge. Top chains run east and west in four bands one over the other, since their ports are on the west edge.
+2. Within a band the flops are grouped by clock branch, which is the nearest clock gate and the clock root (a port, or the fabric clock multiplexer).
+3. Each group is stitched out along one half of the band and back along the other, so that a chain ends near its own ports.
+4. A DLLx1 lockup latch, clocked by the launching flop's clock, is inserted wherever two consecutive flops belong to different branches.
+5. A chain that would end on a synchronizer's first stage ends on another flop instead.
+
+Chain lengths differ by one flop at most. The first placed run gave chains of 1,251 or 1,252 flops in the tile and 2,218 or 2,219 in the top.
+
+Note that the branches of the top's clock tree are not known when the chains are stitched, so a crossing between two taps of the top's tree gets no lockup latch yet. The top's chains run through the strip only, and each tile's chains stay inside that tile.
+
+Checks
+------
+
+``flow/check_floorplan.py`` reads the latest placed DEF of each level and the settings files, and fails on any of the following:
+
+* tile outline not square, or placed utilization outside 55.7% to 68% (after routing, outside 65% to 71%)
+* top outline not about 5.5:1, tiles not in one row at R0 along the north edge, or a channel wider than 12 um
+* an SRAM outside the span of tiles 2 to 5, or with its pin edge turned away from the centre
+* a cell inside a macro halo or in a channel
+* a pin on the wrong edge, a chain's pins outside the span of its tile, or ``core_clk`` more than 1 um from the centre of the south edge
+* a signal layer above M6 (tile) or M7 (top), or supply pins on another layer than M6 (tile) or M9 (top)
+* a chain that does not reach its scan output, a scan flop outside every chain, chains more than 5% from their mean length, a branch crossing without a lockup latch, or a chain that ends on a synchronizer's first stage

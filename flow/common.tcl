@@ -1,0 +1,71 @@
+# Kit, paths and stage hand-over shared by both levels
+
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set build_dir [file normalize $::env(RESULTS)]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Corners go by the kit's file names (SS for setup, FF for hold, TT for power),
+# and the tile's views by the names that sign-off gives them.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set view_corner [dict get {SS slow FF fast TT typical} $corner]
+
+set sram_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+
+proc read_kit_lef {} {
+  global platform_dir sram_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach cell $sram_masters {
+    read_lef $platform_dir/lef/$cell.lef
+  }
+}
+
+proc read_kit_liberty {corner} {
+  global platform_dir sram_masters
+  set lib_dir $platform_dir/lib/NLDM
+  foreach flavor {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+  }
+
+  # The SRAMs have a typical view only, which serves every corner.
+  foreach cell $sram_masters {
+    read_liberty $lib_dir/$cell.lib
+  }
+}
+
+# The hook lets the tool settings of the make include follow the constraints.
+proc read_constraints {file} {
+  global platform_dir
+  read_sdc $file
+  source $platform_dir/setRC.tcl
+  if {[llength [info procs after_read_sdc]]} {
+    after_read_sdc
+  }
+}
+
+proc read_stage {stage} {
+  global build_dir project_dir design
+  read_db $build_dir/$stage.odb
+  read_constraints $project_dir/constraints/${design}_impl.sdc
+}
+
+proc write_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+  write_verilog $build_dir/$stage.v
+}

@@ -1,0 +1,71 @@
+# nbic_top macro placement: tiles in a row along the north, SRAMs in the strip's middle half
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc instances_of {cell} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Lower left corner at x y in microns, whatever the orientation
+proc place_at {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set box [$inst getBBox]
+  $inst setLocation \
+    [expr {2 * round($x * $dbu) - [$box xMin]}] \
+    [expr {2 * round($y * $dbu) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
+
+# Tiles, on a pitch rounded down so that no channel exceeds its width
+set tile_pitch [expr {floor(($tile_side + $channel) / 0.108) * 0.108}]
+set tile_x {}
+foreach inst [instances_of $tile_cell] {
+  regexp {g_tile\[([0-9]+)\]} [plain_name $inst] -> index
+  set x [expr {[snap $side_margin 0.108] + $index * $tile_pitch}]
+  dict set tile_x $index $x
+  place_at $inst $x $tile_bottom R0
+}
+if {[dict size $tile_x] != $tiles} {
+  error "found [dict size $tile_x] tiles, expected $tiles"
+}
+
+# SRAMs, each group spread evenly over its quarter with pins towards the centre
+set sram_by_name [dict create]
+foreach cell $sram_masters {
+  foreach inst [instances_of $cell] {
+    dict set sram_by_name [plain_name $inst] $inst
+  }
+}
+
+proc spread {names left right orient} {
+  global sram_by_name strip_top sram_halo dbu
+  set widths 0.0
+  foreach name $names {
+    set master [[dict get $sram_by_name $name] getMaster]
+    set widths [expr {$widths + double([$master getWidth]) / $dbu}]
+  }
+  set gap [expr {($right - $left - $widths) / [llength $names]}]
+  set x [expr {$left + $gap / 2}]
+  foreach name $names {
+    set inst [dict get $sram_by_name $name]
+    set master [$inst getMaster]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set y [expr {floor(($strip_top - $sram_halo - $height) / 0.54) * 0.54}]
+    place_at $inst [snap $x 0.108] $y $orient
+    set x [expr {$x + double([$master getWidth]) / $dbu + $gap}]
+  }
+}
+
+set centre [expr {$die_width / 2}]
+spread $west_srams [dict get $tile_x 2] [expr {$centre - $channel / 2}] MY
+spread $east_srams [expr {$centre + $channel / 2}] [expr {[dict get $tile_x 5] + $tile_side}] R0

@@ -1,0 +1,57 @@
+# nbic_top layout settings
+
+# Floorplan
+set design nbic_top
+set tile_cell nbic_tile
+set tiles 8
+set aspect_ratio 5.5
+set channel 12.0
+set least_side_margin 5.4
+set north_margin 5.4
+set core_margin 1.08
+set tile_halo 2.16
+set sram_halo 2.16
+set short_row 14.0
+set least_strip_rows 10.8
+set site asap7sc7p5t
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Macros
+set west_srams {g_capture[0].u_bank.u_ram g_capture[1].u_bank.u_ram g_bin[0].u_bank.u_ram u_delay_line.u_ram}
+set east_srams {g_bin[1].u_bank.u_ram g_capture[2].u_bank.u_ram g_capture[3].u_bank.u_ram}
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set sample_span {0.06 0.40}
+set test_span {0.42 0.48}
+set centre_span 12.0
+
+# Grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_strap_pitch 4.32
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 10.0
+set m9_strap_width 1.6
+set bump_pitch 50.0
+set bump_pad 16.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# Placement
+set placement_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+
+# Scan
+set scan_chains 4
+set scan_first_chain 32
+set scan_axis x
+set scan_exclude {u_tap.*}
+set first_stage_pattern *first_stage*
+set lockup_cell DLLx1_ASAP7_75t_R
