@@ -167,8 +167,10 @@ by the core reset.
 
 ``RESET_STATUS`` reads 0x3 in normal operation. The reset values of ``MON_CTRL``
 give a monitor that is off, watches chain 0 and, once enabled, sums 2^4 bursts with
-a shift of 14. At a shift of 14 a full-scale bin adds about 2^24 per burst, so all
-values of ``acc_log2`` up to 8 fit in the 32-bit sum.
+a shift of 14. At that shift one burst adds less than 2^16 to a bin (16,272 for a
+full-scale tone on a bin centre), and the accumulation bound of *Monitor* allows
+``acc_log2`` up to 16, so every value that the register can hold keeps every sum
+below 2^32.
 
 Bin window
 ~~~~~~~~~~

@@ -11,9 +11,12 @@ Test access port
 ----------------
 
 The TAP (``nbic_tap``) has a 4-bit instruction register and the standard 16-state controller.
-Every flop of the TAP resets asynchronously on ``trst_n``, so the controller is in Test-Logic-Reset
-and IDCODE is selected even when TCK never toggles while ``trst_n`` is low. Five TCK cycles with
-TMS high reach the same state. The instruction register captures ``0001``.
+Every flop of the TAP's controller, instruction register and data registers resets asynchronously on
+``trst_n``, so the controller is in Test-Logic-Reset and IDCODE is selected even when TCK never toggles
+while ``trst_n`` is low. A low pulse of 5 ns is enough, with TCK running or stopped, and TMS must be
+high at the first rising edge of TCK after the release. Five TCK cycles with TMS high reach the same
+state. The two-flop synchronizer that brings the MBIST done flags into TCK has no reset, because it
+settles within two TCK cycles and nothing reads it in Test-Logic-Reset. The instruction register captures ``0001``.
 
 TDO changes on the falling edge of TCK, so the tester samples it on the next rising edge. Outside
 Shift-IR and Shift-DR the TDO flop drives 0. The block has no output enable on TDO.

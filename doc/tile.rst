@@ -257,29 +257,42 @@ clock gates are open throughout, so each section resets its own datapath and
 tracking loop in the same cycles. Registers that hold only sample data have no
 reset, and nothing reads them until a valid pair has replaced them.
 
-The minimum length of ``core_rst_n`` at the tile is one cycle, because every
-flop with a reset clears in that cycle and the sections reset their whole
-datapath in one cycle with the gates open. The unit test resets the tile for one
-cycle in mid-traffic and after a start from unknown state.
+The tile registers ``core_rst_n`` once at its south edge and then copies it into
+one register per unit: each notch section, each meter with its pair power, the
+register file, and the shell (input and output registers, flush state and the
+last pair power). Every reset path inside the tile therefore starts at a flop
+near its unit, and none is longer than a plain register-to-register hop. The
+copies are kept as separate registers in synthesis. The logic sees a change of
+``core_rst_n`` two cycles after the port, and below "in reset" means those
+delayed cycles.
+
+The minimum length of ``core_rst_n`` at the tile is one cycle, because the
+pipeline passes a one-cycle pulse unchanged, every flop with a reset clears in
+that cycle, and the sections reset their whole datapath in one cycle with the
+gates open. Outputs are known from the third cycle after the port first shows
+the reset. The unit test resets the tile for one cycle in mid-traffic and after
+a start from unknown state.
 
 A request is ignored while the tile is in reset. A transfer whose request cycle
 or either of the next two cycles falls in reset gets no acknowledge, and whatever
 it wrote is cleared by the reset. A transfer whose acknowledge cycle is the first
-cycle of reset is acknowledged, and its write is then cleared. The top issues no
-request for 16 cycles after its core reset ends, and the tile leaves reset four
-cycles after the top.
+cycle of reset is acknowledged, and its write is then cleared. The top issues
+no request for 16 cycles after its core reset ends, and the tile's logic leaves
+reset four cycles after the top.
 
 Sample distribution
 -------------------
 
 ``nbic_sample_dist`` sits in the top's south strip. For each chain it registers
 ``din`` and ``din_valid`` near the chain's pins and forwards them to the tile
-above. The tile reset is the top's core reset delayed by a fixed pipeline of four
-flops, with one copy of the last flop per chain. The chain's input valid register
-resets with the same copy as its tile, so neither side takes samples while the
-other is in reset. A sample that reaches the top's register in the last cycle
-before the reset pipeline asserts is dropped by the tile, which is already in
-reset.
+above. The tile reset is the top's core reset delayed by four flops in all. Two
+are in the strip, the second with one copy per chain that drives the tile's
+``core_rst_n``, and two are inside the tile. Each chain's input valid register
+resets with a copy that passes through two more flops beside it, so it sees the
+reset in exactly the cycles that the tile's logic does. Neither side then takes
+samples while the other is in reset. A sample that reaches the top's register
+in the last cycle before the reset pipeline asserts is dropped by the tile,
+which is already in reset.
 
 The same input registers feed the selection tree for the spectral monitor. Three
 registered levels of 2-to-1 multiplexers pick chain ``chain_sel[2:0]`` and bring
@@ -288,6 +301,13 @@ registers. Each level uses the select bit of the cycle in which the pair entered
 the tree, so a change of ``chain_sel`` takes effect on one pair boundary. The tree
 converges in the middle of the strip, so a pair travels at most half the die
 width. The top's ``dout`` ports come straight from the tiles' output registers.
+
+The monitor gets the same ``chain_sel`` in the same cycle and arms its capture
+again a fixed number of cycles after a change (*Monitor*). The last pair of the
+old chain leaves ``sel_data`` two cycles after the change and the first pair of
+the new chain three cycles after it, so the tree's depth must stay below that
+re-arm delay. A further tree level, or a register on ``chain_sel`` in front of
+the tree alone, adds one cycle to this count and must be checked against it.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +324,7 @@ width. The top's ``dout`` ports come straight from the tiles' output registers.
      - registered samples to each tile
    * - ``tile_rst_n[7:0]``
      - out
-     - the delayed core reset of each tile
+     - the core reset of each tile, two cycles late
    * - ``chain_sel[2:0]``
      - in
      - the chain to bring to the monitor
@@ -345,8 +365,9 @@ history with random chain changes and resets.
      - depth reads by both requesters in the cycles around window ends, at
        K = 8, 4 and 5
    * - resets
-     - resets in mid-traffic at the minimum length, with transfers in flight
+     - resets in mid-traffic at the minimum length, with transfers in flight and
+       requests during the reset
    * - xprop
      - ``din_valid`` low through reset and long after, with unknown idle inputs,
        checking that ``dout_valid``, ``ctl_ack`` and ``ctl_rdata`` are never
-       unknown after the first reset cycle
+       unknown from the third cycle after the reset starts

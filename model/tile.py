@@ -2,6 +2,7 @@
 
 IDLE_LIMIT = 32
 RESET_CYCLES = 1
+RESET_DELAY = 2
 WINDOW_MIN = 4
 WINDOW_MAX = 16
 WINDOW_INIT = 8
@@ -153,6 +154,7 @@ class Tile:
         self.flush_q = 0
         self.dout = 0
         self.dout_valid = 0
+        self.reset_pipe = [0] * RESET_DELAY
         self.reset_control()
         self.request = 0
         self.write = 0
@@ -181,10 +183,20 @@ class Tile:
         present = notch_space and index < self.notches
         return notch_space, index, word, present
 
+    def in_reset(self):
+        """True when the units will be in reset in the coming cycle or the one after, from what
+        the port has already shown."""
+        return not all(self.reset_pipe)
+
     def step(self, rst_n=1, din=0, din_valid=0, ctl_req=0, ctl_write=0, ctl_addr=0,
              ctl_wdata=0):
         out = dict(dout=self.dout, dout_valid=self.dout_valid, ctl_ack=self.ctl_ack,
                    ctl_rdata=self.ctl_rdata)
+
+        # the port's reset reaches the units through the edge register and one copy each
+        port_rst_n = int(bool(rst_n))
+        rst_n = self.reset_pipe[-1]
+        self.reset_pipe = [port_rst_n] + self.reset_pipe[:-1]
 
         # sample enable and sections
         sample_en = int(self.din_valid_q or self.flush_q)
@@ -348,8 +360,9 @@ class SampleDistribution:
     pipeline and the selection tree. step() returns this cycle's register outputs."""
 
     def __init__(self):
-        self.reset_delay = [0, 0, 0]
+        self.reset_delay = 0
         self.tile_rst_n = 0
+        self.input_rst_n = [0] * RESET_DELAY
         self.tile_din = [0] * 8
         self.tile_din_valid = [0] * 8
         self.level1 = [(0, 0)] * 4
@@ -374,7 +387,8 @@ class SampleDistribution:
         self.select2 = (self.select1 >> 1) & 1
         self.select1 = (chain_sel >> 1) & 3
         self.tile_din = list(din)
-        self.tile_din_valid = [int(bool(valid and self.tile_rst_n)) for valid in din_valid]
-        self.tile_rst_n = self.reset_delay[2]
-        self.reset_delay = [int(bool(rst_n))] + self.reset_delay[:2]
+        self.tile_din_valid = [int(bool(valid and self.input_rst_n[-1])) for valid in din_valid]
+        self.input_rst_n = [self.tile_rst_n] + self.input_rst_n[:-1]
+        self.tile_rst_n = self.reset_delay
+        self.reset_delay = int(bool(rst_n))
         return out

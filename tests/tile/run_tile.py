@@ -85,7 +85,10 @@ class Vectors:
     def cycle(self, din_valid, din, rst_n=1, gap_ahead=False):
         cycle = len(self.lines)
         req = None
-        if rst_n and self.bus and cycle >= self.bus_free:
+        unit_rst_n = self.model.reset_pipe[-1]
+        # Requests go on through a reset in mid-traffic, to be dropped, and wait while it drains.
+        ready = not self.model.in_reset() or (self.checking and not rst_n)
+        if ready and self.bus and cycle >= self.bus_free:
             write, address, requester, data, in_gap = self.bus[0]
             if not in_gap or (not din_valid and gap_ahead):
                 self.bus.popleft()
@@ -106,7 +109,7 @@ class Vectors:
         for meter, before in zip(self.model.meters, windows):
             if meter.windows != before:
                 self.read_log.append(('window', cycle))
-        if not rst_n:
+        if not unit_rst_n:
             self.counts['dropped'] += len(self.answers)
             self.answers.clear()
         flags = (int(self.checking) << 3) | (int(self.known) << 2) | (rst_n << 1) | din_valid
@@ -141,8 +144,15 @@ class Vectors:
     def reset(self, length):
         for _ in range(length):
             self.cycle(0, 0, rst_n=0)
+        if not self.checking:
+            self.settle()
         self.checking = True
         self.known = True
+
+    def settle(self):
+        """Idle until the reset has passed the tile's own pipeline, after which no output is unknown."""
+        while self.model.in_reset():
+            self.cycle(0, 0, gap_ahead=True)
 
     def idle(self, length):
         for _ in range(length):
@@ -329,6 +339,7 @@ def scenario_xprop(vectors):
     """Input valid low through reset and long after, with every idle input unknown."""
     for _ in range(tile_model.RESET_CYCLES):
         vectors.cycle(0, 0, rst_n=0)
+    vectors.settle()
     vectors.known = True
     vectors.checking = True
     vectors.idle(200)

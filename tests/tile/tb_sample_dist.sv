@@ -39,7 +39,7 @@ module tb_sample_dist;
 
   task automatic check(input int cycle);
     logic reset_expected;
-    reset_expected = reset_history[4];
+    reset_expected = reset_history[2];
     if (tile_rst_n !== {8{reset_expected}}) begin
       errors++;
       $display("cycle %0d: tile_rst_n %b, expected %b", cycle, tile_rst_n, reset_expected);
