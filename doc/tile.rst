@@ -246,6 +246,32 @@ the new set (the section marks it with ``switch_out``). The allocator can thus
 never release a notch on a window measured before its seed. After reset every
 notch is released and its first window counts.
 
+Meter pipeline
+--------------
+
+The pair power at each section boundary takes two registers. The first holds
+I^2 + Q^2 of each sample of the pair, and the second their sum, which is forced to
+zero for an invalid pair. A meter therefore adds the power in every cycle and
+uses the valid bit only to count pairs. The power at the boundary between two
+sections serves as the output power of the first and the input power of the
+second.
+
+Each 40-bit sum adds the power to its low 25 bits, and the carry out of that
+adder selects either the high 15 bits or their increment, which is formed in
+parallel. Whether a sum starts again in a cycle (restart, TILE_CTRL write or
+reset) is decided one cycle ahead. The register block hands each meter the load
+and the TILE_CTRL write a cycle early, and the meter keeps its own copies of
+them and one start flag for each sum and for the pair count. The start flags are
+also set by reset, so the sums and the count need no reset of their own, and the
+40-bit adders see no control logic ahead of them. The snapshots have no reset
+either, because a reading is only shown once a full window has set depth valid.
+
+The float conversion of a depth read has two stages, which fit the cycles
+between the request and the acknowledge. The first finds the byte that holds the
+leading one and keeps it with the ten bits below it. The second finds the
+leading one inside that byte and cuts out the mantissa. In the example above,
+S = 1,000,000 has its leading one in byte 2 (bits 23:16), at offset 3.
+
 Reset
 -----
 

@@ -38,23 +38,26 @@ def power_float(value):
 
 
 class PairPower:
+    """Two registers deep. The per-sample sums run every cycle, and the power is zero for an
+    invalid pair."""
+
     def __init__(self):
-        self.square_sum = 0
-        self.square_valid = 0
+        self.sample_sum = 0
+        self.sample_valid = 0
         self.power = 0
         self.power_valid = 0
 
     def step(self, rst_n, sample_en, pair, pair_valid):
         out = (self.power, self.power_valid)
-        self.power = self.square_sum
-        if sample_en:
-            self.square_sum = pair_power(pair)
         if not rst_n:
-            self.square_valid = 0
+            self.sample_valid = 0
             self.power_valid = 0
+            self.power = 0
         else:
-            self.power_valid = self.square_valid
-            self.square_valid = int(sample_en and pair_valid)
+            self.power = self.sample_sum if self.sample_valid else 0
+            self.power_valid = self.sample_valid
+            self.sample_valid = int(sample_en and pair_valid)
+        self.sample_sum = pair_power(pair)
         return out
 
 
@@ -86,8 +89,8 @@ class PowerMeter:
         base_in = 0 if (restart or clear) else self.sum_in
         base_out = 0 if (restart or clear) else self.sum_out
         base_count = 0 if (restart or clear) else self.count
-        next_in = (base_in + (power_in[0] if power_in[1] else 0)) & MASK40
-        next_out = (base_out + (power_out[0] if power_out[1] else 0)) & MASK40
+        next_in = (base_in + power_in[0]) & MASK40
+        next_out = (base_out + power_out[0]) & MASK40
         window_end = power_out[1] and base_count == last_count
         if window_end:
             self.windows += 1
