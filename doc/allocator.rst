@@ -80,11 +80,33 @@ the notch again and leaves it alone.
 Freeze and MBIST
 ----------------
 
-When ``freeze`` rises the allocator abandons its round. It issues no new transfer, waits for the
-tile transfer in flight and for every bin read it was granted, drops ``reading`` and then raises
-``frozen``. When ``freeze`` falls it records ``acc_count``, so the next round starts only on an
+``freeze`` is registered on its way in, so the allocator sees it one cycle after it rises. It then
+abandons its round, issues no new transfer, waits for the tile transfer in flight and for every bin
+read it was granted, drops ``reading`` and then raises ``frozen``. A transfer that the round issues
+in the cycle in which it sees ``freeze`` is waited for like any other. When ``freeze`` falls it records ``acc_count``, so the next round starts only on an
 accumulation that completes after MBIST. The monitor restarts its accumulation when MBIST ends, so
 that accumulation is a full one.
+
+Pipeline
+--------
+
+The allocator is placed in the south strip and must close 741 ps there with room for the wires, so
+no step of it holds more than a byte-wide compare or subtract. The sequencer is one-hot. The
+monitor's ``acc_ready``, ``acc_chain`` and ``acc_count`` and the ``freeze`` input are registered
+on the way in, and a round begins three cycles after ``acc_ready`` rises.
+
+A bin goes through four registered stages. Stage 1 holds the returned word, stage 2 the threshold
+test by bytes and the ring offsets to each notch, and stage 3 the joined threshold test and the
+guard hits. The running peaks are loaded from stage 4. A 32-bit compare against the running peak
+does not fit the loop, so the bin is compared a cycle ahead, while it is in stage 3, both with each
+running peak and with the bin then in stage 4. If that bin was taken, it is the running peak when
+the new bin reaches stage 4, and the second compare applies. For example, with bins of 9, 7 and 8
+in a row, the 7 is compared with the peak before the 9 and with the 9, and since the 9 was taken
+only the second result counts.
+
+The release term (the power gap taken a byte at a time, then the margin test) and the retune term
+(the ring distance, then the retune test) each take a further two or three registered steps, and
+the round waits until they have settled behind the last bin before it decides.
 
 Disabling
 ---------

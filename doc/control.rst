@@ -30,6 +30,9 @@ are shared with the notch allocator, and two small arbiters decide who goes firs
    * - ``nbic_tile_arbiter``
      - core
      - software and allocator onto the eight tile control buses
+   * - ``nbic_tile_bus_stage``
+     - core
+     - one register stage in each direction of a tile bus, placed at its tile
    * - ``nbic_bin_arbiter``
      - core
      - software and allocator onto the monitor's bin read port
@@ -75,7 +78,8 @@ are ignored. Writes to read-only registers and to unused words of the top regist
 window are ignored with OKAY, and unused words read 0.
 
 Measured in the unit test at 400 MHz, a read of a fabric register has no wait
-state, a read of a top register has 8 and a read of an idle tile 9.
+state, a read of a top register has 7 or 8 and a read of an idle tile 9 or 10,
+depending on the phase of the two clocks.
 
 Address map
 -----------
@@ -265,21 +269,37 @@ Tile bus arbitration
 
 Software and the allocator each have at most one tile transfer open, and each tile
 bus carries one transfer at a time. A request waits in ``nbic_tile_arbiter`` until
-its tile's bus is free, which is from the cycle after the acknowledge of the
-previous transfer. One request leaves the arbiter per cycle. When both requesters
+its tile's bus is free, which is from the cycle after the arbiter has seen the
+acknowledge of the previous transfer. One request leaves the arbiter per cycle. When both requesters
 can go in the same cycle, software goes first and the allocator follows in a later
 cycle, whether or not they want the same tile. The order is fixed, and neither
 requester can hold the other off for longer than one transfer, because each must
 see its acknowledge before it asks again.
 
 The request fields (``ctl_write``, ``ctl_addr``, ``ctl_wdata``) come from one
-register that fans out to all eight tiles, and each tile has its own
-``ctl_req`` flop. Because one request leaves per cycle and every tile answers
-exactly three cycles later, at most one acknowledge arrives per cycle, and one
+register in the arbiter, and each tile bus has its own request flop there. Every
+bus then passes through a ``nbic_tile_bus_stage`` beside its tile, which
+registers the request strobe and the fields on the way out and the acknowledge
+and read data on the way back. The fields of a stage load only with its own
+request, so a tile's inputs do not toggle while other tiles are addressed.
+
+The stages are there for the floorplan. The arbiter sits in the middle of the
+strip and tile 0 and tile 7 are about 400 um away, while the tile's own port
+budget leaves the top only 500 ps of the 741 ps period on either side of its
+control pins. Without the stages the buses to the end tiles missed by up to 97 ps
+in the first placement (*First placement of both levels*). With them, every long
+wire runs from one register to another and has the whole period, and once a stage
+is placed beside its tile the hop to the tile's pins is short.
+
+At the tile's pins nothing changes, and the acknowledge still comes three cycles
+after the request. The arbiter sees it two cycles later, five cycles after its own
+request. Because one request leaves per cycle and every round trip is the same
+length for every tile, at most one acknowledge arrives per cycle, and one
 register takes the read data for both requesters. A software transfer to an idle
-tile takes six core cycles from the core side of the bridge to its acknowledge.
+tile takes eight core cycles from the core side of the bridge to its acknowledge.
 After the core reset the arbiter issues no request for 16 cycles, and the tiles
-leave reset four cycles after the top.
+leave reset four cycles after the top. The stages reset with the top, so a
+request or acknowledge in flight at a core reset is dropped.
 
 Bin port arbitration
 --------------------
@@ -375,9 +395,10 @@ Verification
 
 ``tests/control/nbic_control_tb.sv`` is the unit test of the slave, the bridge,
 the register file, the arbiters and the reset rules. It wires the control modules
-as the top does and puts behavioural models in place of the tiles (acknowledge
-three cycles after the request, owner bit of notch 0, no request accepted in
-reset), of the allocator (back-to-back transfers on tile 5) and of the bin port.
+as the top does, the bus stages included, and puts behavioural models in place of
+the tiles (acknowledge three cycles after the request, owner bit of notch 0, no
+request accepted in reset), of the allocator (back-to-back transfers on tile 5)
+and of the bin port.
 ``tests/control/run_control.py`` runs it in Verilator with random register
 start values and in the four-state simulator, with the seed moving the phase of
 ``ahb_clk`` against ``core_clk``.
@@ -401,7 +422,8 @@ the same with ``core_rst_n`` in each ``core_clk`` cycle, alone and together with
 * the first read after recovery returns its own register, never the interrupted
   transfer's data,
 * the allocator's reads always return its own data,
-* no tile request arrives in tile reset or within 16 cycles of the core reset.
+* no tile request arrives in tile reset or within 16 cycles of the core reset,
+* every acknowledge reaches the arbiter exactly five cycles after its request.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +432,8 @@ the same with ``core_rst_n`` in each ``core_clk`` cycle, alone and together with
    * - Run
      - Result
    * - Verilator, seeds 1 to 3
-     - pass, 52,700 to 57,700 checks each
+     - pass, about 56,700 checks each
    * - four-state simulator, seeds 1 to 3
      - pass
    * - interrupted writes per run
-     - 16 landed, 6 lost (seed 1)
+     - 18 landed, 6 lost (seed 1)

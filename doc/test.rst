@@ -150,11 +150,18 @@ March C- with solid data:
      - read 0
 
 One operation is issued per cycle, 10 operations per word. A 256-word SRAM takes 2,560 cycles
-(1.9 us) and the delay line 640. Read data comes back two cycles after the read through the
-wrapper's read register, so each read carries its expected value and address down a two-stage
-pipeline. The compare result is registered once more before the first mismatch latches its
-address. Done rises five cycles after the last read, when the pipeline is empty. The delay line is
-a 1R1W macro, so its wrapper sends a BIST write to the write port and a BIST read to the read port.
+(1.9 us) and the delay line 640. Each operation leaves the engine through a port register, and its
+read data comes back two cycles later through the wrapper's read register, so each read carries
+its expected value and address down a three-stage pipeline. The compare is done per byte lane and
+registered, then joined and registered once more before the first mismatch latches its address.
+Done rises seven cycles after the last read, when the pipeline is empty. The delay line is a 1R1W
+macro, so its wrapper sends a BIST write to the write port and a BIST read to the read port.
+
+The engines are built for placement beside their SRAMs, since the first placement missed by 82 ps
+on capture bank 3. The element register is one-hot and the end of each address run is registered a
+step ahead, so the sequencer has no compare in its loop. The write data leaves through one flop per
+byte lane, which drives eight wrapper inputs, and the clear and start pulses from the sequencer are
+registered again in each engine.
 
 For example, a bit of bin bank 1 stuck at 1 at address 0x5A is seen by the first read of element 1
 at that address, so SRAM 5 reports done, fail and address 0x5A, and the other six report done and
@@ -179,7 +186,8 @@ MBIST entry and exit
      - raise ``bist_sel`` on every wrapper
      - ``mbist_idle`` and ``frozen`` together
    * - 3
-     - start all seven engines, one cycle after ``bist_sel``
+     - start all seven engines, one cycle after ``bist_sel`` (each engine acts a cycle after the
+       pulse)
      -
    * - 4
      - drop ``bist_sel``

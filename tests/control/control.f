@@ -5,5 +5,6 @@ rtl/top/nbic_bridge_ahb.sv
 rtl/top/nbic_bridge_core.sv
 rtl/top/nbic_regfile.sv
 rtl/top/nbic_tile_arbiter.sv
+rtl/top/nbic_tile_bus_stage.sv
 rtl/top/nbic_bin_arbiter.sv
 tests/control/nbic_control_tb.sv

@@ -261,6 +261,12 @@ module nbic_control_tb;
   logic [31:0] tb_wdata;
   logic tb_ack;
   logic [31:0] tb_rdata;
+  logic [7:0] stage_req;
+  logic [7:0] stage_write;
+  logic [7:0][7:0] stage_addr;
+  logic [7:0][31:0] stage_wdata;
+  logic [7:0] stage_ack;
+  logic [7:0][31:0] stage_rdata;
   logic [7:0] ctl_req;
   logic [7:0] ctl_write;
   logic [7:0][7:0] ctl_addr;
@@ -285,13 +291,50 @@ module nbic_control_tb;
     .alloc_wdata(tb_wdata),
     .alloc_ack(tb_ack),
     .alloc_rdata(tb_rdata),
-    .ctl_req(ctl_req),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_ack(ctl_ack),
-    .ctl_rdata(ctl_rdata)
+    .ctl_req(stage_req),
+    .ctl_write(stage_write),
+    .ctl_addr(stage_addr),
+    .ctl_wdata(stage_wdata),
+    .ctl_ack(stage_ack),
+    .ctl_rdata(stage_rdata)
   );
+
+  for (genvar k = 0; k < 8; k++) begin : g_tile
+    nbic_tile_bus_stage u_bus_stage (
+      .clk(core_clk),
+      .rst_n(core_reset_n),
+      .req_in(stage_req[k]),
+      .write_in(stage_write[k]),
+      .addr_in(stage_addr[k]),
+      .wdata_in(stage_wdata[k]),
+      .ack_out(stage_ack[k]),
+      .rdata_out(stage_rdata[k]),
+      .ctl_req(ctl_req[k]),
+      .ctl_write(ctl_write[k]),
+      .ctl_addr(ctl_addr[k]),
+      .ctl_wdata(ctl_wdata[k]),
+      .ctl_ack(ctl_ack[k]),
+      .ctl_rdata(ctl_rdata[k])
+    );
+  end
+
+  // Round trip seen by the arbiter
+  int core_cycle = 0;
+  int request_cycle [8];
+  int round_trips = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    for (int t = 0; t < 8; t++) begin
+      if (stage_req[t] === 1'b1) begin
+        request_cycle[t] <= core_cycle;
+      end
+      if (core_reset_n && stage_ack[t] === 1'b1) begin
+        round_trips++;
+        check(core_cycle - request_cycle[t] == 5, "tile bus round trip is not five cycles");
+      end
+    end
+  end
 
   logic mon_bin_req;
   logic [7:0] mon_bin_addr;
@@ -882,6 +925,8 @@ module nbic_control_tb;
     $display("seed %0d, ahb_clk phase %0d ps", seed, ahb_phase);
     $display("interrupted writes: %0d landed, %0d not landed", writes_landed, writes_lost);
     $display("software writes seen at the tiles: %0d, allocator transfers: %0d", software_writes_seen, alloc_done);
+    $display("tile bus round trips checked: %0d", round_trips);
+    check(round_trips > 100, "too few tile bus round trips checked");
     $display("checks: %0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) begin
       $display("CONTROL PASS");
