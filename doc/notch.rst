@@ -70,18 +70,19 @@ imaginary part). Every rounding in the section is round half up, that is
 ``(p + 2^(s-1)) >> s`` with an arithmetic shift, and the model uses exactly
 the same expressions.
 
-=============================== ====== ============ ======================================
-quantity                        bits   format       note
-=============================== ====== ============ ======================================
-input x, output y on dout       12     integer      output saturated to -2048..2047
-c, a, a^2, a^4, a^8             16     signed Q1.14 1.0 is 16384
+=============================== ====== ============== ======================================
+quantity                        bits   format         note
+=============================== ====== ============== ======================================
+input x, output y on dout       12     integer        output saturated to -2048..2047
+c, a, a^2, a^4, a^8             16     signed Q1.14   1.0 is 16384
 r, r^2, r^4, r^8                16     unsigned Q0.16
-v, numerator outputs, u, y      16     signed Q13.2 saturated to 16 bits
+v, numerator outputs, u, y      16     signed Q13.2   saturated to 16 bits
 table values                    15     unsigned Q1.14
-frequency word F                16     unsigned     w = 2 pi F / 65536
-integrator                      24     unsigned     F in bits 23..8
+frequency word F                16     unsigned       w = 2 pi F / 65536
+integrator                      24     unsigned       F in bits 23..8
 phase error                     26     signed
-=============================== ====== ============ ======================================
+tracking step                   10     signed         clamped to +-STEP_MAX
+=============================== ====== ============== ======================================
 
 The internal width follows from the response. The impulse response of the
 zero with any part of the numerator has coefficients 1, (a - c) a^k and
@@ -109,6 +110,12 @@ output           dout = sat12((y + 2) >> 2)                            2
 
 With every coefficient zero the section returns x exactly, because
 v = 4x, and (4x + 2) >> 2 = x.
+
+The multiply-adds work modulo 2^(D + 16), where D is the operand width (12 in
+the zero section, 16 elsewhere). This holds because no part of any coefficient
+exceeds 16384 in magnitude. The table and its correction never give more
+than 16384 (checked over all 65,536 words), and scaling by r only shrinks a
+value.
 
 Sine and cosine table
 ---------------------
@@ -165,11 +172,21 @@ Coefficient lookup
 
 ``nbic_notch_lookup`` builds a set from a frequency word. It issues the
 angles F, 2F, 4F and 8F through the single table on four consecutive cycles,
-and each goes through three registered steps: table, first-order correction,
-and scaling by its power of r. The scaled value is ``(c r^k + 2^15) >> 16``
-for each part. The result for F is written both as c and, scaled by r, as a.
-A release goes through the same path with its values forced to zero. The
-last of the four values is written seven cycles after the launch.
+and each goes through five registered steps:
+
+#. the rounded table address, with one copy of the entry number for each of
+   the two tables,
+#. the table values with their quadrant signs, and the slope,
+#. the first-order correction, together with the power of r picked for the
+   next step,
+#. the product with r in carry-save form (r as Booth digits, one copy per
+   part),
+#. the rounded value ``(c r^k + 2^15) >> 16`` of each part.
+
+The result for F is written both as c and, scaled by r, as a. A release goes
+through the same path with its values forced to zero. The last of the four
+values (a^8) is written in the ninth cycle from the launch, and ``done`` is
+raised in that same cycle.
 
 Datapath pipeline
 -----------------
@@ -178,13 +195,19 @@ The datapath advances one pair on every cycle with ``sample_en`` high,
 because its clock passes through ``nbic_clock_gate`` with that enable. The
 gate is also open while ``rst_n`` is low. Each multiply-add takes two
 registers. The stage registers hold every coefficient as eight radix-4 Booth
-digits (24 bits), encoded when the register loads, with one copy per lane.
-The first stage therefore only selects the Booth rows of each of the four
-real products and reduces them to a sum word and a carry word
-(``nbic_booth_product``), with no carry propagation. The second stage adds
-the four words of a part, the shifted addend and the rounding constant, then
-shifts and saturates. The result is the exact product rounded once, so the
-model computes it directly.
+digits (24 bits), encoded when the register loads. There are four copies per
+stage, one for each part (real and imaginary) of each lane, so that a digit
+drives the rows of only two products. The multiplier operands are registered
+the same way, once per part, in the zero section's input register, in the
+numerators' delay registers and in the recursion's loop.
+
+The first stage selects the 18 Booth rows of a part (two real products,
+``nbic_booth_product``) and reduces them to three words with no carry
+propagation. Two bits of the second word and nine of the third are always
+zero, so they have no register. The second stage adds the three words, the
+shifted addend and the rounding bit (which sits in the addend row's empty low
+bits), then shifts and saturates. The result is the exact product rounded
+once, so the model computes it directly.
 
 The first-stage registers of the multiply-adds have no reset. ``rst_n`` must
 be held low for at least two cycles: the first clears the operands and the
@@ -217,10 +240,13 @@ Pole loop
 ---------
 
 Each lane's loop runs through exactly four registers: the two registers of
-the multiply-add, then two plain registers that carry y back to the
-multiplier input. The value that enters the multiplier is therefore y of the
-same lane four pairs earlier, which is y[n-8]. The two plain registers give
-the loop's wiring a cycle each. The loop saturates, so the recursion can't
+the multiply-add, a register that saturates y to 16 bits, and a register that
+copies it once for each part of the multiplier. The value that enters the
+multiplier is therefore y of the same lane four pairs earlier, which is
+y[n-8]. The multiply-add of the recursion leaves its result unsaturated (18
+bits), which takes the saturation out of its longest stage. The output
+rounding reads that unsaturated value, which gives the same 12 bits because
+it saturates to 12 bits anyway. The loop saturates, so the recursion can't
 wrap.
 
 Seeds, retunes and releases
@@ -262,36 +288,44 @@ round are not used.
 
 The phase detector forms err = Im(y1 conj(y0) conj(c)) from the two samples
 of the pair and the c in use. For a residual tone at w_in this is
-|y|^2 sin(w_in - w), positive when the notch sits below the tone.
+``|y|^2 sin(w_in - w)``, positive when the notch sits below the tone.
 
 ======= ===============================================================
 cycle   step
 ======= ===============================================================
-0       the pair on dout and c are captured (top ten bits of each value)
-1       y1 conj(y0), four 10 x 10 products
-2       p = (sum + 8) >> 4, 17 bits
-3       p_im c_re - p_re c_im in carry-save form
-4       err = (sum + 32) >> 6, 26 bits
-5       integrator += clamp(err >> mu, -STEP_MAX, +STEP_MAX), mod 2^24
-6 to 9  lookup issues F, 2F, 4F and 8F
-10      first-order correction of 8F
-11, 12  scaling of 8F by r^8, written into the next set
-13      every stage loads the set on the same cycle
-14      the recursion can use the new a^8
+0       y1 conj(y0), four 10 x 10 products, and c is captured
+1       p = (sum + 8) >> 4, 17 bits
+2       p_im c_re - p_re c_im in carry-save form
+3       err = (sum + 32) >> 6, 26 bits
+4       step = clamp(err >> mu, -STEP_MAX, +STEP_MAX)
+5       integrator += step, mod 2^24
+6 to 9  lookup issues F, 2F, 4F and 8F (table address)
+10      table values of 8F
+11      first-order correction of 8F
+12      scaling of 8F by r^8 in carry-save form
+13      rounding of 8F
+14      every stage loads the set on the same cycle
+15      the recursion can use the new a^8
 ======= ===============================================================
 
-The budget from the pair entering the detector to the first cycle in which
-the recursion can use the new a^8 is therefore 14 cycles, against a limit of
-16. It splits into phase error 5 (one of them the capture, because the pair
-comes from the gated clock), integration 1, table lookup and correction 5,
-radius scaling 2 and load 1. The recursion reads a^8 from its coefficient
-register without a further register, so the cycle after the load is the
-first in which a pair can use it. On a gap cycle no pair uses either set.
+The products read the top ten bits of each output value from a copy of the
+output register, which sits on the gated clock and holds the pair until the
+next advance, so the pair needs no capture. The budget from the pair entering
+the detector to the first cycle in which the recursion can use the new a^8 is
+therefore 15 cycles, against a limit of 16. It splits into phase error 4,
+step 1, integration 1, table lookup and correction 6, radius scaling 2 and
+load 1. The recursion takes a^8 straight from the lookup's last register in
+the load cycle, while the other stages read the next set, so the load costs no
+cycle of its own beyond the write. The recursion reads a^8 from its
+coefficient register without a further register, so the cycle after the load
+is the first in which a pair can use it. On a gap cycle no pair uses either
+set. A seed or retune goes through the same lookup, where no latency limit
+applies.
 
 STEP_MAX is 256 integrator units, which is one frequency-word LSB per update
-(2 pi / 65536 rad, about 38 kHz at 2,496 MS/s). One round takes 14 cycles,
-so the notch can move by at most 38 kHz every 10.4 ns, and it pulls in half
-a monitor bin (128 words) in about 1.3 us. At mu = 0 nearly every step clamps,
+(2 pi / 65536 rad, about 38 kHz at 2,496 MS/s). One round takes 15 cycles,
+so the notch can move by at most 38 kHz every 11.1 ns, and it pulls in half
+a monitor bin (128 words) in about 1.4 us. At mu = 0 nearly every step clamps,
 and each increment of mu halves the gain. A small gain (mu of about 8) is
 needed for a deep notch, because a single pair gives a noisy error.
 
@@ -327,25 +361,46 @@ cycles.
 Size and timing
 ---------------
 
-A trial synthesis of ``nbic_notch`` alone at the slow corner (RVT and LVT
-cells, 741 ps) gives the figures below. The balanced build gives up on the
-clock once one path misses, so the speed-weighted build shows what the
-structure can reach.
+We synthesize the tile at ``NOTCHES = 1`` with the project's synthesis run at
+the slow corner. The run recovers area until the clock is met with almost
+nothing to spare, so its slack at 741 ps says little about the margin. We
+therefore also run it at 681 ps, and a build that meets 681 ps has about
+60 ps of margin at 741 ps. The report's own worst slack counts every
+register's fan-out before any buffering, so it reads lower than the estimate
+of the layout, and placement is the check that follows.
 
-=================================== ======= ========= =============
-build                               cells   registers period
-=================================== ======= ========= =============
-balanced (the default)              39,557  4,812     misses by 92 ps
-period weighted 5 to 1 against area 44,966  4,812     733 ps
-=================================== ======= ========= =============
+================ ======= ========= ================== ================== ===========
+build            cells   registers estimate at 741 ps estimate at 681 ps worst slack
+================ ======= ========= ================== ================== ===========
+earlier pipeline 47,516  6,100     misses by 48 ps    misses by 77 ps    -158 ps
+current pipeline 48,226  5,910     met, 4 ps spare    met, 2 ps spare    -83 ps
+================ ======= ========= ================== ================== ===========
 
-Each of the ten complex multiply-adds takes about 3,000 cells, of which 280
-are the carry-save registers of its first stage. The tracking loop, lookup,
-radius powers and coefficient registers take about 9,000 together. The
-longest path of the speed-weighted build is the lookup's table stage (the
-choice between a seed's word and the tracked word, the address rounding, the
-table and the quadrant signs). These figures are estimates from synthesis
-alone, before placement.
+The changes behind the figures are these:
+
+- The lookup's table stage took the choice between a seed's word and the
+  tracked word, the address rounding, the table and the quadrant signs in one
+  cycle. The address now has a register of its own, with one copy of the
+  entry number per table.
+- Each coefficient digit drove the rows of four products. With a copy per
+  part it drives two, and the operands of the zero section and the
+  numerators are copied the same way.
+- The multiply-add's second stage had three levels of carry-save adders, the
+  carry-propagate add and the saturation. The first stage now reduces 18 rows
+  to three words, so the second has two levels, and the recursion saturates
+  in its loop register instead.
+- The scaling by r and the phase detector's products built full products in
+  one cycle. The scaling is now in carry-save form with a separate rounding
+  step, and the phase detector reads the output pair without a capture
+  cycle, which pays for a separate step register before the integrator.
+- Dropping the constant carry-save bits, three bits of the multiply-add
+  width and the fourth carry-save word of each part pays for the copies, so
+  the register count falls from 6,100 to 5,910.
+
+The longest paths left are the first stages of the multiply-adds (Booth rows
+and five levels of carry-save adders) and the lookup's correction. The power
+meters of the tile are outside this section. These figures are estimates from
+synthesis alone, before placement.
 
 Verification
 ------------

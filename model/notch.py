@@ -85,21 +85,26 @@ class NotchSection:
         # Registers without a reset
         self.square_high = 0
         self.square_low = 0
+        self.address_index = 0
+        self.table_angle = 0
+        self.remainder = 0
         self.table_index = 0
         self.table_sine = 0
         self.table_cosine = 0
         self.slope = 0
         self.unit_index = 0
         self.unit = (0, 0)
-        self.scale_index = 0
         self.radius = 0
+        self.product_index = 0
         self.scale_product = (0, 0)
-        self.captured = (0, 0, 0, 0)
+        self.scale_index = 0
+        self.a_value = (0, 0)
         self.pair_products = (0, 0, 0, 0)
         self.p = (0, 0)
         self.c_held = (0, 0)
         self.error_products = (0, 0)
         self.error = 0
+        self.step_value = 0
 
     def reset_datapath(self):
         self.x = [(0, 0), (0, 0)]
@@ -136,10 +141,11 @@ class NotchSection:
         self.issue_index = 0
         self.freq_held = 0
         self.enable_held = 0
+        self.address_valid = 0
         self.table_valid = 0
         self.unit_valid = 0
+        self.product_valid = 0
         self.scale_valid = 0
-        self.lookup_done = 0
         # tracking
         self.round_open = 0
         self.stage_valid = [0, 0, 0, 0, 0]
@@ -173,13 +179,14 @@ class NotchSection:
         start = self.pending and self.state != FLIGHT and not (armed and advance)
         request_enable, request_freq, request_radius = self.request
         start_radius = request_radius if request_enable else 0
-        seed_launch = self.state == POWERS and self.radius_done and not start
+        seed_launch = bool(self.state == POWERS and self.radius_done and not start)
 
         # Tracking control
         allowed = bool(self.set_enabled and inputs.get("track_enable", 0) and not busy and not load)
         take = bool(self.pair_new and out["dout_valid"] and allowed and not self.round_open)
         track_abort = bool(self.round_open and not allowed)
-        track_load = bool(self.lookup_done and self.round_open and allowed)
+        lookup_done = bool(self.scale_valid and not (start or track_abort) and self.scale_index == 3)
+        track_load = bool(lookup_done and self.round_open and allowed)
         track_launch = bool(self.launch_pending and allowed)
         freq_now = self.integrator >> 8
 
@@ -192,8 +199,8 @@ class NotchSection:
         self._lookup(launch, abort, freq, enable)
         self._radius(start, start_radius)
         self._coefficients(track_load, armed and advance, advance)
-        self._track(inputs, take, allowed, switch_out)
-        self._sequencer(inputs, load, start, advance, switch_out)
+        self._track(inputs, take, allowed, switch_out, track_load)
+        self._sequencer(inputs, load, start, advance, switch_out, lookup_done)
 
         # The datapath writes its registers at once, so it runs after every
         # free-clock block has read them
@@ -240,40 +247,47 @@ class NotchSection:
             self._set("issuing", int(self.issue_index != 3))
             self._set("issue_index", (self.issue_index + 1) & 3)
 
-        # Table stage
-        table_angle = ((angle >> 6) + ((angle >> 5) & 1)) & 0x3FF
-        quadrant = table_angle >> 8
-        sine, cosine = TABLE[table_angle & 0xFF]
-        sine_now, cosine_now = [(sine, cosine), (cosine, -sine), (-sine, -cosine), (-cosine, sine)][quadrant]
-        remainder = signed(angle, 6)
-        slope_now = (remainder * 1608 + 128) >> 8
-        self._set("table_valid", int(issue_valid))
+        self._set("address_valid", int(issue_valid))
+        self._set("table_valid", int(self.address_valid and not abort))
+        self._set("unit_valid", int(self.table_valid and not abort))
+        self._set("product_valid", int(self.unit_valid and not abort))
+        self._set("scale_valid", int(self.product_valid and not abort))
+
+        # Table address, rounded to the nearest of 1024 angles
         if issue_valid:
-            self._set("table_index", index_now)
+            self._set("address_index", index_now)
+            self._set("table_angle", ((angle >> 6) + ((angle >> 5) & 1)) & 0x3FF)
+            self._set("remainder", signed(angle, 6))
+
+        # Table and quadrant
+        if self.address_valid:
+            quadrant = self.table_angle >> 8
+            sine, cosine = TABLE[self.table_angle & 0xFF]
+            sine_now, cosine_now = [(sine, cosine), (cosine, -sine), (-sine, -cosine), (-cosine, sine)][quadrant]
+            self._set("table_index", self.address_index)
             self._set("table_sine", sine_now)
             self._set("table_cosine", cosine_now)
-            self._set("slope", slope_now)
+            self._set("slope", (self.remainder * 1608 + 128) >> 8)
 
-        # First-order correction
+        # First-order correction, and the power of r for the scaling
         unit_re = self.table_cosine - ((self.slope * self.table_sine + 32768) >> 16)
         unit_im = self.table_sine + ((self.slope * self.table_cosine + 32768) >> 16)
-        self._set("unit_valid", int(self.table_valid and not abort))
         if self.table_valid:
             self._set("unit_index", self.table_index)
             self._set("unit", (unit_re, unit_im) if self.enable_held else (0, 0))
             self._set("radius", self.r[self.table_index])
         c_write = self.unit_valid and self.unit_index == 0 and not abort
 
-        # Radius scaling, with the power of r picked one stage ahead
-        self._set("scale_valid", int(self.unit_valid and not abort))
+        # Scaling by r, then rounding
         if self.unit_valid:
-            self._set("scale_index", self.unit_index)
+            self._set("product_index", self.unit_index)
             self._set("scale_product", (self.unit[0] * self.radius, self.unit[1] * self.radius))
+        if self.product_valid:
+            self._set("scale_index", self.product_index)
+            self._set("a_value", tuple((product + 32768) >> 16 for product in self.scale_product))
         a_write = self.scale_valid and not abort
-        a_value = tuple((product + 32768) >> 16 for product in self.scale_product)
-        self._set("lookup_done", int(a_write and self.scale_index == 3))
 
-        self._lookup_writes = (c_write, self.unit, a_write, self.scale_index, a_value)
+        self._lookup_writes = (c_write, self.unit, a_write, self.scale_index, self.a_value)
 
     def _radius(self, start, start_radius):
         operand = {1: self.r[0], 3: self.r[1]}.get(self.phase, self.r[2])
@@ -315,45 +329,45 @@ class NotchSection:
             stage["second"] = self.next_a[1]
         if load_all or (marker[5] and advance):
             stage["third"] = self.next_a[2]
-        if load_all or (marker[7] and advance):
+        if load_all:
+            stage["pole"] = a_value
+        elif marker[7] and advance:
             stage["pole"] = self.next_a[3]
         self._set("stage", stage)
 
-    def _track(self, inputs, take, allowed, switch_out):
+    def _track(self, inputs, take, allowed, switch_out, track_load):
         if take:
             (y0_re, y0_im), (y1_re, y1_im) = unpack(self.dout)
-            self._set("captured", tuple(value >> 2 for value in (y0_re, y0_im, y1_re, y1_im)))
+            y0_re, y0_im, y1_re, y1_im = (value >> 2 for value in (y0_re, y0_im, y1_re, y1_im))
+            self._set("pair_products", (y1_re * y0_re, y1_im * y0_im, y1_im * y0_re, y1_re * y0_im))
             self._set("c_held", self.stage["zero"])
         if self.stage_valid[0]:
-            y0_re, y0_im, y1_re, y1_im = self.captured
-            self._set("pair_products", (y1_re * y0_re, y1_im * y0_im, y1_im * y0_re, y1_re * y0_im))
-        if self.stage_valid[1]:
             rr, ii, ir, ri = self.pair_products
             self._set("p", ((rr + ii + 8) >> 4, (ir - ri + 8) >> 4))
-        if self.stage_valid[2]:
+        if self.stage_valid[1]:
             c_re, c_im = self.c_held
             self._set("error_products", (self.p[1] * c_re, self.p[0] * c_im))
-        if self.stage_valid[3]:
+        if self.stage_valid[2]:
             self._set("error", (self.error_products[0] - self.error_products[1] + 32) >> 6)
+        if self.stage_valid[3]:
+            shifted = self.error >> inputs.get("mu", 0)
+            self._set("step_value", max(-STEP_MAX, min(STEP_MAX, shifted)))
 
-        shifted = self.error >> inputs.get("mu", 0)
-        step = max(-STEP_MAX, min(STEP_MAX, shifted))
         if switch_out:
             self._set("integrator", self.launch_freq << 8)
         elif self.stage_valid[4] and allowed:
-            self._set("integrator", (self.integrator + step) & 0xFFFFFF)
+            self._set("integrator", (self.integrator + self.step_value) & 0xFFFFFF)
 
         if not allowed:
             self._set("round_open", 0)
             self._set("stage_valid", [0, 0, 0, 0, 0])
             self._set("launch_pending", 0)
         else:
-            track_load = self.lookup_done and self.round_open
             self._set("round_open", int(take or (self.round_open and not track_load)))
             self._set("stage_valid", [int(take)] + self.stage_valid[:4])
             self._set("launch_pending", self.stage_valid[4])
 
-    def _sequencer(self, inputs, load, start, advance, switch_out):
+    def _sequencer(self, inputs, load, start, advance, switch_out, lookup_done):
         self._set("pending", int(bool(load or (self.pending and not start))))
         if load:
             self._set("request", (int(bool(inputs.get("load_enable", 0))),
@@ -365,7 +379,7 @@ class NotchSection:
             self._set("launch_enable", self.request[0])
         elif self.state == POWERS and self.radius_done:
             self._set("state", LOOKUP)
-        elif self.state == LOOKUP and self.lookup_done:
+        elif self.state == LOOKUP and lookup_done:
             self._set("state", ARMED)
         elif self.state == ARMED and advance:
             self._set("state", FLIGHT)
