@@ -1,0 +1,139 @@
+# Narrowband interference canceller from RTL to sign-off and hand-off views
+
+# Notch sections per tile, by default the RTL's own value, which the top's instances take
+NOTCHES ?= $(shell sed -n 's/^ *parameter int NOTCHES = \([0-9]*\).*/\1/p' rtl/tile/nbic_tile.sv)
+BUILD ?= build
+PYTHON ?= python3
+LEVELS := nbic_tile nbic_top
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all test ci lint bench synth flow early floorplan-check prove signoff views clean FORCE
+.PHONY: $(foreach level,tile top,synth-$(level) flow-$(level) early-$(level) prove-$(level) bench-$(level))
+
+all: flow
+
+# Sources and settings of each level
+common_rtl := $(sort $(wildcard rtl/common/*.sv))
+tile_rtl := $(sort $(wildcard rtl/tile/*.sv))
+top_rtl := $(sort $(wildcard rtl/top/*.sv))
+rtl.nbic_tile := $(common_rtl) $(tile_rtl)
+rtl.nbic_top := $(common_rtl) $(tile_rtl) $(top_rtl)
+sdc.nbic_tile := $(sort $(wildcard constraints/nbic_tile*.sdc))
+sdc.nbic_top := $(sort $(wildcard constraints/nbic_top*.sdc))
+words.nbic_tile := NOTCHES=$(NOTCHES)
+words.nbic_top :=
+flow.nbic_tile := flow/tile
+flow.nbic_top := flow/top
+short.nbic_tile := tile
+short.nbic_top := top
+
+# Layout stages in flow order
+# A level runs the stages whose scripts exist, so the flow goes as far as flow/ reaches.
+STAGES := floorplan place cts route finish
+stages.nbic_tile := $(foreach stage,$(STAGES),$(if $(wildcard flow/tile/$(stage).tcl),$(stage)))
+stages.nbic_top := $(foreach stage,$(STAGES),$(if $(wildcard flow/top/$(stage).tcl),$(stage)))
+last.nbic_tile := $(or $(lastword $(stages.nbic_tile)),synth)
+last.nbic_top := $(or $(lastword $(stages.nbic_top)),synth)
+output.synth := v
+output = $(BUILD)/$(1)/$(2).$(or $(output.$(2)),def)
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
+# so a stage reruns when the content of its inputs changes, not their dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) < /dev/null; echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# Lint
+lint:
+	$(call lint,nbic_tile,$(rtl.nbic_tile))
+	$(call lint,nbic_top,$(rtl.nbic_top))
+
+# Synthesis
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamp,$(rtl.$*) $(sdc.$*) tools/synth.tcl tools/tools.mk,$(words.$*))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	$(call synthesize,$*,$(BUILD)/$*,$(NOTCHES))
+
+synth-tile: $(BUILD)/nbic_tile/synth.v
+synth-top: $(BUILD)/nbic_top/synth.v
+synth: synth-tile synth-top
+
+# Layout
+# $(1) level, $(2) stage, $(3) the stage before it
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).stamp FORCE
+	$$(call stamp,$$< $$(sort $$(wildcard $(flow.$(1))/*.tcl flow/*.tcl)) $$(sdc.$(1)) tools/stage.tcl tools/tools.mk,$$(words.$(1)))
+
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).stamp $(call output,$(1),$(3)) $(if $(filter nbic_top-floorplan,$(1)-$(2)),$(call output,nbic_tile,$(last.nbic_tile)))
+	$$(call place_route,$(1),$(BUILD)/$(1),$(flow.$(1))/$(2).tcl,$(BUILD)/$(1)/$(2).log)
+
+$(2)-$(short.$(1)): $(BUILD)/$(1)/$(2).def
+.PHONY: $(2)-$(short.$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval previous := synth)$(foreach stage,$(stages.$(level)),$(eval $(call stage_rules,$(level),$(stage),$(previous)))$(eval previous := $(stage))))
+
+flow-tile: $(call output,nbic_tile,$(last.nbic_tile))
+flow-top: $(call output,nbic_top,$(last.nbic_top))
+flow: flow-tile flow-top
+
+# Early sign-off on the latest placed layout, or on the netlist before placement
+placed = $(or $(lastword $(foreach stage,$(filter place cts route finish,$(stages.$(1))),$(call output,$(1),$(stage)))),$(BUILD)/$(1)/synth.v)
+
+early-tile: $(call placed,nbic_tile)
+	signoff run signoff/nbic_tile.toml --early $<
+early-top: $(call placed,nbic_top)
+	signoff run signoff/nbic_top.toml --early $<
+early: early-tile early-top
+
+# Bench at both levels
+bench-tile:
+	signoff run signoff/nbic_tile.toml --only lock,design,bench
+bench-top:
+	signoff run signoff/nbic_top.toml --only lock,design,bench
+bench: bench-tile bench-top
+
+# Floorplan and scan targets of the placed layouts
+floorplan-check: $(call placed,nbic_tile) $(call placed,nbic_top)
+	$(PYTHON) flow/check_floorplan.py --build $(BUILD)
+
+# Equivalence of the last netlist of the flow with the RTL
+netlist = $(if $(filter synth,$(last.$(1))),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(last.$(1)).v)
+
+prove-tile: $(call output,nbic_tile,$(last.nbic_tile))
+	$(call prove,nbic_tile,$(call netlist,nbic_tile),$(BUILD)/nbic_tile/prove)
+prove-top: $(call output,nbic_top,$(last.nbic_top))
+	$(call prove,nbic_top,$(call netlist,nbic_top),$(BUILD)/nbic_top/prove)
+prove: prove-tile prove-top
+
+# Continuous integration
+test: lint bench flow early floorplan-check prove
+ci: test
+
+# Sign-off of every level from the routed layouts, tile first
+signoff: $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
+	signoff run signoff/nbic_tile.toml
+	signoff run signoff/nbic_top.toml
+
+# Hand-off views of both levels
+views: $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
+	mkdir -p $(BUILD)/views
+	cp constraints/*.sdc $(BUILD)/views/
+	$(foreach level,$(LEVELS),$(call place_route,$(level),$(BUILD)/$(level),$(flow.$(level))/views.tcl,$(BUILD)/$(level)/views.log)$(newline))
+
+define newline
+
+
+endef
+
+clean:
+	rm -rf $(BUILD)/nbic_tile $(BUILD)/nbic_top $(BUILD)/views $(BUILD)/signoff

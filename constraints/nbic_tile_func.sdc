@@ -1,0 +1,8 @@
+# nbic_tile in mission mode
+set mode func
+
+# Mission mode holds the test controls off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/nbic_tile.sdc

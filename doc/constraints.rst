@@ -1,0 +1,154 @@
+Timing constraints
+==================
+
+Each level has one body of constraints (``constraints/nbic_tile.sdc`` and
+``constraints/nbic_top.sdc``) arranged by clock and interface, and a short file
+per mode that names the mode, sets the case analysis of ``test_mode`` and
+``scan_en`` and then sources the body. All times are in ps and all loads in fF,
+the units of the ASAP7 libraries. Every port budget counts from the mean clock
+arrival at the port registers, which ``at_mean_arrival`` from the sign-off
+command's SDC procedures supplies once the clock tree is built.
+
+Modes
+-----
+
+=========  =========  =======  =================  ============================================
+Mode       test_mode  scan_en  core_clk period    Files
+=========  =========  =======  =================  ============================================
+func       0          0        741                ``nbic_top_func.sdc``, ``nbic_tile_func.sdc``
+shift      1          1        10000              ``nbic_top_shift.sdc``, ``nbic_tile_shift.sdc``
+capture    1          0        741                ``nbic_top_capture.sdc``, ``nbic_tile_capture.sdc``
+mbist      0          0        741                ``nbic_top_mbist.sdc``
+tap        0          0        741                ``nbic_top_tap.sdc``
+impl       0 (top)    free     741                ``nbic_top_impl.sdc``, ``nbic_tile_impl.sdc``
+view       free       free     741                ``nbic_tile_view.sdc``
+=========  =========  =======  =================  ============================================
+
+The func, mbist and tap modes run the same clocks with the test controls off,
+and the BIST and TAP paths are timed in all three, so their constraints are
+the same. Layout uses the impl files. They leave ``scan_en`` free so that
+placement and hold repair see the shift paths too. At the top ``test_mode``
+stays at 0 in impl, because with the clock multiplexer open both ways the bus
+inputs would be timed against core_clk with the fabric budget. Capture mode
+covers the fabric registers on core_clk instead.
+
+The tile's timing views are written from the view file. It has no driving
+cell, clock uncertainty or derate, because the top applies all three to the
+tile's arcs, and a second copy in the view would count them twice (the driving
+cell alone adds about 25 ps to every arc).
+
+Clocks
+------
+
+=========  ========  ====================================================
+Clock      Period    Notes
+=========  ========  ====================================================
+core_clk   741 ps    10 ns in shift
+ahb_clk    2.5 ns    asynchronous, reaches the fabric registers through
+                     the clock multiplexer only while ``test_mode`` is 0
+tck        20 ns     asynchronous
+=========  ========  ====================================================
+
+Every clock has 22 ps of setup and 8 ps of hold uncertainty, with derates of
+5% early and late on cells and nets. The SRAMs have a typical view only, so
+their cell delays take 10%.
+
+Top port budgets
+----------------
+
+These come from the specification. Every input is driven by
+BUFx4_ASAP7_75t_L and every output loaded with 10 fF.
+
+==========================  ===========  =========  ====================================
+Ports                       Clock        Max (ps)   Notes
+==========================  ===========  =========  ====================================
+din*, din*_valid            core_clk     300
+dout*, dout*_valid          core_clk     330
+AHB inputs and outputs      ahb_clk      1250       core_clk in shift and capture
+tdi, tms                    tck          10000
+tdo                         tck (fall)   10000      IEEE 1149.1 changes TDO on the
+                                                    falling edge
+scan_in*, scan_out*         core_clk     50% of     the shift budget, kept in every
+                                         period     mode
+core_rst_n, ahb_rst_n       core_clk     100        shift and capture only
+scan_en, test_mode          core_clk     0
+==========================  ===========  =========  ====================================
+
+Every -min is 0. In shift and capture the reset synchronizers are bypassed and
+the tester drives both resets as data in step with core_clk. We give them
+100 ps, which keeps the bypassed reset tree about as long as the synchronized
+one in mission mode.
+
+Tile port budgets
+-----------------
+
+The tile is timed alone, so its ports get budgets that stand for the top
+around it. The tile's port registers and the top's registers hang on one
+balanced tree, and sign-off holds the registers on port paths within 30 ps of
+the mean arrival. For each interface we estimate what the top needs at the
+slow corner, round it up, and leave the rest of the 741 ps period, less 22 ps
+of uncertainty, to the tile.
+
+===================  ==========  ==========  ==========  ==========================================
+Ports                Top needs   Max (ps)    Tile keeps  Where the top's share goes
+===================  ==========  ==========  ==========  ==========================================
+din, din_valid       about 140   350         369         clock to output of the chain's input
+                                                         register (60), 70 um across the strip and
+                                                         channel (40), skew (30), derate
+dout, dout_valid     about 400   400         319         the top's own 330, its output buffer and
+                                                         the short way to the north edge (40),
+                                                         skew (30)
+ctl_* inputs         about 410   500         219         clock to output (60), up to 400 um from
+                                                         the arbiter to tiles 0 and 7 (320), skew
+ctl_rdata, ctl_ack   about 410   500         219         the same wire back to the arbiter
+core_rst_n           about 130   300         419         the last stage of the reset pipeline,
+                                                         placed under each tile
+scan_en, test_mode   about 400   400         319         the top's scan enable tree across the die
+scan_in, scan_out    150 + half  half the    about half  the top's wire from its south pins to
+                     period      period +150             the tile's pins
+===================  ==========  ==========  ==========  ==========================================
+
+The 219 ps that the tile keeps on the control bus is enough for one register
+right behind the pins, so the tile registers the control inputs on entry and
+drives ``ctl_rdata`` and ``ctl_ack`` from registers.
+
+Every tile input also has a -min of -20 ps. The fastest top path into a tile
+pin at the fast corner (clock to output and a few microns of wire) is about
+15 ps, and the tile's port registers can see the clock up to 30 ps later than
+the top's launching register. So the data can reach a tile pin about 15 ps
+before the tile's clock edge, and we round that to 20 ps. Each tile then pads
+its own inputs for hold, where one repair covers all eight copies, and the top
+needs no hold buffers on the tile boundary. Outputs have a -min of 0, since
+every top path from a tile pin has at least its output buffer.
+
+For example, ``din[0]`` in func mode is launched at the top's register at the
+mean arrival, reaches the tile pin by 350 ps at the latest, and must meet the
+tile's input register by 741 - 22 - setup. In the fast corner it may arrive
+20 ps before the tile's clock edge, and the tile's own hold repair makes its
+internal path at least 28 ps plus the register's hold time.
+
+Exceptions
+----------
+
+Each exception has its reason beside it in the SDC. There are no false paths
+for setup, and no clock groups.
+
+=====================================  ======================  ==================================
+Paths                                  Exception               Reason
+=====================================  ======================  ==================================
+ahb_clk to core_clk and back           max delay 741 ps,       bridge requests and acknowledges
+                                       no hold                 pass two-flop synchronizers, and
+                                                               data are held across the handshake
+tck to core_clk and back               max delay 741 ps,       MBIST start and done pass
+                                       no hold                 synchronizers, results are held
+trst_n                                 max delay 741 ps,       asynchronous TAP reset in every
+                                       no hold                 mode
+core_rst_n, ahb_rst_n (func, mbist,    max delay 741 ps,       asserted asynchronously, released
+tap, impl)                             no hold                 through their synchronizers
+AHB ports (capture)                    multicycle 4 setup,     the tester holds the bus still
+                                       3 hold                  through an at-speed capture
+=====================================  ======================  ==================================
+
+Every bound on a crossing is one core period, the specification's largest
+``set_max_delay``, and is given with ``-ignore_clock_latency`` so that the
+wire and logic alone count.

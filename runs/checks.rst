@@ -1,0 +1,78 @@
+Project checks on the first netlists
+====================================
+
+The scripts in ``checks/`` measure the targets that the sign-off command leaves to the project: SLVT share, hold buffer area, tile utilization, channels between tiles, flat timing across both levels, the scan shift, BIST through the TAP and unknown control outputs after reset. Each make target (``make check-NAME``) prints one line ``CHECK NAME PASS|FAIL`` with its figures and exits non-zero on a failure. A missing input counts as a failure. By default the targets read the final layout of each level (``CHECK_STAGE=finish``). Flat timing reads the netlists and parasitics that the sign-off runs write.
+
+No level has reached the clock tree yet, so we ran the checks on the synthesized netlists and on the placement recorded in *First placement of both levels* with ``CHECK_STAGE=synth`` or ``place``. Every check was also run once on an input that must fail, to show that it does.
+
+Results on the current data
+---------------------------
+
+==============  ==============================  ======  ===================================================
+Check           Input                           Result  Figures
+==============  ==============================  ======  ===================================================
+check-slvt      synthesized netlists            PASS    tile 8.6% of 47,516 cells, top 11.7% of 39,368
+check-slvt      placed DEFs                     PASS    tile 11.4% of 50,934, top 12.9% of 45,886
+check-holdbuf   (no DEF after hold repair yet)  FAIL    cannot run
+check-util      placed tile DEF                 FAIL    63.6% against 68% +- 2, before the tree and routing
+check-channels  placed DEFs                     PASS    every channel 11.988 um
+check-flat      placed netlists                 FAIL    no parasitics, no clock tree
+check-scan      placed netlists                 PASS    36 chains, 4,454 shift cycles, every bit correct
+check-bist      synthesized and placed netlist  PASS    all 7 SRAMs done and passed 3.7 us after the start
+check-xprop     RTL and synthesized netlist     PASS    1,766 samples each, none unknown
+==============  ==============================  ======  ===================================================
+
+The scan trace of the placed netlists found chains of 1,251 to 1,252 flops in the tile (0.1% from the mean) and 2,218 to 2,219 in the top's own chains (0.0%), with four lockup latches in the tile and one at the top, each where the chain moves to another clock branch. Every flop is on a chain except the TAP's and the reset synchronizers'.
+
+Each check on a bad input
+-------------------------
+
+==============  ====================================================================  =========================================
+Check           Bad input                                                             Line
+==============  ====================================================================  =========================================
+check-slvt      tile netlist with 9,500 RVT cells renamed to SLVT                     ``CHECK slvt FAIL nbic_tile 28.6% of 47516``
+check-holdbuf   placed top, hold repaired at FF with ideal clocks and 40 ps margin    ``CHECK holdbuf FAIL nbic_top 10.01%``
+check-util      placed tile DEF                                                       ``CHECK util FAIL 63.6% (target 68% +- 2)``
+check-channels  an earlier placed top                                                 ``CHECK channels FAIL widest 12.096 um``
+check-flat      placed netlists with placement-estimated SPEF                         ``CHECK flat FAIL ... with 158 drivers unannotated``
+check-scan      tile netlist with one flop's scan enable tied low                     ``CHECK scan FAIL 8 of 36 chains shift wrongly``
+check-scan      tile netlist with a lockup latch replaced by a buffer                 ``CHECK scan FAIL structure of 36 chains, 1 problems``
+check-bist      bin bank model with bit 8 stuck at 1 at address 0x5A                  ``CHECK bist FAIL placed 2 of 7 SRAMs``
+check-xprop     tile RTL whose ``dout_valid`` resets and loads only with a sample     ``CHECK xprop FAIL rtl 1766 of 1766 samples unknown``
+==============  ====================================================================  =========================================
+
+The hold-repaired top put 10,791 hold buffers in, and the split shows where they went::
+
+  nets        buffers        um2    share
+  sram            146        8.9    0.12%
+  boundary         40        3.1    0.04%
+  scan           9839      689.9    9.03%
+  other           766       62.8    0.82%
+
+With ideal clocks every flop-to-flop scan connection looks short at FF, so this is no forecast of the real repair, but it shows that the scan nets are the ones to watch at the top.
+
+The earlier top placement had one channel of 12.096 um, between tiles 3 and 4, while the others were 11.988 um. The first placement has all seven at 11.988 um.
+
+With one flop's scan enable tied low, each copy of the tile loses chain 0, so chains 0, 4, 8 and so on up to 28 fail, and the first bit out of each is unknown::
+
+  chain 0: bit 0 out is x, expected 0
+  chain 4: bit 0 out is x, expected 0
+
+With the lockup latch of tile chain 0 replaced by a buffer, the shift still passes in zero-delay simulation, and only the structural trace sees it::
+
+  nbic_tile chain 0: no lockup latch before g_section[0].u_notch.u_zero.x0_re[10]$_SDFF_PP0_
+
+The stuck bit is seen by both bin banks, since they share the model, and each reports the failing address, as *Test logic* describes under March C-::
+
+  SRAM 4: done 1 pass 0 fail 1 address 5a
+  SRAM 5: done 1 pass 0 fail 1 address 5a
+
+The ``dout_valid`` fault is the gated-reset case R1 of the design review. With ``din_valid`` low through reset the register never loads, and every sample after reset reads ``dout_valid xxxxxxxx``.
+
+What is not checked yet
+-----------------------
+
+- Flat timing has run only on placed netlists, once with no parasitics and once with SPEF estimated from placement. The second run annotated all eight tiles through ``read_spef -path``, but with no clock tree its figures (insertion 123 ns) mean nothing. The pass side of the check waits for routed data. The check fails where a loaded net has no parasitics, and the estimated SPEF left about 150 such drivers (mostly tie cells), so extracted SPEF must be seen to pass that.
+- The hold buffer split has only seen the repair above, not a repair after the clock tree.
+- Utilization and channels have not seen a final DEF.
+- The scan shift runs in zero-delay simulation, so it proves the connections and the polarity of every chain but not shift timing, which sign-off times in shift mode.
