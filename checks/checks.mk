@@ -1,0 +1,80 @@
+# Project checks of the targets that the sign-off command does not measure
+
+# Inputs, by default the final layout of each level
+CHECK_STAGE ?= finish
+CHECK_WORK ?= $(BUILD)/checks
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FLAT_TIMER ?= sta -no_init -no_splash -exit
+KIT_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
+check_def = $(BUILD)/$(1)/$(CHECK_STAGE).def
+tile_abstract = $(BUILD)/nbic_tile/views/nbic_tile.lef
+sram_models = $(sort $(wildcard rtl/macros/*.sv))
+
+# The simulator's command line for netlists and kit cell models, from the tool setup
+export NETLIST_SIM
+
+# Targets
+SLVT_MAX_PCT := 28
+HOLD_BUFFER_MAX_PCT := 7
+TILE_UTIL_PCT := 68
+# The tile side moves in 1.08 um steps, about 1.4 points of utilization at a 105 um tile, and the cells
+# still grow by a few percent in the tree and route repairs after the side is fixed. We accept 2 points
+# either way, a step of the side plus that growth.
+TILE_UTIL_TOLERANCE := 2
+CHANNEL_MAX_UM := 12
+INSERTION_MAX_PS := 650
+SKEW_MAX_PS := 120
+CHAIN_BALANCE_PCT := 5
+
+.PHONY: checks check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop
+
+checks: check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop
+
+check-slvt:
+	@$(PYTHON) checks/vt_share.py --limit $(SLVT_MAX_PCT) \
+		nbic_tile=$(call check_netlist,nbic_tile) nbic_top=$(call check_netlist,nbic_top)
+
+check-holdbuf:
+	@$(PYTHON) checks/hold_buffers.py --limit $(HOLD_BUFFER_MAX_PCT) \
+		--block nbic_tile --lef $(tile_abstract) \
+		nbic_tile=$(call check_def,nbic_tile) nbic_top=$(call check_def,nbic_top)
+
+check-util:
+	@$(PYTHON) checks/utilization.py --target $(TILE_UTIL_PCT) --tolerance $(TILE_UTIL_TOLERANCE) \
+		$(call check_def,nbic_tile)
+
+check-channels:
+	@$(PYTHON) checks/channels.py --tiles 8 --limit $(CHANNEL_MAX_UM) \
+		$(call check_def,nbic_top) $(call check_def,nbic_tile)
+
+# Flat timing reads the netlists and parasitics of the sign-off runs of both levels.
+check-flat:
+	@$(PYTHON) checks/flat_timing.py --timer "$(FLAT_TIMER)" --lib-dir $(KIT_LIBS) \
+		--sdc constraints/nbic_top_func.sdc --corners SS FF --tiles 8 \
+		--insertion $(INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) \
+		--top-spef '$(SIGNOFF_OUT)/nbic_top/parasitics/{corner}.spef' \
+		--tile-spef '$(SIGNOFF_OUT)/nbic_tile/parasitics/{corner}.spef' \
+		--work $(CHECK_WORK)/flat \
+		$(SIGNOFF_OUT)/nbic_top/layout/final.v $(SIGNOFF_OUT)/nbic_tile/layout/final.v
+
+# The TAP's flops and the reset synchronizers run the test and stay off the chains.
+check-scan:
+	@$(PYTHON) checks/scan_chains.py --balance $(CHAIN_BALANCE_PCT) \
+		--tile-chains 4 --top-chains 36 --own-chains 4 \
+		--exempt '^u_tap\.|reset_sync\.(first|second)_stage' \
+		--work $(CHECK_WORK)/scan --bench checks/scan_tb.sv \
+		$(foreach model,$(sram_models),--model $(model)) \
+		$(call check_netlist,nbic_tile) $(call check_netlist,nbic_top)
+
+check-bist:
+	@$(PYTHON) checks/simulate.py --name bist --top nbic_bist_tb --label $(CHECK_STAGE) \
+		--work $(CHECK_WORK)/bist \
+		$(call check_netlist,nbic_tile) $(call check_netlist,nbic_top) $(sram_models) \
+		tb/nbic_jtag_driver.sv checks/bist_tb.sv
+
+check-xprop:
+	@$(PYTHON) checks/xprop.py --work $(CHECK_WORK)/xprop \
+		--rtl $(rtl.nbic_top) $(sram_models) \
+		--netlist $(BUILD)/nbic_tile/synth.v $(BUILD)/nbic_top/synth.v $(sram_models) \
+		--bench tb/nbic_ahb_master.sv tb/nbic_jtag_driver.sv checks/xprop_tb.sv
