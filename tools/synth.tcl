@@ -30,9 +30,11 @@ if {$level eq "nbic_top"} {
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops go in during layout.
 set_dont_use {*DFFHQx4_* *DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# Vt mix
+# Vt mix and aim
 # SLVT twins count 8% larger than their LVT and RVT ones, which keeps them under the 28% cap.
-set_layout_estimate -figures {leak_price 0.08}
+# Paths are built for 0.86 of the period (637 ps at 741), because placement with scan flops and
+# real wires has cost about 85 ps over the estimate, and repair gains little once every path just meets.
+set_layout_estimate -figures {leak_price 0.08 aim 0.86}
 
 # Registers as written, for the scan swap and the register-by-register proofs
 set_design_rules -same_polarity
