@@ -68,17 +68,35 @@ synth-top: $(BUILD)/nbic_top/synth.v
 synth: synth-tile synth-top
 
 # Layout
+# The views and pictures are read after the stages, so their scripts stay out of the stamps.
+after_stages := %/views.tcl flow/picture.tcl
+stage_scripts.nbic_tile := $(filter-out $(after_stages),$(sort $(wildcard flow/tile/*.tcl flow/*.tcl)))
+stage_scripts.nbic_top := $(filter-out $(after_stages),$(sort $(wildcard flow/top/*.tcl flow/*.tcl)))
+
 # $(1) level, $(2) stage, $(3) the stage before it
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).stamp FORCE
-	$$(call stamp,$$< $$(sort $$(wildcard $(flow.$(1))/*.tcl flow/*.tcl)) $$(sdc.$(1)) tools/stage.tcl tools/tools.mk,$$(words.$(1)))
+	$$(call stamp,$$< $$(stage_scripts.$(1)) $$(sdc.$(1)) tools/stage.tcl tools/tools.mk,$$(words.$(1)))
 
-$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).stamp $(call output,$(1),$(3)) $(if $(filter nbic_top-floorplan,$(1)-$(2)),$(call output,nbic_tile,$(last.nbic_tile)))
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).stamp $(call output,$(1),$(3)) $(if $(filter nbic_top-floorplan,$(1)-$(2)),$(tile_views))
 	$$(call place_route,$(1),$(BUILD)/$(1),$(flow.$(1))/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 
 $(2)-$(short.$(1)): $(BUILD)/$(1)/$(2).def
 .PHONY: $(2)-$(short.$(1))
 endef
+
+# Abstract and timing views of the tile's last stage, which the top is laid out with.
+# Each corner is written in a session of its own, since with several loaded every view takes the slow corner's clock arcs.
+view_dir := $(BUILD)/nbic_tile/views
+tile_views := $(view_dir)/nbic_tile.lef $(foreach corner,slow typical fast,$(view_dir)/nbic_tile_$(corner).lib)
+
+$(tile_views) &: $(call output,nbic_tile,$(last.nbic_tile)) flow/tile/views.tcl constraints/nbic_tile_view.sdc constraints/nbic_tile.sdc
+	CORNER=SS $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_slow.log)
+	CORNER=TT $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_typical.log)
+	CORNER=FF $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_fast.log)
+
+views-tile: $(tile_views)
+.PHONY: views-tile
 
 $(foreach level,$(LEVELS),$(eval previous := synth)$(foreach stage,$(stages.$(level)),$(eval $(call stage_rules,$(level),$(stage),$(previous)))$(eval previous := $(stage))))
 
@@ -105,6 +123,19 @@ bench: bench-tile bench-top
 # Floorplan and scan targets of the placed layouts
 floorplan-check: $(call placed,nbic_tile) $(call placed,nbic_top)
 	$(PYTHON) flow/check_floorplan.py --build $(BUILD)
+
+# Pictures of the placed layouts for the run records
+# The viewer draws at 0.15 um a pixel, so that small cells show, and the picture is scaled down after.
+picture_width.nbic_tile := 560
+picture_width.nbic_top := 1400
+
+runs/place-%.png: $(BUILD)/%/place.def flow/picture.tcl
+	PICTURE_STAGE=place RESULTS=$(BUILD)/$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
+	convert $(BUILD)/$*/place.png -resize $(picture_width.$*) $@
+
+pictures: runs/place-nbic_tile.png runs/place-nbic_top.png
+.PHONY: pictures
 
 # Equivalence of the last netlist of the flow with the RTL
 netlist = $(if $(filter synth,$(last.$(1))),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(last.$(1)).v)

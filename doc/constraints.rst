@@ -149,6 +149,14 @@ AHB ports (capture)                    multicycle 4 setup,     the tester holds 
                                        3 hold                  through an at-speed capture
 =====================================  ======================  ==================================
 
+The multicycle on the AHB ports in capture rests on the tester holding the
+bus still through the launch and capture pulses. No bench assertion or proof
+covers that yet, so it stands in ``signoff/pending``. A 1.25 ns budget
+against core_clk cannot fit in one 741 ps cycle. Timing the ports against a
+virtual tester clock at the shift period does not help either, because the
+timer then checks the closest pair of edges of two clocks whose periods
+(10,000 and 741 ps) share no common factor.
+
 Every bound on a crossing is one core period, the specification's largest
 ``set_max_delay``, and is given with ``-ignore_clock_latency`` so that the
 wire and logic alone count.

@@ -6,7 +6,7 @@ The canceller is laid out in two levels. The tile ``nbic_tile`` is a square bloc
 Sizes
 -----
 
-Every size follows from the synthesized cell area, so that a change of the netlist or of ``NOTCHES`` carries through the floorplan by itself. The figures below are those of the present netlists (``NOTCHES`` = 1, 47,363 tile cells and 39,383 top cells).
+Every size follows from the synthesized cell area, so that a change of the netlist or of ``NOTCHES`` carries through the floorplan by itself. The figures below are those of the present netlists (``NOTCHES`` = 1, 47,788 tile cells and 44,107 top cells).
 
 Tile side
 ~~~~~~~~~
@@ -18,12 +18,12 @@ The tile core is sized for a final cell area of 68% of the core. Scan flops are 
 and add a margin of 1.08 um on each side for the pins.
 
 =====================================  ==============
-Synthesized cell area                  6,281 um2
-After the scan swap (5,005 flops)      6,646 um2
-Expected final area (x 1.12)           7,443 um2
-Core side                              104.76 um
-Tile side T                            106.92 um
-Placed utilization (first run)         63.6%
+Synthesized cell area                  6,610 um2
+After the scan swap (5,776 flops)      7,031 um2
+Expected final area (x 1.12)           7,874 um2
+Core side                              108.00 um
+Tile side T                            110.16 um
+Placed utilization                     63.4%
 =====================================  ==============
 
 Top outline
@@ -36,11 +36,11 @@ The die width is eight tiles, seven channels and two side margins, and the heigh
 The channels are 12 um wide at most. We place the tiles on a pitch rounded down to 0.108 um, which makes each channel 11.988 um. The strip below the tiles must hold the 42 um SRAMs with their 2.16 um halos and at least 10.8 um of rows under them, so its height is at least 57.12 um. The side margin m is the larger of 5.4 um and the margin that gives the strip that height. The tiles end 5.4 um below the north edge, where the output ports get their buffers.
 
 =====================================  ==============
-Tile row (8 T + 7 c)                   939.3 um
-Side margin m                          5.4 um
-Die (W x H)                            950.40 x 172.80 um
-Tile row, bottom edge                  60.48 um
-Strip height (core edge to halo)       57.24 um
+Tile row (8 T + 7 c)                   965.2 um
+Side margin m                          5.52 um
+Die (W x H)                            976.32 x 178.20 um
+Tile row, bottom edge                  62.64 um
+Strip height (core edge to halo)       59.40 um
 =====================================  ==============
 
 With a larger tile the strip grows faster than it needs to, since H grows with 8T / 5.5 while the tile takes only T of it. With a smaller tile the side margins widen to keep the strip at its least height.
@@ -66,7 +66,9 @@ The sample outputs sit straight above the sample inputs, and the top's pins of c
 Top
 ---
 
-The tiles are placed at R0. The SRAMs are spread evenly over the middle half of the strip, under tiles 2 to 5, with their tops 2.16 um below the tile halo. All their pins are on one edge (M4, at the left in R0), and that edge faces the centre of the die. The four on the west side (capture banks 0 and 1, bin bank 0 and the delay line) are therefore mirrored (MY), and the three on the east side (bin bank 1, capture banks 2 and 3) are at R0. The monitor logic fills the space between the two groups. Spread this way, each SRAM lies under a bump column of its own (on the present die, seven of the 19 columns).
+The tiles are placed at R0. The SRAMs are spread evenly over the middle half of the strip, under tiles 2 to 5, with their tops 2.16 um below the tile halo. All their pins are on one edge (M4, at the left in R0), and that edge faces the centre of the die. The four on the west side (capture banks 0 and 1, bin bank 0 and the delay line) are therefore mirrored (MY), and the three on the east side (bin bank 1, capture banks 2 and 3) are at R0. The monitor logic fills the space between the two groups. Spread this way, each SRAM lies under a bump column of its own (on the present die, seven of the 20 columns).
+
+Two kinds of unit are held in placement regions, which the floorplan finds by instance name. Each tile's bus stage (``g_tile[k].u_bus_stage``) sits in a band along the top of the strip, under the span of tile k's control pins, so that the tile's control inputs come straight from registers beside them. The band is as deep as the stage's registers need at a density of 0.5, and it is split where an SRAM's halo reaches up to the tile row. Each March engine sits in a column beside the pin edge of its own SRAM, outside the halo, together with the registers of that SRAM's wrapper, so that BIST and the registered read data stay within a few microns of the macro pins. For example, capture bank 0 is mirrored with its pins facing east, so ``u_mbist_ctrl.g_capture[0].u_march`` and ``g_capture[0].u_bank`` are placed in a column on its east side.
 
 Row pieces shorter than 14 um get no tap cell, so the floorplan drops them. This empties the channels between the tiles and any side margin under 14 um.
 
@@ -99,7 +101,7 @@ M9       vertical    1.6 um    100 um      three straps under each bump, top sup
 
 Each pitch holds one VDD and one VSS strap. The tile's M6 straps reach its edges and are its supply pins, and the top's M7 straps cross them with vias at every crossing, so every tile is fed along its whole height. The SRAMs join the M5 straps at their M4 supply pins.
 
-The bumps lie on a 50 um grid that starts 25 um in from the lower left corner. Bump columns alternate between VDD and VSS, so the bumps of one net are 100 um apart along a row and 50 um apart along a column. On the present die there are 19 columns and 3 rows, which is 30 VDD and 27 VSS bumps, or about 5,800 um2 per bump of each net. Under each 16 um bump pad run three M9 straps of that column's net. The floorplan writes the feed points (three a bump, one on each strap at the bump's centre line) to ``reports/power_sources.toml`` for the IR-drop analysis of the top.
+The bumps lie on a 50 um grid that starts 25 um in from the lower left corner. Bump columns alternate between VDD and VSS, so the bumps of one net are 100 um apart along a row and 50 um apart along a column. On the present die there are 20 columns and 4 rows, which is 40 VDD and 40 VSS bumps, or about 4,350 um2 per bump of each net. Under each 16 um bump pad run three M9 straps of that column's net. The floorplan writes the feed points (three a bump, one on each strap at the bump's centre line) to ``reports/power_sources.toml`` for the IR-drop analysis of the top.
 
 Vias between M6 and M7 are placed on a 0.078 um cut pitch, and between M8 and M9 on 0.114 um, because the default via arrays break the kit's cut spacing rules there.
 
@@ -112,7 +114,7 @@ After global placement the flops are stitched into four chains per level, in pla
 
 1. The flops are split into four bands of equal count. Tile chains run north and south in four bands side by side, since their ports are on the south edge. Top chains run east and west in four bands one over the other, since their ports are on the west edge.
 2. Within a band the flops are grouped by clock branch, which is the nearest clock gate and the clock root (a port, or the fabric clock multiplexer).
-3. Each group is stitched out along one half of the band and back along the other, so that a chain ends near its own ports.
+3. Each group is stitched out along one half of the band and back along the other, so that it starts and ends at its own end nearest the chain's ports. The group that reaches nearest the ports opens and closes the chain, and the other groups are stitched in at its far turn. The flops of that group nearest the ports are moved to the two ends of the chain, because a half of the band can be empty near the ports (at the top's west end, for example).
 4. A DLLx1 lockup latch, clocked by the launching flop's clock, is inserted wherever two consecutive flops belong to different branches.
 5. A chain that would end on a synchronizer's first stage ends on another flop instead.
 

@@ -2,9 +2,14 @@
 
 source [file dirname [info script]]/common.tcl
 
-foreach stage {finish route cts place floorplan} {
-  if {[file exists $build_dir/$stage.def]} {
-    break
+# The stage named by PICTURE_STAGE, else the latest one saved
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+} else {
+  foreach stage {finish route cts place floorplan} {
+    if {[file exists $build_dir/$stage.def]} {
+      break
+    }
   }
 }
 

@@ -81,6 +81,25 @@ proc order_branch {registers long_axis direction} {
   return [concat $outward $inward]
 }
 
+# Position in a chain of the register of one branch that lies nearest a pin
+proc nearest_register {order branch pin_box} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach register $order {
+    lassign $register inst x y register_branch
+    if {$register_branch eq $branch} {
+      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -191,14 +210,32 @@ proc stitch_scan_chains {chain_ports long_axis first_stage_pattern lockup_cell r
     set direction [expr {$pin_long <= $middle ? 1 : -1}]
 
     # Branches one after the other, so that lockups sit only between them
+    # Each branch starts and ends at its own end nearest the ports. The branch that reaches
+    # nearest them opens and closes the chain, and the others hang in at its far turn.
     set branches [dict create]
     foreach register $band {
       dict lappend branches [lindex $register 3] $register
     }
-    set order {}
+    set reaches {}
     foreach branch [lsort [dict keys $branches]] {
-      lappend order {*}[order_branch [dict get $branches $branch] $long_axis $direction]
+      set distances [lmap register [dict get $branches $branch] {expr {abs([lindex $register $long_index] - $pin_long)}}]
+      lappend reaches [list $branch [tcl::mathfunc::min {*}$distances]]
     }
+    set reaches [lsort -integer -index 1 $reaches]
+    set nearest [order_branch [dict get $branches [lindex $reaches 0 0]] $long_axis $direction]
+    set turn [expr {[llength $nearest] / 2}]
+    set order [lrange $nearest 0 [expr {$turn - 1}]]
+    foreach reach [lrange $reaches 1 end] {
+      lappend order {*}[order_branch [dict get $branches [lindex $reach 0]] $long_axis $direction]
+    }
+    lappend order {*}[lrange $nearest $turn end]
+
+    # The chain opens and closes on the flops of its first and last branch that lie nearest its
+    # ports, since the serpentine can end a branch far along the band where its half is empty.
+    set index [nearest_register $order [lindex $order end 3] $pin_box]
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    set index [nearest_register [lrange $order 0 end-1] [lindex $order 0 3] $pin_box]
+    set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
 
     # No chain ends on a synchronizer's first stage
     set end [expr {[llength $order] - 1}]

@@ -7,3 +7,15 @@ place-tile-first,place,-174.5,-164447,,,,6975.3
 place-top-chains-north-south,place,-422.1,-69159,,,,7141.6
 place-top-chains-east-west,place,-173.7,-50750,,,,7191.6
 place-top-first,place,-142.3,-41489,,,,7094.7
+synthesis-tile-aim-1,synthesis,-85.4,-22560,,,,6561.1
+synthesis-tile-aim-0.86,synthesis,-13.7,-19,,,,6609.5
+synthesis-top-aim-1,synthesis,-139.7,-10622,,,,10257.2
+synthesis-top-aim-0.86,synthesis,4.4,0,,,,10406.1
+place-tile-default-price,place,-72.4,-12167,,,,7287.9
+place-tile-period-price,place,-18.9,-19,,,,7460.8
+place-tile-chain-order,place,15.6,0,,,,7457.3
+place-tile-slvt-cap,place,15.7,0,,,,7457.3
+place-tile-scan-ends,place,8.0,0,,,,7391.5
+place-top-regions,place,-222.2,-10869,,,,8693.9
+place-top-power-recovery,place,-249.5,-28986,,,,8601.6
+place-top-scan-ends,place,-141.7,-6801,,,,8703.3

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/tile/settings.tcl
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/vt_cap.tcl
 
 read_kit_lef
 read_kit_liberty $corner
@@ -24,6 +25,7 @@ repair_design
 detailed_placement
 
 repair_timing -setup
+cap_slvt_share $slvt_cap
 detailed_placement
 optimize_mirroring
 check_placement

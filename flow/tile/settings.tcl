@@ -31,6 +31,8 @@ set tap_distance 20
 # Placement
 set placement_density 0.68
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+# SLVT share after repair, three points under the target to leave room for the tree and hold repair
+set slvt_cap 0.25
 
 # Scan
 set scan_chains 4

@@ -1,4 +1,4 @@
-# nbic_top floorplan: outline, tiles, SRAMs, scan flops, pins, taps and grid
+# nbic_top floorplan: outline, tiles, SRAMs, scan flops, regions, pins, taps and grid
 
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
@@ -52,6 +52,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 source $flow_dir/top/macros.tcl
 
 swap_scan_flops $scan_exclude
+
+source $flow_dir/top/regions.tcl
 
 source $flow_dir/top/pins.tcl
 

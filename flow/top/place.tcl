@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/vt_cap.tcl
 
 set tile_views $build_dir/../$tile_cell/views
 read_kit_lef
@@ -27,6 +28,7 @@ repair_design
 detailed_placement
 
 repair_timing -setup
+cap_slvt_share $slvt_cap
 detailed_placement
 optimize_mirroring
 check_placement

@@ -21,6 +21,19 @@ set clock_layers M4-M7
 set west_srams {g_capture[0].u_bank.u_ram g_capture[1].u_bank.u_ram g_bin[0].u_bank.u_ram u_delay_line.u_ram}
 set east_srams {g_bin[1].u_bank.u_ram g_capture[2].u_bank.u_ram g_capture[3].u_bank.u_ram}
 
+# Regions
+set region_density 0.5
+set control_span {0.60 0.94}
+set march_engines {
+  u_mbist_ctrl.g_capture[0].u_march g_capture[0].u_bank
+  u_mbist_ctrl.g_capture[1].u_march g_capture[1].u_bank
+  u_mbist_ctrl.g_capture[2].u_march g_capture[2].u_bank
+  u_mbist_ctrl.g_capture[3].u_march g_capture[3].u_bank
+  u_mbist_ctrl.g_bin[0].u_march g_bin[0].u_bank
+  u_mbist_ctrl.g_bin[1].u_march g_bin[1].u_bank
+  u_mbist_ctrl.u_delay_march u_delay_line
+}
+
 # Pins
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
@@ -47,6 +60,8 @@ set tap_distance 20
 # Placement
 set placement_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+# SLVT share after repair, three points under the target to leave room for the tree and hold repair
+set slvt_cap 0.25
 
 # Scan
 set scan_chains 4
