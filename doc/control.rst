@@ -276,12 +276,14 @@ cycle, whether or not they want the same tile. The order is fixed, and neither
 requester can hold the other off for longer than one transfer, because each must
 see its acknowledge before it asks again.
 
-The request fields (``ctl_write``, ``ctl_addr``, ``ctl_wdata``) come from one
-register in the arbiter, and each tile bus has its own request flop there. Every
-bus then passes through a ``nbic_tile_bus_stage`` beside its tile, which
-registers the request strobe and the fields on the way out and the acknowledge
-and read data on the way back. The fields of a stage load only with its own
-request, so a tile's inputs do not toggle while other tiles are addressed.
+Each tile bus has its own request flop and its own copy of the request fields
+(``ctl_write``, ``ctl_addr``, ``ctl_wdata``) in the arbiter, loaded only when a
+request goes to that tile. One shared copy would have to reach all eight tiles
+across the whole strip in one cycle, and in the second placement it missed by up
+to 64 ps. Every bus then passes through a ``nbic_tile_bus_stage`` beside its
+tile, which registers the request strobe and the fields on the way out and the
+acknowledge and read data on the way back. The fields of a stage load only with
+its own request, so a tile's inputs do not toggle while other tiles are addressed.
 
 The stages are there for the floorplan. The arbiter sits in the middle of the
 strip and tile 0 and tile 7 are about 400 um away, while the tile's own port
@@ -295,7 +297,12 @@ At the tile's pins nothing changes, and the acknowledge still comes three cycles
 after the request. The arbiter sees it two cycles later, five cycles after its own
 request. Because one request leaves per cycle and every round trip is the same
 length for every tile, at most one acknowledge arrives per cycle, and one
-register takes the read data for both requesters. A software transfer to an idle
+register takes the read data for both requesters. A bus stage returns zero read
+data in every cycle without an acknowledge, so this register is a plain OR of the
+eight stages and loads every cycle. The requesters take its value only in the
+cycle of their acknowledge. We chose this over letting the acknowledges select
+the data, because the acknowledges of tiles 0 and 7 arrive after about 420 um of
+wire and then had to enable 32 flops in the same cycle, which missed by 142 ps. A software transfer to an idle
 tile takes eight core cycles from the core side of the bridge to its acknowledge.
 After the core reset the arbiter issues no request for 16 cycles, and the tiles
 leave reset four cycles after the top. The stages reset with the top, so a

@@ -196,6 +196,10 @@ MBIST entry and exit
      - drop ``mbist_active``, ``mbist_req`` and ``freeze``, one cycle later
      -
 
+The sequencer holds one ``bist_sel`` flop for each wrapper, in the SRAM order of the status
+register, and all seven change in the same cycle. Each copy drives only the multiplexers of its
+own SRAM, which lie up to 400 um from the others.
+
 While ``mbist_active`` is high, AHB reads of SRAM-backed windows get an ERROR response. After
 ``mbist_req`` falls the monitor starts a fresh burst and a fresh accumulation, and the allocator
 acts again only on the next completed accumulation. A core reset during a run ends it at once

@@ -25,7 +25,10 @@ module mbist_tb;
   logic mbist_idle;
   logic freeze;
   logic frozen;
+  logic [6:0] bist_sel_copy;
   logic bist_sel;
+
+  assign bist_sel = bist_sel_copy[0];
 
   logic [3:0] capture_bist_ce;
   logic [3:0] capture_bist_we;
@@ -78,7 +81,7 @@ module mbist_tb;
     .mbist_idle(mbist_idle),
     .freeze(freeze),
     .frozen(frozen),
-    .bist_sel(bist_sel),
+    .bist_sel(bist_sel_copy),
     .capture_bist_ce(capture_bist_ce),
     .capture_bist_we(capture_bist_we),
     .capture_bist_addr(capture_bist_addr),
@@ -105,7 +108,7 @@ module mbist_tb;
       .func_addr(8'd0),
       .func_wdata(64'd0),
       .func_rdata(func_rdata),
-      .bist_sel(bist_sel),
+      .bist_sel(bist_sel_copy[i]),
       .bist_ce(capture_bist_ce[i]),
       .bist_we(capture_bist_we[i]),
       .bist_addr(capture_bist_addr[i]),
@@ -123,7 +126,7 @@ module mbist_tb;
       .func_addr(8'd0),
       .func_wdata(32'd0),
       .func_rdata(func_rdata),
-      .bist_sel(bist_sel),
+      .bist_sel(bist_sel_copy[4 + i]),
       .bist_ce(bin_bist_ce[i]),
       .bist_we(bin_bist_we[i]),
       .bist_addr(bin_bist_addr[i]),
@@ -141,7 +144,7 @@ module mbist_tb;
     .func_ren(1'b0),
     .func_raddr(6'd0),
     .func_rdata(delay_func_rdata),
-    .bist_sel(bist_sel),
+    .bist_sel(bist_sel_copy[6]),
     .bist_ce(delay_bist_ce),
     .bist_we(delay_bist_we),
     .bist_addr(delay_bist_addr),
@@ -186,6 +189,10 @@ module mbist_tb;
     if (core_rst_n) begin
     if (bist_sel && !(mbist_idle && frozen && mbist_active)) begin
       $display("ERROR bist_sel while the monitor or allocator is active");
+      errors++;
+    end
+    if (bist_sel_copy != {7{bist_sel}}) begin
+      $display("ERROR wrapper selects disagree: %b", bist_sel_copy);
       errors++;
     end
     if (!bist_sel_last && bist_sel && (idle_count <= idle_delay || frozen_count <= frozen_delay)) begin
