@@ -19,3 +19,9 @@ place-tile-scan-ends,place,8.0,0,,,,7391.5
 place-top-regions,place,-222.2,-10869,,,,8693.9
 place-top-power-recovery,place,-249.5,-28986,,,,8601.6
 place-top-scan-ends,place,-141.7,-6801,,,,8703.3
+place-top-copies-in-bands,place,-218.0,-14612,,,,9533.6
+place-top-copies-free,place,-189.5,-30094,,,,9364.2
+place-top-arbiter-centre,place,-444.7,-3033,,,,9447.3
+place-top-long-nets,place,-289.4,-525,,,,9366.5
+place-top-return-centre,place,-57.0,-453,,,,9377.7
+global-route-top-return-centre,global route,-393.1,-39226,,0,,9377.7

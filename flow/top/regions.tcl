@@ -1,4 +1,4 @@
-# nbic_top placement regions: each tile's bus stage under its control pins, each March engine at its SRAM
+# nbic_top placement regions: bus stages under their control pins, the arbiter at the centre, March engines at their SRAMs
 
 # Registers by name, gathered once
 set registers {}
@@ -30,6 +30,58 @@ proc area_of {insts} {
   return $area
 }
 
+# Registers under a prefix that reach the data inputs of the given instances through at most
+# a few gates, found by walking the netlist backwards from those inputs
+proc registers_feeding {targets prefix levels} {
+  set found [dict create]
+  set front $targets
+  for {set level 0} {$level <= $levels && [llength $front]} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {CLOCK POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            set name [plain_name $source]
+            if {[string first $prefix $name] == 0} {
+              dict set found $name $source
+            }
+          } else {
+            lappend next $source
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return [dict values $found]
+}
+
+# The union of instance lists, each instance once
+proc union_of {args} {
+  set seen [dict create]
+  foreach insts $args {
+    foreach inst $insts {
+      dict set seen [plain_name $inst] $inst
+    }
+  }
+  return [dict values $seen]
+}
+
 # One region and group from a list of boxes in microns
 proc make_region {name boxes insts} {
   global dbu
@@ -45,7 +97,7 @@ proc make_region {name boxes insts} {
   foreach inst $insts {
     $group addInst $inst
   }
-  puts [format "region %s: %d registers, %.1f um2 in %d boxes" $name [llength $insts] [area_of $insts] [llength $boxes]]
+  puts [format "region %s: %d instances, %.1f um2 in %d boxes" $name [llength $insts] [area_of $insts] [llength $boxes]]
 }
 
 # SRAM outlines with their halos, as x ranges
@@ -86,6 +138,7 @@ proc free_parts {from to} {
 # A band along the top of the strip under the tile's control pins, deep enough for the stage's
 # registers at the region density, and split around any SRAM below it.
 set row_height 0.27
+set band_bottom $strip_top
 for {set index 0} {$index < $tiles} {incr index} {
   set insts [registers_under "g_tile\[$index\].u_bus_stage."]
   lassign $control_span from to
@@ -101,10 +154,39 @@ for {set index 0} {$index < $tiles} {incr index} {
     lappend boxes [list [lindex $part 0] [expr {$strip_top - $depth}] [lindex $part 1] $strip_top]
   }
   make_region "bus_stage_$index" $boxes $insts
+  set band_bottom [expr {min($band_bottom, $strip_top - $depth)}]
 }
 
+# Tile arbiter
+# The arbiter, its per-tile request copies and its return register sit at the centre of the strip,
+# just below the bands. The grant takes most of a cycle in logic before it reaches the copies, so the
+# copies stay beside it, and the wire to each tile goes on the register-to-register path behind them.
+# The gates of the return OR are held there too, so that every tile's read data runs straight to the
+# centre. Left free, one of them was placed at the west end and tile 7's data crossed the die twice.
+set insts [registers_under $arbiter_prefix]
+set return_data [get_pins -of_objects [get_cells $return_registers] -filter "lib_pin_name == D"]
+foreach cell [get_fanin -to $return_data -flat -only_cells] {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {![[$inst getMaster] isSequential]} {
+    lappend insts $inst
+  }
+}
+set centre [expr {$die_width / 2}]
+set parts [free_parts [expr {$centre - $arbiter_width / 2}] [expr {$centre + $arbiter_width / 2}]]
+set width 0.0
+foreach part $parts {
+  set width [expr {$width + [lindex $part 1] - [lindex $part 0]}]
+}
+set depth [expr {ceil([area_of $insts] / $region_density / $width / $row_height) * $row_height}]
+set boxes {}
+foreach part $parts {
+  lappend boxes [list [lindex $part 0] [expr {$band_bottom - $depth}] [lindex $part 1] $band_bottom]
+}
+make_region tile_arbiter $boxes $insts
+
 # March engines
-# Each engine and its wrapper's registers sit in a column beside the SRAM's pin edge, outside the halo.
+# Each engine and its wrapper's registers sit in a column beside the SRAM's pin edge, outside the halo,
+# together with the BIST select copy that switches that wrapper.
 foreach {engine wrapper} $march_engines {
   set ram [dict get $sram_by_name "$wrapper.u_ram"]
   set box [$ram getBBox]
@@ -123,7 +205,8 @@ foreach {engine wrapper} $march_engines {
   set bottom [expr {double([$box yMin]) / $dbu}]
   set top [expr {double([$box yMax]) / $dbu}]
 
-  set insts [concat [registers_under "$engine."] [registers_under "$wrapper."]]
+  set select [registers_feeding [list $ram] $mbist_prefix $feed_levels]
+  set insts [union_of [registers_under "$engine."] [registers_under "$wrapper."] $select]
   set width [expr {ceil([area_of $insts] / $region_density / ($top - $bottom) / 0.054) * 0.054}]
   if {$pin_x > ($left + $right) / 2} {
     set column [list [expr {$right + $sram_halo}] $bottom [expr {$right + $sram_halo + $width}] $top]

@@ -23,6 +23,11 @@ set east_srams {g_bin[1].u_bank.u_ram g_capture[2].u_bank.u_ram g_capture[3].u_b
 
 # Regions
 set region_density 0.5
+set feed_levels 3
+set mbist_prefix u_mbist_ctrl.
+set arbiter_prefix u_tile_arbiter.
+set arbiter_width 40.0
+set return_registers u_tile_arbiter.return_rdata*
 set control_span {0.60 0.94}
 set march_engines {
   u_mbist_ctrl.g_capture[0].u_march g_capture[0].u_bank
@@ -59,6 +64,9 @@ set tap_distance 20
 
 # Placement
 set placement_density 0.60
+set port_buffer BUFx12f_ASAP7_75t_SL
+set long_net_span 100.0
+set long_net_layers M6-M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 # SLVT share after repair, three points under the target to leave room for the tree and hold repair
 set slvt_cap 0.25
