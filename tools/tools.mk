@@ -17,6 +17,13 @@ place_route = LEVEL=$(1) RESULTS=$(2) STAGE_SCRIPT=$(3) NOTCHES=$(NOTCHES) \
 	laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(4) tools/stage.tcl \
 	> /dev/null || { tail -n 30 $(4); exit 1; }
 
+# Command lines that the project's checks read
+# Netlists run with the kit's cell models and no timing annotation, the RTL in four states.
+NETLIST_SIM = poppy sim --threads 2 --build-threads 2 -nospecify
+FOUR_STATE_SIM = poppy sim --threads 1
+FLAT_TIMER = laypnr -exit -no_splash -threads 2
+export NETLIST_SIM FOUR_STATE_SIM FLAT_TIMER
+
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads 2
 
