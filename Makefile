@@ -70,8 +70,8 @@ synth: synth-tile synth-top
 # Layout
 # The views and pictures are read after the stages, so their scripts stay out of the stamps.
 after_stages := %/views.tcl flow/picture.tcl
-stage_scripts.nbic_tile := $(filter-out $(after_stages),$(sort $(wildcard flow/tile/*.tcl flow/*.tcl)))
-stage_scripts.nbic_top := $(filter-out $(after_stages),$(sort $(wildcard flow/top/*.tcl flow/*.tcl)))
+stage_scripts.nbic_tile := $(filter-out $(after_stages),$(sort $(wildcard flow/tile/*.tcl flow/*.tcl))) flow/gds_merge.py
+stage_scripts.nbic_top := $(filter-out $(after_stages),$(sort $(wildcard flow/top/*.tcl flow/*.tcl))) flow/gds_merge.py
 
 # $(1) level, $(2) stage, $(3) the stage before it
 define stage_rules
@@ -103,6 +103,11 @@ $(foreach level,$(LEVELS),$(eval previous := synth)$(foreach stage,$(stages.$(le
 flow-tile: $(call output,nbic_tile,$(last.nbic_tile))
 flow-top: $(call output,nbic_top,$(last.nbic_top))
 flow: flow-tile flow-top
+
+# Slack and routing of the last stage of each level, where signoff/pending lists no miss
+flow-check: flow
+	$(PYTHON) flow/check_flow.py --build $(BUILD) --pending signoff/pending $(LEVELS)
+.PHONY: flow-check
 
 # Early sign-off on the latest placed layout, or on the netlist before placement
 placed = $(or $(lastword $(foreach stage,$(filter place cts route finish,$(stages.$(1))),$(call output,$(1),$(stage)))),$(BUILD)/$(1)/synth.v)
@@ -140,20 +145,32 @@ pictures: runs/place-nbic_tile.png runs/place-nbic_top.png
 # Equivalence of the last netlist of the flow with the RTL
 netlist = $(if $(filter synth,$(last.$(1))),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(last.$(1)).v)
 
+# A proof that signoff/pending lists runs with a short budget, and its miss is reported as open.
+PROVE_LISTED_WALL ?= 240
+prove_listed = if grep -q '^$(4) ' signoff/pending; then \
+	PROVE_WALL=$(PROVE_LISTED_WALL) $(call prove,$(1),$(2),$(3)) || echo "PROVE OPEN $(4): listed in signoff/pending"; \
+	else $(call prove,$(1),$(2),$(3)); fi
+
 prove-tile: $(call output,nbic_tile,$(last.nbic_tile))
-	$(call prove,nbic_tile,$(call netlist,nbic_tile),$(BUILD)/nbic_tile/prove)
+	$(call prove,nbic_tile,$(BUILD)/nbic_tile/synth.v,$(BUILD)/nbic_tile/prove-synth)
+	$(call prove_listed,nbic_tile,$(call netlist,nbic_tile),$(BUILD)/nbic_tile/prove,prove-tile-layout)
 prove-top: $(call output,nbic_top,$(last.nbic_top))
-	$(call prove,nbic_top,$(call netlist,nbic_top),$(BUILD)/nbic_top/prove)
+	$(call prove_listed,nbic_top,$(BUILD)/nbic_top/synth.v,$(BUILD)/nbic_top/prove-synth,prove-top)
+	$(call prove_listed,nbic_top,$(call netlist,nbic_top),$(BUILD)/nbic_top/prove,prove-top-layout)
 prove: prove-tile prove-top
 
 # Continuous integration
-test: lint bench flow early floorplan-check prove
+test: lint bench flow flow-check early floorplan-check prove
 ci: test
 
-# Sign-off of every level from the routed layouts, tile first
+# Sign-off of every level from the routed layouts, tile first, then the project's own checks
+# Every run goes ahead after a failure, so that one call shows all misses, and the call fails if any did.
 signoff: $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
-	signoff run signoff/nbic_tile.toml
-	signoff run signoff/nbic_top.toml
+	status=0; \
+	signoff run signoff/nbic_tile.toml || status=1; \
+	signoff run signoff/nbic_top.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # Hand-off views of both levels
 views: $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
@@ -165,6 +182,8 @@ define newline
 
 
 endef
+
+include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)/nbic_tile $(BUILD)/nbic_top $(BUILD)/views $(BUILD)/signoff

@@ -257,7 +257,8 @@ def trace_chains(report, netlist, chain_ports, first_stage_pattern):
             if previous is not None and previous[1] != branch:
                 if pending_lockup is None:
                     lockups_missing += 1
-                elif netlist.net_of.get((pending_lockup, "CLK")) != netlist.net_of.get((previous[0], "CLK")):
+                elif netlist.clock_branch(pending_lockup) != previous[1]:
+                    # Once the tree is built the latch may hang on another leaf buffer of the same branch.
                     lockups_missing += 1
             pending_lockup = None
             registers.append(inst)

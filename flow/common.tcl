@@ -30,21 +30,39 @@ proc read_kit_lef {} {
   }
 }
 
-proc read_kit_liberty {corner} {
+# With a scene name the libraries serve that scene only, as in a session of several corners.
+proc read_kit_liberty {corner {scene ""}} {
   global platform_dir sram_masters
   set lib_dir $platform_dir/lib/NLDM
+  set files {}
   foreach flavor {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
   }
 
   # The SRAMs have a typical view only, which serves every corner.
   foreach cell $sram_masters {
-    read_liberty $lib_dir/$cell.lib
+    lappend files $lib_dir/$cell.lib
   }
+
+  foreach file $files {
+    if {$scene eq ""} {
+      read_liberty $file
+    } else {
+      read_liberty -corner $scene $file
+    }
+  }
+}
+
+# Setup at SS and hold at SS and FF, for the stages from the clock tree on
+proc read_kit_corners {} {
+  set ::scenes {slow fast}
+  define_corners {*}$::scenes
+  read_kit_liberty SS slow
+  read_kit_liberty FF fast
 }
 
 # The hook lets the tool settings of the make include follow the constraints.
@@ -68,4 +86,28 @@ proc write_stage {stage} {
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
   write_verilog $build_dir/$stage.v
+}
+
+# GDS of a saved stage, streamed by KLayout with the cells' own layouts, and with those of the
+# blocks named in gds_blocks (the tile's in the top)
+proc write_gds_merged {stage {gds_blocks {}}} {
+  global platform_dir build_dir flow_dir sram_masters
+  set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+  set cells {}
+  foreach flavor {R L SL} {
+    lappend lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    lappend cells $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+  }
+  foreach cell $sram_masters {
+    lappend lefs $platform_dir/lef/$cell.lef
+  }
+  foreach {lef gds} $gds_blocks {
+    lappend lefs $lef
+    lappend cells $gds
+  }
+
+  # The kit ships no layout for the SRAM models, which stay black boxes in the GDS.
+  exec python3 $flow_dir/gds_merge.py --def $build_dir/$stage.def \
+    --tech $platform_dir/KLayout/asap7.lyt --lef {*}$lefs --gds {*}$cells \
+    --allow-empty [join $sram_masters |] --output $build_dir/$stage.gds >@ stdout 2>@ stderr
 }

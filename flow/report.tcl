@@ -81,6 +81,25 @@ set lines [list \
   [format "macro_area_um2 %.1f" $macro_area] \
   [format "core_area_um2 %.1f" $core_area] \
   [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
+# Each corner, and the clock arrival at the registers once the tree is built
+if {[info exists ::scenes]} {
+  foreach scene $::scenes {
+    lappend lines [format "setup_wns_ps_%s %.1f" $scene [worst_slack -max -corner $scene]]
+    lappend lines [format "setup_tns_ps_%s %.1f" $scene [total_negative_slack -max -corner $scene]]
+    lappend lines [format "hold_wns_ps_%s %.1f" $scene [worst_slack -min -corner $scene]]
+    lappend lines [format "hold_tns_ps_%s %.1f" $scene [total_negative_slack -min -corner $scene]]
+  }
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  dict for {scene pins} [::clock_arrival::sinks core_clk] {
+    set arrivals [dict values $pins]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    lappend lines [format "insertion_ps_%s %.1f" $scene $latest]
+    lappend lines [format "skew_ps_%s %.1f" $scene [expr {$latest - $earliest}]]
+  }
+}
+
 set metrics [open $report_dir/${stage}_metrics.txt w]
 puts $metrics [join $lines \n]
 close $metrics

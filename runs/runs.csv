@@ -25,3 +25,14 @@ place-top-arbiter-centre,place,-444.7,-3033,,,,9447.3
 place-top-long-nets,place,-289.4,-525,,,,9366.5
 place-top-return-centre,place,-57.0,-453,,,,9377.7
 global-route-top-return-centre,global route,-393.1,-39226,,0,,9377.7
+cts-tile-hold-first,cts,0.1,0,-16.3,,,7462.3
+cts-tile-hold-setup-order,cts,-8.1,-8,0.0,,,7416.1
+route-tile-side-110,route,1.0,0,0.7,0,0,7420.3
+route-tile-side-107,route,1.0,0,-2.6,0,0,7381.1
+route-tile-port-buffers,route,2.7,0,-3.3,0,0,7597.4
+place-top-split-polyphase,place,4.1,0,,,,9787.3
+global-route-top-layer-values,global route,-82.7,-1832,,0,,9787.3
+global-route-top-layer-values-repaired,global route,-15.9,-50,,0,,10592.2
+place-top-rules-at-placement,place,0.3,0,,,,9284.0
+global-route-top-rules-at-placement,global route,-124.2,-4839,,0,,9284.0
+global-route-top-rules-at-placement-repaired,global route,-50.8,-530,,0,,10592.3

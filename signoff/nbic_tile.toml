@@ -68,3 +68,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in during layout"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, put in by the scan stitching where a chain passes from one clock branch to another"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no asynchronous reset or divided clock for test mode to bypass, and keeps the port so that every chain's tile has the port list of the plan"

@@ -3,7 +3,7 @@
 # Floorplan
 set design nbic_tile
 set final_utilization 0.68
-set growth_after_placement 0.12
+set growth_after_placement 0.055
 set core_margin 1.08
 set side_step 1.08
 set site asap7sc7p5t
@@ -40,3 +40,25 @@ set scan_axis y
 set scan_exclude {}
 set first_stage_pattern *first_stage*
 set lockup_cell DLLx1_ASAP7_75t_R
+
+# Clock tree
+# Clock wires are estimated on M5, where the router takes them, not at the platform's average
+# of all layers, which is 2.7 times as resistive.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_slew 60
+set clock_skew 25
+
+# Hold repair
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 0
+
+# Routing
+set extraction_rules $platform_dir/rcx_patterns.rules
+set route_time_limit 2400
+# Sign-off's extraction read a scan input path 0.1 ps worse than the router's, so repair keeps 2 ps in hand.
+set routed_setup_margin 2
+
+# Finish
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

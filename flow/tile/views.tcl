@@ -20,7 +20,13 @@ read_constraints $project_dir/constraints/${design}_view.sdc
 if {$stage ni {floorplan place}} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Routed wires are extracted, and earlier ones estimated.
+if {$stage in {finish route}} {
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,48 @@
+# nbic_tile global and detailed routing, with repair on the routes
+
+source [file dirname [info script]]/../common.tcl
+source $flow_dir/tile/settings.tcl
+
+set ::clock_tree_built 1
+read_kit_lef
+read_kit_corners
+read_stage cts
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+set_extraction_rules_file $extraction_rules
+
+# Global route, which stops on overflow
+global_route -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set report_stage global_route
+source $flow_dir/report.tcl
+
+# Detailed route and repair on extracted wires
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_time_limit $route_time_limit
+unset_dont_use $hold_cells
+repair_routed_timing -setup_margin $routed_setup_margin -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -output_drc $report_dir/route_drc.rpt]
+set_dont_use $hold_cells
+set markers [finish_route]
+check_placement
+
+write_stage route
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set report_stage route
+source $flow_dir/report.tcl
+set drc [open $report_dir/route_metrics.txt a]
+puts $drc "router_violations $markers"
+puts $drc "wiring_faults [check_wiring]"
+close $drc

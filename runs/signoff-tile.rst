@@ -1,0 +1,59 @@
+First sign-off of the routed tile
+=================================
+
+We ran ``signoff run signoff/nbic_tile.toml -j 8`` whole on the routed tile of ``route-tile.rst`` (side 106.92 um). It took 31 minutes on the shared machine and ended ``SIGNOFF FAIL``. The layout checks passed (placement, grid, routing, DRC, LVS, equivalence, the RTL proof, clocks, constraints and corners), and the excerpt is in ``signoff/nbic_tile-first.txt``.
+
+=========================  ==========  ========================================
+Figure                     Result      Limit
+=========================  ==========  ========================================
+Clock latency at SS        167 ps      650 ps with the top's share
+Clock skew                 12.5 ps     120 ps over both levels
+Port register skew         4.8 ps      30 ps from the mean
+Clock pin slew at TT       41.5 ps     60 ps
+Setup slack at SS          -0.07 ps    0
+Hold slack at FF           +5.6 ps     0
+Utilization                67.3%       68% in tiles
+=========================  ==========  ========================================
+
+Misses of the layout
+--------------------
+
+Three checks failed on the layout itself::
+
+  FAIL  structure    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+  FAIL  electrical   fail port_buffers: 48 ports meet logic with no buffer or pad between: ctl_req, din[0], din[10], ...
+  FAIL  slack        fail setup/func/SS: -7.4e-05 ns (at least 0), scan_in[2] to u_regs.u_float_in.group_q[0]$_DFF_P_/SI
+
+The tile has no logic that ``test_mode`` changes, so the port is now listed as an unread input with that reason. The port buffers that placement puts in were taken out by later repairs, because the router's sign-off aim leaves ports bare where the constraints describe their outside. Repair now keeps them. The setup miss of 0.07 ps is on a scan input whose path holds hold buffers for the -20 ps early arrival, and sign-off's extraction read it a little worse than the router's. Repair on the routed tile now keeps 2 ps in hand.
+
+Misses of the bench
+-------------------
+
+The bench, coverage, mutants, gate-level simulation, power and IR checks all failed in the bench runs, before any layout figure counts. The runs fail on the RTL and bench of the working tree, which were being changed at the time::
+
+  fail run/test=workload: %Error: tests/cases/bench_workload_plan.hex:14: $readmem file address beyond bounds of array
+  fail run/test=frontend: BENCH FAIL: chain 1 output 0 is 2335280185c7, model 2345280185c7
+  fail run/test=resets: BENCH FAIL: write acknowledged before a fabric reset left 00000000, not 0000a0c1 (at 4824000)
+
+Power and IR drop run the workload test, so neither has a figure yet. The record check wants a first row in ``runs/signoff.csv``, which a run with ``--record`` writes once the tile passes.
+
+After the fixes
+---------------
+
+We built the tile again with the port buffers kept and 2 ps of setup margin on the routes, and ran the three checks that had failed on the layout (``--only structure,slack,electrical,clocks``). Structure, electrical, slack and clocks then passed (``signoff/nbic_tile-layout-fixes.txt``), with setup slack +3.7 ps, hold slack +6.9 ps, clock latency 167 ps, skew 14.3 ps and a clock pin slew of 42 ps at TT. The kept buffers cost 216 um2 and raised the routed utilization to 69.2%, still within the 2 points that the utilization check allows.
+
+============================  ================  ================
+Figure                        First run         Port buffers
+============================  ================  ================
+Router setup WNS at SS        +1.0 ps           +2.7 ps
+Router hold WNS at FF         -2.6 ps           -3.3 ps
+Cells                         52,948            55,042
+Cell area                     7,381 um2         7,597 um2
+Utilization                   67.3%             69.2%
+SLVT share of cells           10.4%             22.7%
+Router violations             0                 0
+Sign-off slack                -0.07 ps          passes
+Sign-off electrical           48 ports bare     passes
+============================  ================  ================
+
+The router now reads one hold miss of 3.3 ps at FF on ``ctl_wdata[4]``, which sign-off's slack check does not see. The SLVT share rose with the extra repair and is still under the 28% limit. The whole run has not been repeated on this layout.
