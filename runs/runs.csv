@@ -36,3 +36,4 @@ global-route-top-layer-values-repaired,global route,-15.9,-50,,0,,10592.2
 place-top-rules-at-placement,place,0.3,0,,,,9284.0
 global-route-top-rules-at-placement,global route,-124.2,-4839,,0,,9284.0
 global-route-top-rules-at-placement-repaired,global route,-50.8,-530,,0,,10592.3
+cts-top-sram-own-buffer,cts,-131.9,-68320,0.0,,,10577.8
