@@ -56,8 +56,12 @@
     "plusargs": [
       "+test=workload",
       "+test=frontend",
+      "+test=xprop",
       "+test=resets",
-      "+test=spectrum"
+      "+test=spectrum",
+      "+test=mbist",
+      "+test=control",
+      "+test=allocator"
     ],
     "timescale": "1ns/1ps"
   },

@@ -47,7 +47,8 @@ First review
      - high
      - The TAP's flops reset asynchronously on trst_n. The MBIST start is
        synchronized into the core clock and acts only out of core reset.
-     - ``test=resets`` (random start, TCK held low through trst_n)
+     - ``test=resets`` (TCK held low through trst_n), ``test=xprop`` from a
+       random start, and the TAP unit bench
    * - R4
      - An endless bin sum wrapped after 256 bursts at full scale, and old
        peaks survived a chain reselect.
@@ -62,7 +63,8 @@ First review
      - high
      - 0.4% in the tile and 2.0% at the top, SRAMs spread under tiles 2 to 5,
        a denser top grid over the middle.
-     - Sign-off ``ir`` check at both levels (not yet run, see ``signoff/pending``)
+     - Sign-off ``ir`` check at both levels (not yet run with the workload,
+       see ``signoff/pending``)
    * - R6
      - A 10 ns TDO output delay against the rising edge of TCK left negative
        slack in every mode.
@@ -74,7 +76,8 @@ First review
        new write with OKAY.
      - medium
      - A tag bit travels with every bridge transfer and its acknowledge.
-     - ``test=resets`` (fabric reset in each cycle of a tile transfer)
+     - ``test=resets`` (fabric reset in each cycle of a tile transfer) and
+       the control unit bench
    * - R8
      - MBIST stopped the monitor but not the allocator, which seeded notches
        from March data.
@@ -91,7 +94,8 @@ First review
      - Software and the allocator could write the same notch in turn.
      - medium
      - An owner bit per notch, writes from the other requester refused.
-     - ``test=control`` (software write in every cycle of a seed)
+     - ``test=allocator`` (software writes around the allocator's seed
+       sequence)
    * - R11
      - 16 samples per cycle cannot be reached at the front-end's valid rate.
      - medium
@@ -109,7 +113,7 @@ First review
      - medium
      - The settings stay at twice each level's estimate and NOTCHES is chosen
        by the total.
-     - Size check at each level on the trial synthesis
+     - Size check at each level on the trial synthesis (the tile passed it)
 
 Second review
 -------------

@@ -11,19 +11,20 @@ Every size follows from the synthesized cell area, so that a change of the netli
 Tile side
 ~~~~~~~~~
 
-The tile core is sized for a final cell area of 68% of the core. Scan flops are larger than plain ones (SDFHx1 is 0.3645 um2 against 0.2916 um2 for DFFHQNx1), and placement repair, the clock tree and hold repair add about 12% more after placement. We therefore size the core as
+The tile core is sized for a final cell area of 68% of the core. Scan flops are larger than plain ones (SDFHx1 is 0.3645 um2 against 0.2916 um2 for DFFHQNx1), and placement repair, the clock tree and hold repair add about 5.5% more after placement (measured on the first routed tile, where
+a first guess of 12% left the routed tile at 63.6%). We therefore size the core as
 
-    core side = sqrt(scan area x 1.12 / 0.68), rounded up to 1.08 um (four rows)
+    core side = sqrt(scan area x 1.055 / 0.68), rounded up to 1.08 um (four rows)
 
 and add a margin of 1.08 um on each side for the pins.
 
 =====================================  ==============
 Synthesized cell area                  6,610 um2
 After the scan swap (5,776 flops)      7,031 um2
-Expected final area (x 1.12)           7,874 um2
-Core side                              108.00 um
-Tile side T                            110.16 um
-Placed utilization                     63.4%
+Expected final area (x 1.055)          7,418 um2
+Core side                              104.76 um
+Tile side T                            106.92 um
+Routed utilization                     69.2%
 =====================================  ==============
 
 Top outline
