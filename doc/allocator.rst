@@ -64,6 +64,9 @@ For a notch that is enabled and owned by the allocator, in this order:
 
 After both notches, the new peak seeds the lowest notch that was free when the round read it, with
 the same fields as a retune. A notch released in this round is free for the next round.
+The round uses the tile's own notch count from ``TILE_INFO``, so with one notch per tile that
+software has seeded, the round still reports its new peak in ``ALLOC_STATUS`` but writes nothing,
+and counts neither a seed nor a refusal.
 
 The power fields are 16-bit floating-point values whose upper six bits are the exponent, so a
 difference of 1,024 is a factor of two. A ``margin`` of 64 releases a notch whose depth is less than

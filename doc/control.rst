@@ -363,12 +363,20 @@ A write in flight at a core reset is lost with the rest of the core state, and
 the master gets ERROR unless the acknowledge had already arrived.
 
 The first cycle after a reset is the cycle after its synchronizer releases. An
-address phase in that cycle is decoded normally. After a fabric reset a core-side
-access in that cycle gets ERROR, because the synchronized ``core_quiet`` starts from
-0 and needs two cycles, and ``ID`` and ``RESET_STATUS`` answer with OKAY. After a
-core reset a core-side access gets ERROR for the two ``ahb_clk`` cycles in which
-``core_ready`` passes its synchronizer. From then on it is accepted and waits until
-the core side reports quiet.
+address phase in that cycle is decoded normally, and ``ID`` and ``RESET_STATUS``
+answer with OKAY. After either reset the fabric side of the bridge stays in its
+recovery state, and a core-side access gets ERROR, until it sees ``core_ready`` and
+the synchronized ``core_quiet`` both high and the acknowledge low.
+``RESET_STATUS.bridge_ready`` rises in the cycle after that. After a fabric reset
+this takes at least two ``ahb_clk`` cycles, because both synchronized bits start
+from 0. After a core reset it takes three or four, because ``core_ready`` needs two
+or three cycles to pass its synchronizer and ``core_quiet`` rises two ``core_clk``
+cycles after the core side releases and passes the same synchronizer.
+
+We do not accept an access on ``core_ready`` alone and let it wait for quiet. A
+write that started as the core reset began can end with ERROR late enough that the
+master's next access lands just after ``core_ready`` has risen, and it would then be
+taken while the core side has not yet shown that it is idle.
 
 Where requests meet
 -------------------

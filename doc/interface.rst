@@ -733,9 +733,9 @@ After the release, the first pair taken is the one on ``dinK`` at the seventh
 rising edge of ``core_clk`` after the pin rises (two synchronizer edges and
 four reset pipeline stages before the input register), or one edge later when
 the pin rises close to an edge. A core-side access gets ERROR until
-``RESET_STATUS`` reads 0x3, which happens two or three ``ahb_clk`` cycles after
-the release, and is then accepted and waits until the core side is quiet. A
-tile access also waits out the 16 cycles of the arbiter. A start pulse from the
+``RESET_STATUS`` reads 0x3, which happens three or four ``ahb_clk`` cycles
+after the release, once the bridge has seen the core side out of reset and
+quiet. A tile access also waits out the 16 cycles of the arbiter. A start pulse from the
 TAP that is still high at the release is ignored.
 
 Fabric reset
