@@ -44,8 +44,10 @@ figure and cause. NOTCHES is 1, chosen by the trial synthesis
 The figures come from the runs in the last column, recorded in `runs/` with
 the table `runs/runs.csv`; they were made on commit `be38d9d` for the tile and
 `f8a4ef5` for the top, and a run of `.ci/run` on a clean clone of commit `c3eddb1`
-gave the floorplan check's figures. Not yet run or not yet passing: IR drop,
-power, coverage, mutants and gate-level runs with the passing bench; flat
+gave the floorplan check's figures. The bench catches 23 of 30 mutants and 13
+of 20 in control logic at the top (bars 26 and 14, `runs/mutants-top.rst`), and
+reaches 86.2% of the tile's branches (bar 90%). Not yet run or not yet
+passing: IR drop, power and gate-level runs with the passing bench; flat
 timing across both levels; the equivalence checker's proofs of the top and of
 the routed tile (sign-off's own equivalence checks pass on the routed tile);
 the top's clock tree, routing and GDS, so `make signoff` and the top's
