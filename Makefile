@@ -121,8 +121,9 @@ early: early-tile early-top
 # Bench at both levels
 bench-tile:
 	signoff run signoff/nbic_tile.toml --only lock,design,bench
+# Mutants run at the top, where the draw covers every module of both levels.
 bench-top:
-	signoff run signoff/nbic_top.toml --only lock,design,bench
+	signoff run signoff/nbic_top.toml --only lock,design,bench,mutants -j 8
 bench: bench-tile bench-top
 
 # Floorplan and scan targets of the placed layouts
