@@ -57,3 +57,18 @@ Sign-off electrical           48 ports bare     passes
 ============================  ================  ================
 
 The router now reads one hold miss of 3.3 ps at FF on ``ctl_wdata[4]``, which sign-off's slack check does not see. The SLVT share rose with the extra repair and is still under the 28% limit. The whole run has not been repeated on this layout.
+
+Second whole run
+----------------
+
+With all eight bench runs passing, we ran the whole sign-off of the tile again
+(``-j 6``, 34 minutes). Every check passed except the ones below, and the
+excerpt is in ``signoff/nbic_tile-second.txt``.
+
+- Coverage: lines 91.0% pass, branches 86.2% against 90% (the quarter-wave
+  table's cases and arms that no run reaches).
+- Record: no row in ``runs/signoff.csv`` yet.
+- Power (25.2 mW on the workload), IR drop (0.334% against the tile's 0.4%),
+  gate-level runs and mutants (93.3% and 90.0%) passed, but failed the run
+  because their pending rows, written while the bench still failed, listed
+  nothing that failed. The rows are removed.

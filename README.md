@@ -35,7 +35,7 @@ figure and cause. NOTCHES is 1, chosen by the trial synthesis
 | Tile utilization | 68% | 69.2% (routed) | | route-tile-port-buffers |
 | Channels between tiles | 12 um | | 11.99 um | floorplan check, clean-clone run of `.ci/run` |
 | Scan chains within 5% of the mean | 5% | 4 chains, 0.1% | 4 chains of 3,246 to 3,247, 0.02% | floorplan check, clean-clone run of `.ci/run` |
-| Static IR drop at the simulated load | 0.4% tile, 2.0% top | not run | not run | |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | not run | signoff-tile (second run) |
 | Throughput of the eight chains | 16 samples a cycle | 16 (bench, RTL) | | bench workload run |
 | BIST and scan shift on the final netlist | pass | scan shift passes on the placed netlist | BIST and the 36-chain shift pass on the placed netlists | checks |
 | Router DRC and LVS | clean | 0 violations, LVS passes | not routed | signoff-tile |
@@ -44,10 +44,13 @@ figure and cause. NOTCHES is 1, chosen by the trial synthesis
 The figures come from the runs in the last column, recorded in `runs/` with
 the table `runs/runs.csv`; they were made on commit `be38d9d` for the tile and
 `f8a4ef5` for the top, and a run of `.ci/run` on a clean clone of commit `c3eddb1`
-gave the floorplan check's figures. The bench catches 23 of 30 mutants and 13
-of 20 in control logic at the top (bars 26 and 14, `runs/mutants-top.rst`), and
-reaches 86.2% of the tile's branches (bar 90%). Not yet run or not yet
-passing: IR drop, power and gate-level runs with the passing bench; flat
+gave the floorplan check's figures. The tile's second whole sign-off run passed
+every check but branch coverage (86.2% against 90%) and the record, once its
+stale pending rows are removed: mutants 93.3% and 90.0%, gate-level runs,
+power 25.2 mW and IR drop 0.334%. At the top the bench catches 23 of 30
+mutants and 13 of 20 in control logic (bars 26 and 14,
+`runs/mutants-top.rst`). Not yet run or not yet passing: the top's power, IR
+drop and gate-level runs; flat
 timing across both levels; the equivalence checker's proofs of the top and of
 the routed tile (sign-off's own equivalence checks pass on the routed tile);
 the top's clock tree, routing and GDS, so `make signoff` and the top's
