@@ -70,9 +70,23 @@ proc read_constraints {file} {
   global platform_dir
   read_sdc $file
   source $platform_dir/setRC.tcl
-  if {[llength [info procs after_read_sdc]]} {
-    after_read_sdc
+  run_hook after_read_sdc
+}
+
+# Hooks of the tool setup, where it defines them
+proc run_hook {name args} {
+  if {[llength [info procs $name]]} {
+    return [$name {*}$args]
   }
+  return ""
+}
+
+# Steps that only the tool setup knows how to run
+proc call_hook {name args} {
+  if {![llength [info procs $name]]} {
+    error "the tool setup defines no $name"
+  }
+  return [$name {*}$args]
 }
 
 proc read_stage {stage} {

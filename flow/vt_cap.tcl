@@ -59,7 +59,14 @@ proc cap_slvt_share {cap} {
   if {$excess <= 0} {
     return
   }
-  foreach item [lrange [lsort -real -decreasing -index 2 $fast] 0 [expr {$excess - 1}]] {
+  # Cells that the flow keeps by hand stay as they are.
+  set candidates {}
+  foreach item [lsort -real -decreasing -index 2 $fast] {
+    if {![[lindex $item 0] isDoNotTouch]} {
+      lappend candidates $item
+    }
+  }
+  foreach item [lrange $candidates 0 [expr {$excess - 1}]] {
     lassign $item inst twin
     $inst swapMaster $twin
   }

@@ -32,10 +32,10 @@ source $flow_dir/report.tcl
 # Detailed route and repair on extracted wires
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_time_limit $route_time_limit
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $routed_setup_margin -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -output_drc $report_dir/route_drc.rpt]
+call_hook repair_routes -setup_margin $routed_setup_margin -extraction_rules $extraction_rules \
+  -drc_report $report_dir/route_drc.rpt
 set_dont_use $hold_cells
-set markers [finish_route]
+set markers [call_hook mend_route_markers]
 check_placement
 
 write_stage route
@@ -44,5 +44,5 @@ set report_stage route
 source $flow_dir/report.tcl
 set drc [open $report_dir/route_metrics.txt a]
 puts $drc "router_violations $markers"
-puts $drc "wiring_faults [check_wiring]"
+puts $drc "wiring_faults [call_hook count_wiring_faults]"
 close $drc

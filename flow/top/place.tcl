@@ -77,7 +77,7 @@ foreach net [$block getNets] {
   }
 }
 puts "long nets: [llength $long_nets] over $long_net_span um, routed on $long_net_layers"
-set_net_routing -layers $long_net_layers [get_nets $long_nets]
+call_hook keep_on_layers $long_net_layers [get_nets $long_nets]
 
 estimate_parasitics -placement
 buffer_ports
