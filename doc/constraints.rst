@@ -130,8 +130,8 @@ internal path at least 28 ps plus the register's hold time.
 Exceptions
 ----------
 
-Each exception has its reason beside it in the SDC. There are no false paths
-for setup, and no clock groups.
+Each exception has its reason beside it in the SDC. No sign-off mode has a
+false path for setup, and there are no clock groups.
 
 =====================================  ======================  ==================================
 Paths                                  Exception               Reason
@@ -147,6 +147,10 @@ core_rst_n, ahb_rst_n (func, mbist,    max delay 741 ps,       asserted asynchro
 tap, impl)                             no hold                 through their synchronizers
 AHB ports (capture)                    multicycle 4 setup,     the tester holds the bus still
                                        3 hold                  through an at-speed capture
+scan_en to ahb_clk (impl)              false path              no mode has scan_en high with the
+                                                               fabric on ahb_clk
+scan_en (impl)                         multicycle 13 setup,    scan_en switches only at the
+                                       12 hold                 10 ns shift period
 =====================================  ======================  ==================================
 
 The multicycle on the AHB ports in capture rests on the tester holding the
@@ -156,6 +160,17 @@ against core_clk cannot fit in one 741 ps cycle. Timing the ports against a
 virtual tester clock at the shift period does not help either, because the
 timer then checks the closest pair of edges of two clocks whose periods
 (10,000 and 741 ps) share no common factor.
+
+The two impl exceptions on ``scan_en`` hold by the modes themselves. Every
+mode that runs core_clk at 741 ps (func, capture, mbist and tap) sets
+``scan_en`` to 0 by case analysis, and the only mode with ``scan_en`` at 1 is
+shift, which also sets ``test_mode``, so the fabric registers then run on
+core_clk and ``ahb_clk`` clocks none of them. In shift core_clk runs at 10 ns,
+and sign-off times the ``scan_en`` paths there in full. Layout gives them 13
+core periods (9.63 ns), which is no looser than shift. Without the multicycle,
+the impl mode asked the enable to reach the tiles' ``scan_en`` pins within one
+741 ps cycle of the top tree's mean arrival, which no mode needs, and the path
+across half the strip missed it by 89 ps after the clock tree.
 
 Every bound on a crossing is one core period, the specification's largest
 ``set_max_delay``, and is given with ``-ignore_clock_latency`` so that the
