@@ -4,24 +4,32 @@ set -eu
 level=$1
 netlist=$2
 work=$(realpath -m "$3")
-stages=$(dirname "$netlist")/stages
+build=$(dirname "$netlist")
 threads=${PROVE_THREADS:-2}
+wall=${PROVE_WALL:-3600}
 
 # Registers pair with the RTL by name only through the ladder of the synthesis stages. Without
 # it the search runs for an hour and can report false differences, so its absence is an error.
-if [ ! -f "$stages/ladder.txt" ]; then
-    echo "prove.sh: $stages/ladder.txt is missing, synthesize the level first" >&2
+if [ ! -f "$build/stages/ladder.txt" ]; then
+    echo "prove.sh: $build/stages/ladder.txt is missing, synthesize the level first" >&2
     exit 1
 fi
 
+# Inputs are copied at once, since another run may rewrite the build folder meanwhile.
 # The checker refuses inputs in its working folder and paths through links.
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
-cp -r "$(realpath "$stages")" "$work/in/stages"
+cp "$build/synth.v" "$work/in/synth.v"
+cp -r "$(realpath "$build/stages")" "$work/in/stages"
+netlists=synth.v
+if [ "$(realpath "$netlist")" != "$(realpath "$build/synth.v")" ]; then
+    cp "$netlist" "$work/in/layout.v"
+    netlists="synth.v layout.v"
+fi
 
-# Scan outputs exist in function only after stitching, so both sides lose them.
-python3 - "$work/in/net.v" <<'PY'
+# Scan outputs exist in function only after stitching, so every side loses them.
+for name in $netlists; do
+    python3 - "$work/in/$name" <<'PY'
 import re
 import sys
 path = sys.argv[1]
@@ -31,6 +39,7 @@ head = re.sub(r"\s*\bscan_out\s*,|,\s*\bscan_out\b", "", head, count=1)
 body = re.sub(r"^(\s*)output(\s*\[\d+:0\])?\s*scan_out\s*;", r"\1wire\2 scan_out;", body, count=1, flags=re.M)
 open(path, "w").write(head + end + body)
 PY
+done
 
 libs=$(for vt in L R SL; do for group in AO INVBUF OA SEQ SIMPLE; do
     ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib* | head -n 1
@@ -64,35 +73,51 @@ esac
 
 gatesyn ref --top "$level" $lib_words $boxes --remove-port scan_out --findings "$work/in/ref.found" -o "$work/in/ref.v" $sources
 
-# One job after the reset and one from any power-up
-for mode in reset replace; do
-    if [ $mode = reset ]; then
-        start="reset: $resets
-reset_cycles: 4"
-    else
-        start=""
-    fi
-    cat > "$work/$mode.yaml" <<JOB
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$level'
-verilog_design2_top: '$level'
-liberty_files: [${lib_list%, }]
-mode: $mode
-$start
-golden_x: free
-coarse_cells: true
-clock: $clocks
-constants: {scan_en: 0}
-hints: ['in/stages']
-budget_wall_s: ${PROVE_WALL:-3600}
-threads: $threads
-report_json: '$mode.json'
-$extra
-JOB
+# A case without a default under unique leaves the reference an x that the netlist must match
+# whatever it holds, also in states that no reset reaches, and there the search finds no end.
+# The cure is a default arm in the RTL, so such places are named before the jobs start.
+if grep -E '^(full_case|parallel_case|undriven) ' "$work/in/ref.found" >&2; then
+    echo "prove.sh: the RTL of $level leaves the values above open, expect no answer" >&2
+fi
 
-    cd "$work"
-    eqcheck --config $mode.yaml > $mode.log 2>&1 || { tail -n 40 $mode.log; exit 1; }
-    grep 'Verdict' $mode.log
-done
+# Job name, mode, golden, candidate, then further lines of the job
+run_job() {
+    name=$1
+    mode=$2
+    golden=$3
+    candidate=$4
+    shift 4
+    {
+        echo "input_paths:"
+        echo "  - ['in/$golden', 'in/ref.v.boxes']"
+        echo "  - ['in/$candidate', 'in/ref.v.boxes']"
+        echo "verilog_design1_top: '$level'"
+        echo "verilog_design2_top: '$level'"
+        echo "liberty_files: [${lib_list%, }]"
+        echo "mode: $mode"
+        echo "clock: $clocks"
+        echo "constants: {scan_en: 0}"
+        echo "budget_wall_s: $wall"
+        echo "threads: $threads"
+        echo "report_json: '$name.json'"
+        for line in "$@"; do
+            echo "$line"
+        done
+    } > "$work/$name.yaml"
+    (cd "$work" && eqcheck --config "$name.yaml" > "$name.log" 2>&1) || { tail -n 40 "$work/$name.log"; exit 1; }
+    grep 'Verdict' "$work/$name.log"
+}
+
+# The RTL against the synthesized netlist, once after the reset and once from any power-up
+run_job reset reset ref.v synth.v "reset: $resets" "reset_cycles: 4" "golden_x: free" \
+    "coarse_cells: true" "hints: ['in/stages']" ${extra:+"$extra"}
+run_job replace replace ref.v synth.v "golden_x: free" "coarse_cells: true" "hints: ['in/stages']" ${extra:+"$extra"}
+
+# The synthesized netlist against the layout's
+# A layout netlist is proved against synthesis, not against the RTL, because the stages describe
+# synthesis alone and its scan flops, lockup latches and rebuilt cones leave that search without
+# a guide. Its flops keep their names, so this link needs no hints. The pulse rule is off because
+# the lockup latches behind a clock gate trip it, although nothing reads them while scan_en is 0.
+if [ -f "$work/in/layout.v" ]; then
+    run_job layout replace synth.v layout.v "control_rule: off"
+fi

@@ -6,11 +6,14 @@ set_effort [expr {[info exists ::env(PNR_EFFORT)] ? $::env(PNR_EFFORT) : "normal
 # On the top's estimated and global routes the aim's crosstalk reads up to 190 ps on nets of under
 # 1 fF beside the long bus wires (-591 ps at the first global route, +71 ps without it). The tile's
 # routed layout read the same setup slack with the aim and without it, within 1 ps of sign-off, so the top's
-# stages from the clock tree on aim without crosstalk.
+# stages from the clock tree on aim without crosstalk. Nor do they cure noise: on the first global
+# route, repair_design put 17,000 buffers on nets into or over the tiles and SRAMs for sharper edges,
+# which no limit asks for, and setup went from +12 ps to -433 ps (48 buffers and +12 ps without).
 proc aim {} {
     set stage [file rootname [file tail $::env(STAGE_SCRIPT)]]
     if {$::env(LEVEL) eq "nbic_top" && $stage ni {floorplan place}} {
         set_signoff_aim -coupling 1
+        set_signoff_parts -noise_cures 0
     } else {
         set_signoff_aim
     }
@@ -52,6 +55,13 @@ proc repair_routes {args} {
         }
     }
     repair_routed_timing {*}$options
+}
+
+# Global routes keep to the tracks that detailed routing has. Otherwise an overfull place gets
+# closer tracks on the upper layers as a last resort, and the top's first detailed route was left
+# with 83,000 violations where its global route had ended without an error.
+proc global_route_options {} {
+    return -keep_to_tracks
 }
 
 # Router markers left after repair, mended where they can be; returns the count left
