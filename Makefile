@@ -106,7 +106,8 @@ flow: flow-tile flow-top
 
 # Slack and routing of the last stage of each level, where signoff/pending lists no miss
 flow-check: flow
-	$(PYTHON) flow/check_flow.py --build $(BUILD) --pending signoff/pending $(LEVELS)
+	$(PYTHON) flow/check_flow.py --build $(BUILD) --pending signoff/pending \
+		--sources signoff/nbic_top.toml $(BUILD)/nbic_top/reports/power_sources.toml $(LEVELS)
 .PHONY: flow-check
 
 # Early sign-off on the latest placed layout, or on the netlist before placement
@@ -174,15 +175,13 @@ signoff: $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
 	exit $$status
 
 # Hand-off views of both levels
-views: $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
+views: $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
 	mkdir -p $(BUILD)/views
-	cp constraints/*.sdc $(BUILD)/views/
-	$(foreach level,$(LEVELS),$(call place_route,$(level),$(BUILD)/$(level),$(flow.$(level))/views.tcl,$(BUILD)/$(level)/views.log)$(newline))
-
-define newline
-
-
-endef
+	cp constraints/*.sdc $(tile_views) $(BUILD)/views/
+	cp $(BUILD)/nbic_tile/finish.gds $(BUILD)/views/nbic_tile.gds
+	cp $(BUILD)/nbic_tile/finish.v $(BUILD)/views/nbic_tile.v
+	cp $(BUILD)/nbic_top/finish.gds $(BUILD)/views/nbic_top.gds
+	$(call place_route,nbic_top,$(BUILD)/nbic_top,flow/top/views.tcl,$(BUILD)/nbic_top/views.log)
 
 include checks/checks.mk
 

@@ -52,15 +52,37 @@ def misses(stage, metrics):
     return found
 
 
+def power_sources(path):
+    """The sources lines of a sign-off configuration or of the grid's report, by net."""
+    found = {}
+    for line in path.read_text().splitlines():
+        if line.startswith('sources.'):
+            name, _, value = line.partition('=')
+            found[name.strip()] = value.strip()
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--build', required=True, type=pathlib.Path)
     parser.add_argument('--pending', required=True, type=pathlib.Path)
+    parser.add_argument('--sources', nargs=2, type=pathlib.Path, metavar=('CONFIG', 'REPORT'),
+                        help='a sign-off configuration whose IR-drop sources must equal the grid report')
     parser.add_argument('levels', nargs='+')
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
     failed = False
+    if args.sources:
+        config, report = args.sources
+        if not report.exists():
+            print('CHECK flow FAIL sources: no report %s' % report)
+            failed = True
+        elif not power_sources(report) or power_sources(config) != power_sources(report):
+            print('CHECK flow FAIL sources: %s differs from %s' % (config, report))
+            failed = True
+        else:
+            print('CHECK flow sources match %s' % report)
     for level in args.levels:
         reports = args.build / level / 'reports'
         stage = next((stage for stage in STAGES if (args.build / level / ('%s.def' % stage)).exists()), None)

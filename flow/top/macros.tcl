@@ -27,11 +27,15 @@ proc place_at {inst x y orient} {
 }
 
 # Tiles, on a pitch rounded down so that no channel exceeds its width
-set tile_pitch [expr {floor(($tile_side + $channel) / 0.108) * 0.108}]
+# The tiles' pins sit on M5 tracks of their own, 0.012 um past a multiple of 0.048 um, so each tile
+# starts on a multiple of 0.432 um, which is a whole number of both placement sites and M5 tracks.
+# Off that grid the router finds no way into the pins.
+set tile_grid 0.432
+set tile_pitch [expr {floor(($tile_side + $channel) / $tile_grid) * $tile_grid}]
 set tile_x {}
 foreach inst [instances_of $tile_cell] {
   regexp {g_tile\[([0-9]+)\]} [plain_name $inst] -> index
-  set x [expr {[snap $side_margin 0.108] + $index * $tile_pitch}]
+  set x [expr {[snap $side_margin $tile_grid] + $index * $tile_pitch}]
   dict set tile_x $index $x
   place_at $inst $x $tile_bottom R0
 }
@@ -47,8 +51,12 @@ foreach cell $sram_masters {
   }
 }
 
+# The SRAMs' pins lie on M4 tracks, so each SRAM starts on a multiple of 2.16 um, a whole number of
+# rows and of M4 tracks.
+set sram_grid 2.16
+
 proc spread {names left right orient} {
-  global sram_by_name strip_top sram_halo dbu
+  global sram_by_name strip_top sram_halo sram_grid dbu
   set widths 0.0
   foreach name $names {
     set master [[dict get $sram_by_name $name] getMaster]
@@ -60,7 +68,7 @@ proc spread {names left right orient} {
     set inst [dict get $sram_by_name $name]
     set master [$inst getMaster]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set y [expr {floor(($strip_top - $sram_halo - $height) / 0.54) * 0.54}]
+    set y [expr {floor(($strip_top - $sram_halo - $height) / $sram_grid) * $sram_grid}]
     place_at $inst [snap $x 0.108] $y $orient
     set x [expr {$x + double([$master getWidth]) / $dbu + $gap}]
   }

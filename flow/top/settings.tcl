@@ -78,3 +78,30 @@ set scan_axis x
 set scan_exclude {u_tap.*}
 set first_stage_pattern *first_stage*
 set lockup_cell DLLx1_ASAP7_75t_R
+
+# Clock tree
+# Clock wires are estimated on M5, where the router takes the tree's lower levels. The skew limit is
+# the top's share of the 120 ps across both levels, with the tiles' own skew of about 14 ps on top.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_slew 60
+set clock_skew 40
+# Skew that the tree may spend on late paths. The polyphase filter's paths part early in the tree and
+# lose 25 to 45 ps to the derate on the branches that they do not share.
+set clock_useful_skew 40
+set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+# From the tree on, estimates follow the extraction rules rather than each layer's own values.
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Hold repair
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 5
+
+# Routing
+set route_time_limit 2400
+set routed_setup_margin 2
+
+# Finish
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
