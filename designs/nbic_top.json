@@ -61,7 +61,8 @@
       "+test=spectrum",
       "+test=mbist",
       "+test=control",
-      "+test=allocator"
+      "+test=allocator",
+      "+test=sweep"
     ],
     "timescale": "1ns/1ps"
   },
