@@ -120,8 +120,9 @@ early-top: $(call placed,nbic_top)
 early: early-tile early-top
 
 # Bench at both levels
+# Coverage runs at the tile, whose bench reaches every branch.
 bench-tile:
-	signoff run signoff/nbic_tile.toml --only lock,design,bench
+	signoff run signoff/nbic_tile.toml --only lock,design,bench,coverage
 # Mutants run at the top, where the draw covers every module of both levels.
 bench-top:
 	signoff run signoff/nbic_top.toml --only lock,design,bench,mutants -j 8
@@ -141,7 +142,12 @@ runs/place-%.png: $(BUILD)/%/place.def flow/picture.tcl
 		|| { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
 	convert $(BUILD)/$*/place.png -resize $(picture_width.$*) $@
 
-pictures: runs/place-nbic_tile.png runs/place-nbic_top.png
+runs/finish-%.png: $(BUILD)/%/finish.def flow/picture.tcl
+	PICTURE_STAGE=finish RESULTS=$(BUILD)/$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
+	convert $(BUILD)/$*/finish.png -resize $(picture_width.$*) $@
+
+pictures: runs/place-nbic_tile.png runs/place-nbic_top.png runs/finish-nbic_tile.png runs/finish-nbic_top.png
 .PHONY: pictures
 
 # Equivalence of the last netlist of the flow with the RTL

@@ -34,7 +34,7 @@ The die width is eight tiles, seven channels and two side margins, and the heigh
 
     W = 8 T + 7 c + 2 m,    H = W / 5.5
 
-The channels are 12 um wide at most. We place the tiles on a pitch rounded down to 0.108 um, which makes each channel 11.988 um. The strip below the tiles must hold the 42 um SRAMs with their 2.16 um halos and at least 10.8 um of rows under them, so its height is at least 57.12 um. The side margin m is the larger of 5.4 um and the margin that gives the strip that height. The tiles end 5.4 um below the north edge, where the output ports get their buffers.
+The channels are 12 um wide at most. The tiles' pins lie on M5 tracks of their own, so every tile starts on a multiple of 0.432 um, a whole number of placement sites (0.054 um) and of M5 tracks (0.048 um). The pitch is rounded down to that grid, which makes each channel 11.88 um. Off that grid the router found no way into the pins of every other tile. For the same reason the SRAMs start on a multiple of 2.16 um in y, a whole number of rows and of M4 tracks. The strip below the tiles must hold the 42 um SRAMs with their 2.16 um halos and at least 10.8 um of rows under them, so its height is at least 57.12 um. The side margin m is the larger of 5.4 um and the margin that gives the strip that height. The tiles end 5.4 um below the north edge, where the output ports get their buffers.
 
 =====================================  ==============
 Tile row (8 T + 7 c)                   965.2 um

@@ -88,9 +88,10 @@ dict for {ram iterms} $sram_clocks {
 }
 estimate_parasitics -placement
 
-# Port budgets count from the mean arrival of the tree just built, so the constraints are read again.
+# Port budgets count from the mean arrival of the tree just built, so the constraints are read again,
+# with the capture mode beside them.
 set ::clock_tree_built 1
-read_constraints $project_dir/constraints/${design}_impl.sdc
+add_capture_mode
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 

@@ -10,3 +10,41 @@ proc repair_hold {args} {
   set_dont_use $hold_cells
   run_hook after_hold_repair
 }
+
+# Capture mode beside the layout's own
+# In capture the fabric registers run on core_clk at 741 ps, where the layout constraints time them
+# on ahb_clk at 2.5 ns, and the lockup latches of the scan chains open on core_clk. With the capture
+# constraints read as a second mode, timing and repair take the worse of the two. The first mode
+# named replaces the default one and drops its constraints, so the layout's are read again.
+# A new mode has no scene, so capture gets one for each corner, from the libraries of that corner.
+proc corner_libraries {corner} {
+  global tile_cell
+  set names {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[string match "*_${corner}_*" $name] || [string match fake* $name]
+        || $name eq "${tile_cell}_[dict get {SS slow FF fast} $corner]"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc add_capture_mode {} {
+  global project_dir design
+  set_mode impl
+  read_constraints $project_dir/constraints/${design}_impl.sdc
+  set_mode capture
+  read_constraints $project_dir/constraints/${design}_capture.sdc
+  define_scene capture_slow -mode capture -liberty [corner_libraries SS]
+  define_scene capture_fast -mode capture -liberty [corner_libraries FF]
+  set_mode impl
+}
+
+# test_mode is constant in every mode, so repair leaves the nets that it drives as they are, and
+# its inverted copy reached 570 ps of slew at SS. Its case is lifted for the slew repair alone.
+proc repair_design_with_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}

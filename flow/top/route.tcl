@@ -24,9 +24,13 @@ estimate_parasitics -global_routing
 set report_stage global_route_first
 source $flow_dir/report.tcl
 
-# Repair on the global routes
+# Repair on the global routes, in both modes from the slew repair on
 global_route -start_incremental
-repair_design
+repair_design_with_test_mode
+add_capture_mode
+set_extraction_rules_file $extraction_rules
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -global_routing
 repair_timing -setup
 cap_slvt_share $slvt_cap
 repair_hold -allow_setup_violations
