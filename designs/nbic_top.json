@@ -62,7 +62,8 @@
       "+test=mbist",
       "+test=control",
       "+test=allocator",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=testlogic"
     ],
     "timescale": "1ns/1ps"
   },
