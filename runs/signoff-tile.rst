@@ -72,3 +72,34 @@ excerpt is in ``signoff/nbic_tile-second.txt``.
   gate-level runs and mutants (93.3% and 90.0%) passed, but failed the run
   because their pending rows, written while the bench still failed, listed
   nothing that failed. The rows are removed.
+
+Third and fourth whole runs
+---------------------------
+
+The bench gained the sweep run (``mutants-top.rst``), which reads every entry
+of the quarter-wave table, and the tile's layout came out bit for bit as
+before. The third whole run (commit ``841b8f5``, ``-j 6 --record``) passed
+every check and failed only its record, on the pending row for the record,
+which no longer listed anything that failed. With the row removed, the fourth
+run (commit ``27b1e54``, 39 minutes beside a CI run) ended ``SIGNOFF PASS``.
+The excerpt is in ``signoff/nbic_tile-fourth.txt``, and its figures are in
+``runs/signoff.csv``.
+
+=============================  ===========================
+Figure (fourth run)            Value
+=============================  ===========================
+Setup slack, SS (all modes)    +3.7 ps
+Hold slack, FF (all modes)     +6.9 ps
+Clock latency, skew, slew      167 ps, 14.3 ps, 42 ps
+Power on the workload          25.18 mW
+IR drop                        0.334% (2.34 mV)
+Branches, lines                100%, 100%
+Mutants, control mutants       96.7%, 90.0%
+Utilization                    69.2%
+Router and DRC violations      0, 0
+=============================  ===========================
+
+The DRC deck ran on 36 of the tile's 121 windows, as sign-off draws them, and
+14,207 markers in 11 rules that stock blocks break too were not judged. The
+RTL proof rests on random cycles for 262 of its 18,201 compare points (power
+meter sums), which sign-off notes.
