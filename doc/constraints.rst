@@ -32,6 +32,11 @@ stays at 0 in impl, because with the clock multiplexer open both ways the bus
 inputs would be timed against core_clk with the fabric budget. Capture mode
 covers the fabric registers on core_clk instead.
 
+From the clock tree on, the top's layout also reads the capture file as a
+second mode, with a scene for each corner, and every repair takes the worse of
+the two. In capture the fabric registers run on core_clk at 741 ps, which the
+impl file, with the fabric on ahb_clk at 2.5 ns, does not ask of them.
+
 The tile's timing views are written from the view file. It has no driving
 cell, clock uncertainty or derate, because the top applies all three to the
 tile's arcs, and a second copy in the view would count them twice (the driving

@@ -37,3 +37,10 @@ place-top-rules-at-placement,place,0.3,0,,,,9284.0
 global-route-top-rules-at-placement,global route,-124.2,-4839,,0,,9284.0
 global-route-top-rules-at-placement-repaired,global route,-50.8,-530,,0,,10592.3
 cts-top-sram-own-buffer,cts,-131.9,-68320,0.0,,,10577.8
+global-route-top-aim-crosstalk,global route,-582.5,-1357642,,,,9603.3
+global-route-top-aim-without-crosstalk,global route,70.7,0,6.2,,,9603.3
+route-top-off-track-global-route,route,-3.0,-5,6.6,3383,83178,10266.9
+cts-top-library-hold,cts,27.5,0,6.1,,,9603.3
+global-route-top-without-noise-cures,global route,17.1,0,8.2,0,,9683.7
+route-top,route,12.4,0,8.7,0,0,9683.7
+route-top-capture-mode,route,5.1,0,8.3,0,0,9510.7
