@@ -11,50 +11,79 @@ and 36 scan chains. It is built in ASAP7 at 1.35 GHz with two levels: the tile
 `nbic_tile`, hardened once and placed eight times, and the top `nbic_top` with
 the shared logic and seven SRAMs.
 
-![Placed top level](runs/place-nbic_top.png)
+![Routed top level](runs/finish-nbic_top.png)
 
 ## Status
 
-The design is **not signed off**. The tile is routed with no router violation,
-and its layout passes sign-off's placement, grid, routing, DRC, LVS,
-equivalence, clock and constraint checks, but no whole sign-off run has passed
-at either level. The top is placed and meets the clock at placement, but its
-clock tree, routing and GDS are not in the flow yet. All eight bench runs pass
-on the RTL at both levels. Every open item stands in `signoff/pending` with its
-figure and cause. NOTCHES is 1, chosen by the trial synthesis
-(`runs/synthesis.rst`), so each chain cancels one interferer.
+The tile is **signed off**: its fourth whole sign-off run ended SIGNOFF PASS
+in every mode and corner, with its figures recorded in `runs/signoff.csv`. The
+top is **not signed off**. It is routed with no router violation, its GDS is
+merged with the tile's, and its second whole sign-off run meets setup and
+hold in every mode and corner but fails on IR drop at the SRAMs, the reset
+scheme of the crossing check and the gate-level runs with random start states,
+as listed below.
+Every open item stands in `signoff/pending` with its figure and cause. NOTCHES
+is 1, chosen by the trial synthesis (`runs/synthesis.rst`), so each chain
+cancels one interferer.
 
 | Target | Limit | Tile | Top | Runs |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +3.7 ps (sign-off, routed) | +4.1 ps placed; -82.7 ps on its global route, -15.9 ps after repair there | route-tile-port-buffers, place-top-split-polyphase, global-route-top-layer-values-repaired |
-| Hold at FF | 0 ps | +6.9 ps (sign-off); the router reads -3.3 ps on one end | no tree in the flow | route-tile-port-buffers |
-| Clock insertion from the port | 650 ps over both levels | 167 ps inside the tile | 376 ps (trial tree, not in the flow) | signoff-tile, cts-top-sram-own-buffer |
-| Clock skew | 120 ps over both levels | 14.3 ps | 29 ps among the top's registers (trial tree) | signoff-tile, cts-top-sram-own-buffer |
-| SLVT share of cells | 28% | 23.4% | 22.2% (placed) | route-tile-port-buffers, place-top-split-polyphase |
-| Hold buffers | under 7% of cell area | 0.80% | 6.8% (trial tree) | route-tile-port-buffers, cts-top-sram-own-buffer |
-| Tile utilization | 68% | 69.2% (routed) | | route-tile-port-buffers |
-| Channels between tiles | 12 um | | 11.99 um | floorplan check, clean-clone run of `.ci/run` |
-| Scan chains within 5% of the mean | 5% | 4 chains, 0.1% | 4 chains of 3,246 to 3,247, 0.02% | floorplan check, clean-clone run of `.ci/run` |
-| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | not run | signoff-tile (second run) |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +3.7 ps (sign-off, every mode) | +5.9 ps (sign-off, worst in capture; +6.1 ps in func) | signoff-tile (fourth run), signoff-top (second run) |
+| Hold at FF | 0 ps | +6.9 ps (sign-off, every mode) | +8.2 ps (sign-off, every mode) | signoff-tile (fourth run), signoff-top (second run) |
+| Clock insertion from the port | 650 ps over both levels | 167 ps inside the tile | 378 ps at SS, 266 ps at FF, to every register of both levels (flat) | signoff-tile, check-flat |
+| Clock skew | 120 ps over both levels | 14.3 ps | 95.6 ps at SS, 73.6 ps at FF over both levels (flat) | signoff-tile, check-flat |
+| SLVT share of cells | 28% | 23.4% | 17.6% | checks on the final layouts (route-top) |
+| Hold buffers, split by R12 | under 7% of cell area | 0.80% (boundary 0.10%, scan 0.10%, other 0.60%) | 1.88% (SRAM 0.04%, boundary 1.12%, scan 0.21%, other 0.50%) | checks on the final layouts (route-top) |
+| Tile utilization | 68% | 69.2% | | check-util (route-top) |
+| Channels between tiles | 12 um | | 11.88 um | check-channels (route-top) |
+| Scan chains within 5% of the mean | 5% | 4 chains of 1,444 | 4 own chains of 3,246 to 3,247; all 36 shift on the final netlist | check-scan (route-top) |
+| BIST through the TAP on the final netlist | pass | | all 7 SRAMs pass in 3.7 us | check-bist (route-top) |
+| No control output unknown after reset | pass | 1,766 samples, none unknown on the RTL and the netlist | | check-xprop (route-top) |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | 4.82% on VDD, 5.24% on VSS at the delay line's SRAM (open) | signoff-tile (fourth run), signoff-top (second run) |
 | Throughput of the eight chains | 16 samples a cycle | 16 (bench, RTL) | | bench workload run |
-| BIST and scan shift on the final netlist | pass | scan shift passes on the placed netlist | BIST and the 36-chain shift pass on the placed netlists | checks |
-| Router DRC and LVS | clean | 0 violations, LVS passes | not routed | signoff-tile |
-| Cells after synthesis | about 320,000 in all | 47,788 | 47,372 of its own | synthesis-aim, global-route-top |
+| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0 router violations, LVS passes; the DRC deck had not finished when the second run was recorded | signoff-tile (fourth run), signoff-top (second run) |
+| Branch coverage | 90% | 100% | 90.3% | signoff-tile (fourth run), coverage-top |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 90.0% | 90.0%, 80.0% | signoff-tile (fourth run), mutants-top |
+| Equivalence of each netlist with the RTL | proved | synthesis and layout proved | synthesis and layout proved | `tools/prove-verdicts.txt` |
+| Cells after synthesis | about 320,000 in all | 47,788 | 47,332 of its own, 429,636 in all | synthesis logs of commit `27b1e54` |
 
-The figures come from the runs in the last column, recorded in `runs/` with
-the table `runs/runs.csv`; they were made on commit `be38d9d` for the tile and
-`f8a4ef5` for the top, and a run of `.ci/run` on a clean clone of commit `c3eddb1`
-gave the floorplan check's figures. The tile's second whole sign-off run passed
-every check but branch coverage (86.2% against 90%) and the record, once its
-stale pending rows are removed: mutants 93.3% and 90.0%, gate-level runs,
-power 25.2 mW and IR drop 0.334%. At the top the bench catches 23 of 30
-mutants and 13 of 20 in control logic (bars 26 and 14,
-`runs/mutants-top.rst`). Not yet run or not yet passing: the top's power, IR
-drop and gate-level runs; flat
-timing across both levels; the equivalence checker's proofs of the top and of
-the routed tile (sign-off's own equivalence checks pass on the routed tile);
-the top's clock tree, routing and GDS, so `make signoff` and the top's
-hand-off views fail. RTL freeze has not been declared.
+The tile's figures come from its fourth whole sign-off run, on commit
+`27b1e54` (`runs/signoff-tile.rst`). The top's come from its second whole sign-off run, on commit `27b1e54`, on the
+same layout as commit `841b8f5` builds (`runs/route-top.rst`,
+`runs/signoff-top.rst`), and the rows marked check-* from the project's own
+checks on those final layouts. A run of `.ci/run` on a clean clone of commit
+`27b1e54` passed in 49 minutes and built both levels bit for bit as above.
+
+Open at the top (each in `signoff/pending`): IR drop at the SRAMs and in the middle of the strip;
+the crossing check's reset scheme, which counts both resets as reaching the
+synchronously reset registers through the synchronizers' clear arcs; the
+gate-level runs with random start states, where the notch's
+simulation-only tracking assertion fires at time zero (its guard, added before
+the freeze, reads a declaration initializer that the random start overrides);
+and the flat timing check, which reads -2.0 ps on one port path and finds 50
+loaded drivers without parasitics. The capture-mode multicycle on the AHB
+ports has no proof or assertion yet.
+
+Weaknesses that are known and not yet answered: 129 of the twiddle table's
+256 exponents (258 case arms) can never be addressed by the transform, 10
+allocator arms need a second notch section, which NOTCHES = 1 leaves out, and
+the top's coverage passes by 9 arms (`runs/coverage-top.rst`). Seven mutants
+survive at the top, each with its reason in `runs/mutants-top.rst`. The AHB
+ports' four-cycle multicycle in capture mode rests on the tester holding the
+bus, which no assertion covers. The tile's router reads 3.3 ps of hold short
+on one end, which sign-off passes.
+
+## RTL freeze
+
+The RTL is frozen at commit `acdc1d5`. The last changes before the freeze were
+a default arm in the allocator's state case, which the equivalence proof of
+the top needed, and a simulation-only guard on the notch's tracking-latency
+assertion, which fired on the random start states of the gate-level runs.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+The top's die is 950.40 x 172.80 um (164,229 um2, 0.1642 mm2), with the eight
+tiles of 106.92 x 106.92 um in one row along its north edge. This outline can
+join the limits as a die-area goal.
 
 ## Layout of the repository
 
@@ -82,10 +111,14 @@ lists, and the `signoff` command, which is the project's sign-off. Outputs go to
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lint, the bench at both levels, the flow at full size as far as it goes, early sign-off on the placed databases, the floorplan and scan check, and the equivalence proofs |
+| `make test` | the CI test: lint, the bench at both levels with the tile's coverage and the top's mutants, the flow of both levels at full size through detailed routing and GDS, the flow check (slack, router violations and wiring faults that `signoff/pending` does not list, and the IR-drop sources), early sign-off of every mode on the final layouts (constraints, unconstrained ends, exceptions that match nothing), the floorplan and scan check, and the equivalence proofs of each level's last netlist |
 | `make synth` | synthesis of both levels |
 | `make flow` | both levels through the last stage that the flow has |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make views` | the hand-off views in `build/views` (GDS of both levels, the tile's LEF and Liberty for each corner, netlists, the top's LEF and SPEF, the SDC) |
+| `make checks` | the project's own checks on the final layouts (`checks/`); flat timing reads the outputs of the sign-off runs |
+| `make pictures` | the layout pictures in `runs/` |
 
-CI runs `.ci/run`, which calls `make test`.
+CI runs `.ci/run`, which calls `make test`. The sign-off command is the
+project's sign-off, and only its SIGNOFF PASS counts as signed off. Tool
+versions, and which tool runs each step, are in `tools/README.rst`.
