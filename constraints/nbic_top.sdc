@@ -84,7 +84,7 @@ if {$test_modes} {
     set_input_delay {*}$core -max 100 [get_ports {core_rst_n ahb_rst_n}]
     set_input_delay {*}$core -min 0 [get_ports {core_rst_n ahb_rst_n}]
 } else {
-    # Both resets are asserted asynchronously and released through their synchronizers
+    # Both resets enter through the two-flop synchronizers of their domains
     set_max_delay 741 -ignore_clock_latency -from [get_ports {core_rst_n ahb_rst_n}]
     set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n}]
 }

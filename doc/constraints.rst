@@ -148,8 +148,8 @@ tck to core_clk and back               max delay 741 ps,       MBIST start and d
                                        no hold                 synchronizers, results are held
 trst_n                                 max delay 741 ps,       asynchronous TAP reset in every
                                        no hold                 mode
-core_rst_n, ahb_rst_n (func, mbist,    max delay 741 ps,       asserted asynchronously, released
-tap, impl)                             no hold                 through their synchronizers
+core_rst_n, ahb_rst_n (func, mbist,    max delay 741 ps,       asynchronous pins, each taken by
+tap, impl)                             no hold                 a two-flop synchronizer
 AHB ports (capture)                    multicycle 4 setup,     the tester holds the bus still
                                        3 hold                  through an at-speed capture
 scan_en to ahb_clk (impl)              false path              no mode has scan_en high with the

@@ -348,8 +348,8 @@ Resets
      - Resets only the TAP, asynchronously and without TCK. A March run that has
        started goes on to its end, and the core and fabric are untouched.
 
-Each reset is asserted asynchronously and ends two edges of its own clock after the
-pin rises, when its ``nbic_reset_sync`` releases. The core reset must be long
+Each reset acts two edges of its own clock after the pin falls and ends two edges
+after the pin rises, as its ``nbic_reset_sync`` passes both edges through two flops. The core reset must be long
 enough for the tiles (16 cycles) and for the fabric side to see it, so that a
 transfer waiting on the core side ends. The fabric reset must last until the
 request has fallen and the core side has seen it fall.

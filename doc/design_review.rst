@@ -2,7 +2,8 @@ Design review
 =============
 
 The specification was reviewed before any design work, from the requirements
-alone, and a second time later. Each row below is a fault that was shown with
+alone, and a second time later; a last table holds faults that sign-off's
+reports showed after RTL freeze. Each row below is a fault that was shown with
 a concrete case. The specification was changed for every one of them, and the
 last column names the test or run that shows the fix. Bench runs are named by
 their plusarg (``test=...``) and run in the top-level testbench. Items that are
@@ -163,3 +164,27 @@ Second review
      - A software lock keeps the completed accumulation. AHB bin reads are
        allowed only under the lock and outside MBIST, and get ERROR otherwise.
      - ``test=spectrum``
+
+Found by sign-off
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The reset synchronizers cleared at once when their pin fell, while every
+       other flop of their domains resets synchronously, so ``core_rst_n`` and
+       ``ahb_rst_n`` reached those flops' data inputs at any time in the cycle
+       (the crossing check of the top's second whole sign-off traced
+       ``core_rst_n`` to the tile bus stages' acknowledge flops).
+     - medium
+     - Both edges of each reset pass through the synchronizer's two flops, and
+       the clocks run during reset.
+     - The crossing check of the top's whole sign-off, ``test=resets`` and
+       ``test=xprop``

@@ -109,7 +109,7 @@ Vias between M6 and M7 are placed on a 0.078 um cut pitch, and between M8 and M9
 Scan
 ----
 
-Every flop except those with an asynchronous reset (the TAP and the reset synchronizers) is swapped for the SDFH scan flop of the same drive and threshold right after the floorplan. SDFH has the same inverted output as DFFHQN, so the swap changes no logic. Its scan enable is tied to ``scan_en``.
+Every flop except the TAP's and the reset synchronizers' is swapped for the SDFH scan flop of the same drive and threshold right after the floorplan. SDFH has the same inverted output as DFFHQN, so the swap changes no logic. Its scan enable is tied to ``scan_en``.
 
 After global placement the flops are stitched into four chains per level, in placement order:
 

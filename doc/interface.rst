@@ -685,9 +685,10 @@ enable.
 Resets
 ------
 
-Each domain has its own reset. ``core_rst_n`` and ``ahb_rst_n`` are asserted
-asynchronously and released two edges of their own clock after the pin rises,
-and in ``test_mode`` the pin acts directly. ``trst_n`` clears the TAP
+Each domain has its own reset. ``core_rst_n`` and ``ahb_rst_n`` act two edges
+of their own clock after the pin falls and are released two edges after it
+rises, so their clocks must run during reset; in ``test_mode`` the pin acts
+directly. ``trst_n`` clears the TAP
 asynchronously. No reset reaches another domain, and a port never takes a
 transfer while the logic behind it is in reset.
 
@@ -721,9 +722,9 @@ Alone, the core reset releases every notch, returns the tile and top registers
 to their reset values and drops both accumulations. ``ID``, ``RESET_STATUS``
 and the TAP keep working, and ``RESET_STATUS`` reads 0 during the reset.
 
-The tiles run on for four cycles after ``core_rst_n`` falls, so
-``doutK_valid`` can still be high at the first five rising edges after the
-fall. Every pair that has not left by then is lost, and ``doutK_valid`` stays
+The core domain enters reset two edges after ``core_rst_n`` falls and the
+tiles four cycles later, so ``doutK_valid`` can still be high at the first
+seven rising edges after the fall. Every pair that has not left by then is lost, and ``doutK_valid`` stays
 0 until pairs taken after the release come out. A core-side AHB access that is
 waiting gets ERROR unless its acknowledge had already crossed, and a write in
 flight is lost with the rest of the core state. A March run in progress ends, and
@@ -742,8 +743,8 @@ Fabric reset
 ~~~~~~~~~~~~
 
 Alone, the fabric reset clears the AHB slave and the fabric side of the bridge.
-From its first ``ahb_clk`` edge ``hreadyout`` is 1, ``hresp`` is 0 and no
-address phase is taken, because AHB-Lite resets the master with the bus and the
+From the third ``ahb_clk`` edge after the pin falls ``hreadyout`` is 1,
+``hresp`` is 0 and no address phase is taken, because AHB-Lite resets the master with the bus and the
 master issues nothing.
 The core side is untouched and finishes any transfer it has taken.
 

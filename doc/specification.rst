@@ -137,10 +137,12 @@ Resets
 ------
 
 Each domain has its own asynchronous reset input (``core_rst_n``,
-``ahb_rst_n``, ``trst_n``). The core and fabric resets are asserted
-asynchronously and released through a synchronizer in their domain, which
-test mode bypasses. All other flops of those domains reset synchronously,
-because no ASAP7 scan flop has an asynchronous reset. The TAP's flops reset
+``ahb_rst_n``, ``trst_n``). The core and fabric resets pass through a
+two-flop synchronizer in their domain at both edges, which test mode bypasses,
+and their clocks run during reset. All other flops of those domains reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset, so an
+assertion that cleared the synchronizer at once would reach their data inputs
+unsynchronized; the synchronizer therefore asserts on a clock edge as well. The TAP's flops reset
 asynchronously on ``trst_n`` as IEEE 1149.1 requires, so the TAP reaches
 Test-Logic-Reset with TCK stopped. The tile gets the core reset through a
 fixed pipeline from the top, and the top's sample input registers reset with the

@@ -222,8 +222,10 @@ no chain may end on a ``first_stage`` flop, to avoid a metastable value reaching
 Reset synchronizers
 -------------------
 
-``nbic_reset_sync`` asserts its output as soon as the reset pin falls, with or without a clock,
-and releases it on the second rising clock edge after the pin rises. The core and fabric domains
+``nbic_reset_sync`` is a two-flop synchronizer without a reset of its own: its output falls on
+the second rising clock edge after the pin falls and rises on the second after the pin rises.
+The other flops of its domain reset synchronously, so an output that fell with the pin would
+reach their data inputs at any time within the clock cycle. The core and fabric domains
 each have one. In ``test_mode`` the synchronizer is bypassed and the domain reset is the pin
 itself, so the tester controls reset directly in shift and capture.
 

@@ -1,7 +1,7 @@
 # Plain flops to scan flops
 
 # The kit's only mux-scan flop is SDFH, whose QN matches DFFHQN. Flops with an
-# asynchronous reset (the TAP and the reset synchronizers) have no scan twin and stay.
+# asynchronous reset have no scan twin and stay, and so do the excluded instances.
 proc swap_scan_flops {exclude_patterns} {
   set db [ord::get_db]
   set block [ord::get_db_block]

@@ -75,7 +75,8 @@ set slvt_cap 0.25
 set scan_chains 4
 set scan_first_chain 32
 set scan_axis x
-set scan_exclude {u_tap.*}
+# The TAP and the reset synchronizers run the test and stay off the chains
+set scan_exclude {u_tap.* u_core_reset_sync.* u_fabric_reset_sync.*}
 set first_stage_pattern *first_stage*
 set lockup_cell DLLx1_ASAP7_75t_R
 
