@@ -103,3 +103,14 @@ The DRC deck ran on 36 of the tile's 121 windows, as sign-off draws them, and
 14,207 markers in 11 rules that stock blocks break too were not judged. The
 RTL proof rests on random cycles for 262 of its 18,201 compare points (power
 meter sums), which sign-off notes.
+
+Fifth whole run
+---------------
+
+After the freeze, the notch's simulation-only tracking check got a guard that
+random start states can't set, and the top's reset synchronizers changed
+(``signoff-top.rst``). Neither reaches the tile's netlist: the tile's layout
+came out bit for bit as before (the DEF compared equal). The fifth whole run
+(commit ``a1d4ae9``, ``--record``, 15 minutes) ended ``SIGNOFF PASS`` with
+every figure of the fourth run, so ``runs/signoff.csv`` is unchanged. The
+excerpt is in ``signoff/nbic_tile-fifth.txt``.
