@@ -96,13 +96,15 @@ M1, M2   rows        0.018 um  0.54 um     rails at both levels
 M5       vertical    0.12 um   4.32 um     straps in the tile and the strip
 M6       horizontal  0.288 um  4.32 um     straps in the tile and the strip, tile supply pins
 M7       vertical    0.544 um  10.8 um     straps over the whole top, tiles included
-M8       horizontal  1.6 um    10 um       straps over the whole top
-M9       vertical    1.6 um    100 um      three straps under each bump, top supply pins
+M8       horizontal  2.0 um    6 um        straps over the whole top
+M9       vertical    2.0 um    100 um      three straps under each bump, top supply pins
 =======  ==========  ========  ==========  ==============================================
 
-Each pitch holds one VDD and one VSS strap. The tile's M6 straps reach its edges and are its supply pins, and the top's M7 straps cross them with vias at every crossing, so every tile is fed along its whole height. The SRAMs join the M5 straps at their M4 supply pins.
+Each pitch holds one VDD and one VSS strap. The tile's M6 straps reach its edges and are its supply pins, and the top's M7 straps cross them with vias at every crossing, so every tile is fed along its whole height. Over each SRAM and its halo the M5 straps are 0.216 um wide on a 1.08 um pitch, and they join the SRAM's M4 supply pins and the M6 straps at every crossing.
 
-The bumps lie on a 50 um grid that starts 25 um in from the lower left corner. Bump columns alternate between VDD and VSS, so the bumps of one net are 100 um apart along a row and 50 um apart along a column. On the present die there are 20 columns and 4 rows, which is 40 VDD and 40 VSS bumps, or about 4,350 um2 per bump of each net. Under each 16 um bump pad run three M9 straps of that column's net. The floorplan writes the feed points (three a bump, one on each strap at the bump's centre line) to ``reports/power_sources.toml`` for the IR-drop analysis of the top.
+M8 and M9 are as wide as the kit allows (2 um), and M8 straps are 1 um apart, as wide metal needs. Most of the drop from the bumps lies in M8, which carries the strip's current up to 50 um sideways from the bump columns of its net. The SRAMs draw 5 mW each on a few square micrometres, so their drop also depends on how many M5 straps cross their pins: with the strip's 4.32 um pitch, an SRAM 8.36 um wide met only one or two straps of each net.
+
+The bumps lie on a 50 um grid that starts 25 um in from the lower left corner. Bump columns alternate between VDD and VSS, so the bumps of one net are 100 um apart along a row and 50 um apart along a column. On the present die there are 19 columns and 3 rows, which is 30 VDD and 27 VSS bumps, or about 5,500 um2 per VDD bump. Under each 16 um bump pad run three M9 straps of that column's net, 6 um apart, since the grid generator drops straps that stand closer. The floorplan writes the feed points to ``reports/power_sources.toml`` for the IR-drop analysis of the top: five on each strap, 3.5 um apart along the pad, because the pad joins each strap over its whole 16 um.
 
 Vias between M6 and M7 are placed on a 0.078 um cut pitch, and between M8 and M9 on 0.114 um, because the default via arrays break the kit's cut spacing rules there.
 

@@ -12,11 +12,13 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset [expr {$m6_strap_pitch / 4}]
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 4}]
-add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -spacing $m8_strap_spacing \
+  -offset [expr {$m8_strap_pitch / 4}]
 
 # Bumps alternate VDD and VSS by column. Three M9 straps run under each bump pad,
-# so that a pad feeds its strap group across its whole width.
-set bump_offsets [list [expr {-($bump_pad - $m9_strap_width) / 2 + 0.4}] 0.0 [expr {($bump_pad - $m9_strap_width) / 2 - 0.4}]]
+# so that a pad feeds its strap group across its whole width. Straps closer than
+# this are dropped by the grid generator.
+set bump_offsets [list [expr {$m9_strap_width - $bump_pad / 2}] 0.0 [expr {$bump_pad / 2 - $m9_strap_width}]]
 foreach offset $bump_offsets {
   add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch [expr {2 * $bump_pitch}] \
     -spacing [expr {$bump_pitch - $m9_strap_width}] -starts_with POWER \
@@ -31,24 +33,31 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles join the M7 straps at their own M6 pins, SRAMs the M5 straps at their M4 pins.
+# Tiles join the M7 straps at their own M6 pins. SRAMs get dense M5 straps over their M4 pins.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_cell -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fake.*} -halo $sram_halo
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fake.*}
+add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
+add_pdn_connect -grid srams -layers {M2 M5}
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
-# Bump feed points for the IR-drop analysis
+# Bump feed points for the IR-drop analysis, spread along each strap under the pad
+set feed_step [expr {($bump_pad - $m9_strap_width) / ($pad_feed_points - 1)}]
 set sources [open $report_dir/power_sources.toml w]
 foreach net {VDD VSS} first {0 1} {
   set points {}
   for {set column $first} {$bump_pitch * ($column + 0.5) < $die_width} {incr column 2} {
     for {set row 0} {$bump_pitch * ($row + 0.5) < $die_height} {incr row} {
       foreach offset $bump_offsets {
-        lappend points [format {["M9", %.3f, %.3f]} \
-          [expr {$bump_pitch * ($column + 0.5) + $offset}] [expr {$bump_pitch * ($row + 0.5)}]]
+        for {set point 0} {$point < $pad_feed_points} {incr point} {
+          lappend points [format {["M9", %.3f, %.3f]} \
+            [expr {$bump_pitch * ($column + 0.5) + $offset}] \
+            [expr {$bump_pitch * ($row + 0.5) + ($point - ($pad_feed_points - 1) / 2.0) * $feed_step}]]
+        }
       }
     }
   }

@@ -54,11 +54,18 @@ set m6_strap_width 0.288
 set m6_strap_pitch 4.32
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m8_strap_pitch 10.0
-set m9_strap_width 1.6
+# M8 and M9 at the kit's widest (2 um), with the 1 um spacing that wide metal needs
+set m8_strap_width 2.0
+set m8_strap_pitch 6.0
+set m8_strap_spacing 1.0
+set m9_strap_width 2.0
 set bump_pitch 50.0
 set bump_pad 16.0
+# Feed points along each M9 strap under a bump pad
+set pad_feed_points 5
+# Dense M5 over the SRAMs, which draw 5 mW each through their M4 pins
+set sram_strap_width 0.216
+set sram_strap_pitch 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 20
 
