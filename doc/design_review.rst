@@ -2,8 +2,8 @@ Design review
 =============
 
 The specification was reviewed before any design work, from the requirements
-alone, and a second time later; a last table holds faults that sign-off's
-reports showed after RTL freeze. Each row below is a fault that was shown with
+alone, and a second time later. A last table holds faults found after RTL
+freeze while the crossing report of the top was worked through. Each row below is a fault that was shown with
 a concrete case. The specification was changed for every one of them, and the
 last column names the test or run that shows the fix. Bench runs are named by
 their plusarg (``test=...``) and run in the top-level testbench. Items that are
@@ -165,8 +165,8 @@ Second review
        allowed only under the lock and outside MBIST, and get ERROR otherwise.
      - ``test=spectrum``
 
-Found by sign-off
------------------
+After RTL freeze
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +180,18 @@ Found by sign-off
    * - F1
      - The reset synchronizers cleared at once when their pin fell, while every
        other flop of their domains resets synchronously, so ``core_rst_n`` and
-       ``ahb_rst_n`` reached those flops' data inputs at any time in the cycle
-       (the crossing check of the top's second whole sign-off traced
-       ``core_rst_n`` to the tile bus stages' acknowledge flops).
+       ``ahb_rst_n`` reached those flops' data inputs at any time in the cycle.
      - medium
      - Both edges of each reset pass through the synchronizer's two flops, and
        the clocks run during reset.
-     - The crossing check of the top's whole sign-off, ``test=resets`` and
-       ``test=xprop``
+     - ``test=resets`` and ``test=xprop``
+   * - F2
+     - Synthesis built the test bypass of each reset synchronizer as an OA222
+       with the consensus term (pin or second stage), so with ``test_mode``
+       held low the pin still reached the domain reset, and through it about
+       970 synchronously reset flops of each mode (crossing check of the top's
+       second and third whole sign-off runs).
+     - medium
+     - The bypass is an AND-OR of kit cells that synthesis keeps, as in the test
+       clock multiplexer.
+     - The crossing check of the top's whole sign-off

@@ -227,7 +227,10 @@ the second rising clock edge after the pin falls and rises on the second after t
 The other flops of its domain reset synchronously, so an output that fell with the pin would
 reach their data inputs at any time within the clock cycle. The core and fabric domains
 each have one. In ``test_mode`` the synchronizer is bypassed and the domain reset is the pin
-itself, so the tester controls reset directly in shift and capture.
+itself, so the tester controls reset directly in shift and capture. The bypass is built from two
+kit cells (``INVx2_ASAP7_75t_L`` and ``AO22x2_ASAP7_75t_L``), like the test clock multiplexer,
+because the multiplexer that synthesis built had a third term in which the pin reached the
+domain reset with ``test_mode`` low.
 
 Test clock multiplexer
 ----------------------
