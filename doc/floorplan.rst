@@ -67,7 +67,7 @@ The sample outputs sit straight above the sample inputs, and the top's pins of c
 Top
 ---
 
-The tiles are placed at R0. The SRAMs are spread evenly over the middle half of the strip, under tiles 2 to 5, with their tops 2.16 um below the tile halo. All their pins are on one edge (M4, at the left in R0), and that edge faces the centre of the die. The four on the west side (capture banks 0 and 1, bin bank 0 and the delay line) are therefore mirrored (MY), and the three on the east side (bin bank 1, capture banks 2 and 3) are at R0. The monitor logic fills the space between the two groups. Spread this way, each SRAM lies under a bump column of its own (on the present die, seven of the 20 columns).
+The tiles are placed at R0. The SRAMs are spread evenly over the middle half of the strip, under tiles 2 to 5, with their tops 2.16 um below the tile halo. All their pins are on one edge (M4, at the left in R0), and that edge faces the centre of the die. The four on the west side (capture banks 0 and 1, bin bank 0 and the delay line) are therefore mirrored (MY), and the three on the east side (bin bank 1, capture banks 2 and 3) are at R0. The monitor logic fills the space between the two groups. Spread this way, each SRAM lies under a bump column of its own (on the present die, seven of the 19 columns). The delay line's register file then moves to sit midway between a VDD and a VSS column (its centre at x = 450 um), because it draws its 5 mW on a third of a large SRAM's area, and at its even-spread place its VSS current crossed 32 um of M8 against 18 um for VDD.
 
 Two kinds of unit are held in placement regions, which the floorplan finds by instance name. Each tile's bus stage (``g_tile[k].u_bus_stage``) sits in a band along the top of the strip, under the span of tile k's control pins, so that the tile's control inputs come straight from registers beside them. The band is as deep as the stage's registers need at a density of 0.5, and it is split where an SRAM's halo reaches up to the tile row. Each March engine sits in a column beside the pin edge of its own SRAM, outside the halo, together with the registers of that SRAM's wrapper, so that BIST and the registered read data stay within a few microns of the macro pins. For example, capture bank 0 is mirrored with its pins facing east, so ``u_mbist_ctrl.g_capture[0].u_march`` and ``g_capture[0].u_bank`` are placed in a column on its east side.
 
@@ -100,7 +100,7 @@ M8       horizontal  2.0 um    6 um        straps over the whole top
 M9       vertical    2.0 um    100 um      three straps under each bump, top supply pins
 =======  ==========  ========  ==========  ==============================================
 
-Each pitch holds one VDD and one VSS strap. The tile's M6 straps reach its edges and are its supply pins, and the top's M7 straps cross them with vias at every crossing, so every tile is fed along its whole height. Over each SRAM and its halo the M5 straps are 0.216 um wide on a 1.08 um pitch, and they join the SRAM's M4 supply pins and the M6 straps at every crossing.
+Each pitch holds one VDD and one VSS strap. The tile's M6 straps reach its edges and are its supply pins, and the top's M7 straps cross them with vias at every crossing, so every tile is fed along its whole height. Each SRAM has M5 straps of its own over its area, 0.216 um wide on a 1.08 um pitch, which join its M4 supply pins and the M6 straps at every crossing. The delay line's register file, the densest load, also gets M6 straps of 0.288 um on 1.08 um and M7 straps of 0.544 um on 2.16 um up to M8. The same over every SRAM took so many of the tracks that cross the strip that global routing overflowed (8,885 against 95).
 
 M8 and M9 are as wide as the kit allows (2 um), and M8 straps are 1 um apart, as wide metal needs. Most of the drop from the bumps lies in M8, which carries the strip's current up to 50 um sideways from the bump columns of its net. The SRAMs draw 5 mW each on a few square micrometres, so their drop also depends on how many M5 straps cross their pins: with the strip's 4.32 um pitch, an SRAM 8.36 um wide met only one or two straps of each net.
 

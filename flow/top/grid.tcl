@@ -33,13 +33,24 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles join the M7 straps at their own M6 pins. SRAMs get dense M5 straps over their M4 pins.
+# Tiles join the M7 straps at their own M6 pins. Each SRAM gets dense M5 straps over its M4 pins,
+# which carry its 5 mW in through many vias.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_cell -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
+# The delay line's register file, the densest load, also gets M6 and M7 straps of its own up to M8.
+# Over every SRAM they would take too many of the tracks that cross the strip.
+define_pdn_grid -name dense_sram -voltage_domains CORE -macro -instances $dense_sram
+add_pdn_stripe -grid dense_sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
+add_pdn_stripe -grid dense_sram -layer M6 -width $m6_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
+add_pdn_stripe -grid dense_sram -layer M7 -width $m7_strap_width -pitch [expr {2 * $sram_strap_pitch}] -offset [expr {$sram_strap_pitch / 2}]
+add_pdn_connect -grid dense_sram -layers {M4 M5}
+add_pdn_connect -grid dense_sram -layers {M5 M6}
+add_pdn_connect -grid dense_sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid dense_sram -layers {M7 M8}
+
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fake.*}
 add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
-add_pdn_connect -grid srams -layers {M2 M5}
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 

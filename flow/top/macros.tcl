@@ -77,3 +77,13 @@ proc spread {names left right orient} {
 set centre [expr {$die_width / 2}]
 spread $west_srams [dict get $tile_x 2] [expr {$centre - $channel / 2}] MY
 spread $east_srams [expr {$centre + $channel / 2}] [expr {[dict get $tile_x 5] + $tile_side}] R0
+
+# The delay line's register file draws its 5 mW on a third of a large SRAM's area, the densest load
+# of the strip, so it moves to sit midway between a VDD and a VSS bump column, which then share its
+# current over equal distances. Bump columns lie at odd multiples of half the bump pitch.
+set inst [dict get $sram_by_name $dense_sram]
+set box [$inst getBBox]
+set width [expr {double([$box getDX]) / $dbu}]
+set middle [expr {round((double([$box xMin]) / $dbu + $width / 2) / $bump_pitch) * $bump_pitch}]
+$inst setPlacementStatus PLACED
+place_at $inst [snap [expr {$middle - $width / 2}] 0.108] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]

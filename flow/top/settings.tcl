@@ -20,6 +20,7 @@ set clock_layers M4-M7
 # Macros
 set west_srams {g_capture[0].u_bank.u_ram g_capture[1].u_bank.u_ram g_bin[0].u_bank.u_ram u_delay_line.u_ram}
 set east_srams {g_bin[1].u_bank.u_ram g_capture[2].u_bank.u_ram g_capture[3].u_bank.u_ram}
+set dense_sram u_delay_line.u_ram
 
 # Regions
 set region_density 0.5
