@@ -109,7 +109,7 @@ foreach cell $sram_masters {
   }
 }
 
-# Parts of a span that no SRAM halo covers
+# Parts of a span that no SRAM halo or march column covers
 proc free_parts {from to} {
   global blocked
   set parts [list [list $from $to]]
@@ -132,6 +132,40 @@ proc free_parts {from to} {
     set parts $kept
   }
   return $parts
+}
+
+# March engines
+# Each engine and its wrapper's registers sit in a column beside the SRAM's pin edge, outside the halo,
+# together with the BIST select copy that switches that wrapper. The columns are blocked for the bus
+# stages and the arbiter, which would otherwise overlap a column that reaches into the strip's centre.
+foreach {engine wrapper} $march_engines {
+  set ram [dict get $sram_by_name "$wrapper.u_ram"]
+  set box [$ram getBBox]
+  set pin_x 0.0
+  set pins 0
+  foreach iterm [$ram getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      incr pins
+    }
+  }
+  set pin_x [expr {$pin_x / $pins}]
+  set left [expr {double([$box xMin]) / $dbu}]
+  set right [expr {double([$box xMax]) / $dbu}]
+  set bottom [expr {double([$box yMin]) / $dbu}]
+  set top [expr {double([$box yMax]) / $dbu}]
+
+  set select [registers_feeding [list $ram] $mbist_prefix $feed_levels]
+  set insts [union_of [registers_under "$engine."] [registers_under "$wrapper."] $select]
+  set width [expr {ceil([area_of $insts] / $region_density / ($top - $bottom) / 0.054) * 0.054}]
+  if {$pin_x > ($left + $right) / 2} {
+    set column [list [expr {$right + $sram_halo}] $bottom [expr {$right + $sram_halo + $width}] $top]
+  } else {
+    set column [list [expr {$left - $sram_halo - $width}] $bottom [expr {$left - $sram_halo}] $top]
+  }
+  make_region "march_[string map {. _ [ _ ] {}} $wrapper]" [list $column] $insts
+  lappend blocked [list [lindex $column 0] [lindex $column 2]]
 }
 
 # Bus stages
@@ -183,35 +217,3 @@ foreach part $parts {
   lappend boxes [list [lindex $part 0] [expr {$band_bottom - $depth}] [lindex $part 1] $band_bottom]
 }
 make_region tile_arbiter $boxes $insts
-
-# March engines
-# Each engine and its wrapper's registers sit in a column beside the SRAM's pin edge, outside the halo,
-# together with the BIST select copy that switches that wrapper.
-foreach {engine wrapper} $march_engines {
-  set ram [dict get $sram_by_name "$wrapper.u_ram"]
-  set box [$ram getBBox]
-  set pin_x 0.0
-  set pins 0
-  foreach iterm [$ram getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      set pin_box [$iterm getBBox]
-      set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-      incr pins
-    }
-  }
-  set pin_x [expr {$pin_x / $pins}]
-  set left [expr {double([$box xMin]) / $dbu}]
-  set right [expr {double([$box xMax]) / $dbu}]
-  set bottom [expr {double([$box yMin]) / $dbu}]
-  set top [expr {double([$box yMax]) / $dbu}]
-
-  set select [registers_feeding [list $ram] $mbist_prefix $feed_levels]
-  set insts [union_of [registers_under "$engine."] [registers_under "$wrapper."] $select]
-  set width [expr {ceil([area_of $insts] / $region_density / ($top - $bottom) / 0.054) * 0.054}]
-  if {$pin_x > ($left + $right) / 2} {
-    set column [list [expr {$right + $sram_halo}] $bottom [expr {$right + $sram_halo + $width}] $top]
-  } else {
-    set column [list [expr {$left - $sram_halo - $width}] $bottom [expr {$left - $sram_halo}] $top]
-  }
-  make_region "march_[string map {. _ [ _ ] {}} $wrapper]" [list $column] $insts
-}

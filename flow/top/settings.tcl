@@ -110,7 +110,9 @@ set hold_margin 5
 
 # Routing
 set route_time_limit 2400
-set routed_setup_margin 2
+# Sign-off's extraction reads the strip's paths about 16 ps slower than the router's since the M8
+# straps cover two thirds of the die, so the routes are repaired with that much margin.
+set routed_setup_margin 20
 
 # Finish
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
