@@ -44,3 +44,7 @@ cts-top-library-hold,cts,27.5,0,6.1,,,9603.3
 global-route-top-without-noise-cures,global route,17.1,0,8.2,0,,9683.7
 route-top,route,12.4,0,8.7,0,0,9683.7
 route-top-capture-mode,route,5.1,0,8.3,0,0,9510.7
+route-top-reset-bypass-and-grid,route,4.5,0,7.2,0,0,9513.4
+global-route-top-grid-over-every-sram,global route,-118.0,-585.3,4.9,8885,,9806.2
+route-top-dense-register-file,route,9.4,0,8.1,0,0,9610.4
+route-top-setup-margin,route,22.0,0,8.1,0,0,9495.4

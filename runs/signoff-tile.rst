@@ -114,3 +114,12 @@ came out bit for bit as before (the DEF compared equal). The fifth whole run
 (commit ``a1d4ae9``, ``--record``, 15 minutes) ended ``SIGNOFF PASS`` with
 every figure of the fourth run, so ``runs/signoff.csv`` is unchanged. The
 excerpt is in ``signoff/nbic_tile-fifth.txt``.
+
+Sixth whole run
+---------------
+
+The top's fifth run needs the tile's own run in the same build folder (its
+levels check compares the GDS). The tile's layout came out bit for bit as
+before, and its sixth whole run (commit ``d51d9aa``, ``--record``) ended
+``SIGNOFF PASS`` with the same figures. The excerpt is in
+``signoff/nbic_tile-sixth.txt``.

@@ -110,3 +110,121 @@ parasitics for, mostly full-adder outputs, and on one port path
 from the flat mean arrival, which takes in the tiles' registers. Sign-off's
 own top-level run passes that path. Both stand in ``signoff/pending``.
 
+
+Gate-level runs, resets and the grid
+------------------------------------
+
+Three of the second run's misses called for changes after the freeze.
+
+- Gate-level runs. The notch's tracking check cleared its guard flops with
+  declaration initializers, which the random start states of seeds 2 and 3
+  override, so it fired on start-up values. An initial block now clears them.
+  ``signoff run signoff/nbic_top.toml --only gatesim`` on the second run's
+  layout then passed all 20 runs.
+- Crossings. We first read the failure as the synchronizers' asynchronous
+  assertion reaching synchronously reset flops, and made the synchronizers
+  take both edges through their flops (review row F1). The third run still
+  failed, and the netlist showed the real path: synthesis had built the test
+  bypass as an OA222 whose consensus term (pin or second stage) passes the pin
+  with ``test_mode`` held low. The bypass is now an AND-OR of kit cells (F2).
+  The bench's AHB master needed a fix on the way: a start in the time step of
+  a rising edge was counted from the next edge.
+- IR drop. Layer by layer, most of the loss lay in M8, then M9, and in the one
+  or two M5 straps that crossed each SRAM's pins. M8 and M9 went to the kit's
+  widest 2 um (M8 on a 6 um pitch), the SRAMs got M5 straps on 1.08 um, and
+  the feed points were spread along each strap under the 16 um pad.
+
+To judge grid ideas without a layout run each, we rebuilt the grid on a routed
+layout in OpenROAD and solved it with the same solver settings and loads as
+sign-off (no tile power). The delay line's register file at 443 um:
+
+=====================================================  ========  ========
+Grid                                                   VDD       VSS
+=====================================================  ========  ========
+second run's grid                                      31.0 mV
+M8 and M9 at 2 um                                      23.2 mV
+and five feed points a strap                           20.9 mV   28.9 mV
+and 1.08 um M5 over every SRAM                         12.1 mV   16.6 mV
+and M6, M7 over the SRAMs (on the third run's layout)  9.7 mV    13.9 mV
+=====================================================  ========  ========
+
+Third and fourth runs
+---------------------
+
+The third run (commit ``4b85111``, stopped after 23 minutes once the crossing
+cause was found) read 1.74% on VDD and 2.40% on VSS, only at the delay line's
+register file, which at its even-spread place is 32 um of M8 from a VSS
+column and 18 um from a VDD one, and -12.3 ps of setup at SS on polyphase
+paths where the router read +4.5 ps.
+
+For the fourth run (commit ``c8e1bed``) the register file moved midway
+between the columns (x = 450 um) and got M6 and M7 straps of its own. The same
+straps over every SRAM overflowed global routing (8,885 against 95) and were
+dropped. The run took 28 minutes and passed IR drop (1.71% on VDD, 1.71% on
+VSS, without the tiles' power, see below), crossings, DRC, LVS, gate-level
+runs, mutants and the equivalence checks. It failed:
+
+- placement: the March column beside the moved file overlapped the arbiter's
+  region and tile 3's bus-stage band, so 42 cells sat in two regions. The
+  March columns are now laid out first and blocked for the others.
+- slack: -6.4 ps at SS on two polyphase endpoints, where the router read
+  +9.4 ps. Since M8 covers two thirds of the die, sign-off reads the strip's
+  paths about 16 ps slower than the router's extraction, so the routes are now
+  repaired with 20 ps of margin.
+- clocks: port skew in capture mode, 37.5 ps at SS (37.05 ps allowed), 46.5 ps
+  at TT and 51.5 ps at FF, with the AHB bridge's read registers, which run on
+  ``core_clk`` through the test clock multiplexer in capture, the latest.
+- levels: the tile's own run had judged a copy of the tile's GDS from another
+  build folder. Both levels are now run from one build.
+- record: the stale pending row. The run had written its figures to
+  ``runs/signoff.csv``, which we did not keep.
+
+Fifth run
+---------
+
+With the March columns laid out first, 20 ps of setup margin on the routes and
+the tile's sixth run in the same build folder (commit ``d51d9aa``, both
+``--record``), the top's fifth whole run took 25 minutes and ended
+``SIGNOFF FAIL`` with 27 checks passed and two failed. The excerpt is in
+``signoff/nbic_top-fifth.txt``, and sign-off wrote the run's figures to
+``runs/signoff.csv`` (the top's rows there are those of this failing run).
+
+==========================  =============================================
+Figure (fifth run)          Value
+==========================  =============================================
+Setup at SS                 -15.4 ps, 4 endpoints (5 in capture), open
+Hold at FF                  +4.2 ps
+IR drop, tiles included     1.71% on VDD, 1.80% on VSS (2.0% allowed)
+Power on the workload       307.9 mW (each tile at its own 25.18 mW)
+Branches, lines             90.4%, 92.8%
+Mutants, control mutants    90.0%, 80.0%
+Crossings, gate-level runs  pass, pass (20 runs)
+DRC deck, LVS               pass, pass
+Port skew in capture        53.9 ps at SS on one register, open
+==========================  =============================================
+
+Open, each in ``signoff/pending``:
+
+- Setup at SS. The misses are on the FFT's stage 2 to stage 3 paths, with
+  40 ps of clock skew between their leaves and three hold buffers on the
+  data path. The router's extraction reads +22.0 ps on the same layout, so the
+  gap between the two extractions is now larger than the margin that route
+  repair was given. The cure is an ECO round on sign-off's own parasitics,
+  which has not been written yet.
+- Port skew in capture. With the reset synchronizers now plain flops, the
+  fabric synchronizer's first stage samples ``ahb_rst_n`` and counts as a port
+  register. In capture it hangs on the fabric tree behind the test clock
+  multiplexer and is clocked 54 ps after the mean of the port registers. The
+  synchronizer is bypassed in test mode, so that flop times nothing that
+  capture uses, but sign-off counts it.
+
+Flat timing (``make check-flat`` on these runs) reads -15.8 ps at SS on the
+same paths, +18.5 ps of hold at SS and +7.0 ps at FF, insertion 463.9 ps and
+skew 115.1 ps at SS (330.8 and 99.8 ps at FF) over all registers of both
+levels, and still finds no parasitics on 46 loaded drivers at the top.
+
+The project's checks on the final layouts: SLVT 23.4% (tile) and 24.3% (top),
+hold buffers 0.80% and 2.26% (SRAM 0.03%, boundary 1.00%, scan 0.24%, other
+0.99%), tile utilization 69.2%, channels 11.88 um, 36 chains shifted 6,510
+cycles with every bit as shifted in, BIST of all seven SRAMs passed in
+3.7 us, and no unknown control output after reset on the RTL or the netlist.

@@ -15,63 +15,63 @@ the shared logic and seven SRAMs.
 
 ## Status
 
-The tile is **signed off**: its fourth whole sign-off run ended SIGNOFF PASS
-in every mode and corner, with its figures recorded in `runs/signoff.csv`. The
-top is **not signed off**. It is routed with no router violation, its GDS is
-merged with the tile's, and its second whole sign-off run meets setup and
-hold in every mode and corner but fails on IR drop at the SRAMs, the reset
-scheme of the crossing check and the gate-level runs with random start states,
-as listed below (SIGNOFF FAIL: 26 checks passed).
-Every open item stands in `signoff/pending` with its figure and cause. NOTCHES
-is 1, chosen by the trial synthesis (`runs/synthesis.rst`), so each chain
-cancels one interferer.
+The tile is **signed off**: its sixth whole sign-off run ended SIGNOFF PASS in
+every mode and corner, with the same figures as its fourth, recorded in
+`runs/signoff.csv`. The top is **not signed off**. It is routed with no router
+violation and its GDS is merged with the tile's. Its fifth whole sign-off run
+passes 27 checks, among them IR drop, crossings, the gate-level runs, DRC, LVS,
+coverage and mutants, and fails two (SIGNOFF FAIL): setup at SS by 15.4 ps on
+four FFT paths, and port skew in capture mode at one register. Both stand in
+`signoff/pending` with their figures and causes. NOTCHES is 1, chosen by the
+trial synthesis (`runs/synthesis.rst`), so each chain cancels one interferer.
 
 | Target | Limit | Tile | Top | Runs |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +3.7 ps (sign-off, every mode) | +5.9 ps (sign-off, worst in capture; +6.1 ps in func) | signoff-tile (fourth run), signoff-top (second run) |
-| Hold at FF | 0 ps | +6.9 ps (sign-off, every mode) | +8.2 ps (sign-off, every mode) | signoff-tile (fourth run), signoff-top (second run) |
-| Clock insertion from the port | 650 ps over both levels | 167 ps inside the tile | 378 ps at SS, 266 ps at FF, to every register of both levels (flat) | signoff-tile, check-flat |
-| Clock skew | 120 ps over both levels | 14.3 ps | 95.6 ps at SS, 73.6 ps at FF over both levels (flat) | signoff-tile, check-flat |
-| SLVT share of cells | 28% | 23.4% | 17.6% | checks on the final layouts (route-top) |
-| Hold buffers, split by R12 | under 7% of cell area | 0.80% (boundary 0.10%, scan 0.10%, other 0.60%) | 1.88% (SRAM 0.04%, boundary 1.12%, scan 0.21%, other 0.50%) | checks on the final layouts (route-top) |
-| Tile utilization | 68% | 69.2% | | check-util (route-top) |
-| Channels between tiles | 12 um | | 11.88 um | check-channels (route-top) |
-| Scan chains within 5% of the mean | 5% | 4 chains of 1,444 | 4 own chains of 3,246 to 3,247; all 36 shift on the final netlist | check-scan (route-top) |
-| BIST through the TAP on the final netlist | pass | | all 7 SRAMs pass in 3.7 us | check-bist (route-top) |
-| No control output unknown after reset | pass | 1,766 samples, none unknown on the RTL and the netlist | | check-xprop (route-top) |
-| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | 4.82% on VDD, 5.24% on VSS at the delay line's SRAM (open) | signoff-tile (fourth run), signoff-top (second run) |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +3.7 ps (sign-off, every mode) | -15.4 ps in every mode but shift (open) | signoff-tile (sixth run), signoff-top (fifth run) |
+| Hold at FF | 0 ps | +6.9 ps (sign-off, every mode) | +4.2 ps (sign-off, every mode) | signoff-tile (sixth run), signoff-top (fifth run) |
+| Clock insertion from the port | 650 ps over both levels | 167 ps inside the tile | 463.9 ps at SS, 330.8 ps at FF, to every register of both levels (flat) | signoff-tile, check-flat (fifth run) |
+| Clock skew | 120 ps over both levels | 14.3 ps | 115.1 ps at SS, 99.8 ps at FF over both levels (flat) | signoff-tile, check-flat (fifth run) |
+| Port skew at port registers | 37.05 ps | 3.0 to 6.6 ps | 53.9 ps in capture at SS on one register (open) | signoff-tile (sixth run), signoff-top (fifth run) |
+| SLVT share of cells | 28% | 23.4% | 24.3% | checks on the final layouts (fifth run) |
+| Hold buffers, split by R12 | under 7% of cell area | 0.80% (boundary 0.10%, scan 0.10%, other 0.60%) | 2.26% (SRAM 0.03%, boundary 1.00%, scan 0.24%, other 0.99%) | checks on the final layouts (fifth run) |
+| Tile utilization | 68% | 69.2% | | check-util (fifth run) |
+| Channels between tiles | 12 um | | 11.88 um | check-channels (fifth run) |
+| Scan chains within 5% of the mean | 5% | 4 chains of 1,444 | 4 own chains of up to 3,247; all 36 shift on the final netlist | check-scan (fifth run) |
+| BIST through the TAP on the final netlist | pass | | all 7 SRAMs pass in 3.7 us | check-bist (fifth run) |
+| No control output unknown after reset | pass | 1,766 samples, none unknown on the RTL and the netlist | | check-xprop (fifth run) |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | 1.71% on VDD, 1.80% on VSS at 307.9 mW | signoff-tile (sixth run), signoff-top (fifth run) |
 | Throughput of the eight chains | 16 samples a cycle | 16 (bench, RTL) | | bench workload run |
-| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | signoff-tile (fourth run), signoff-top (second run) |
-| Branch coverage | 90% | 100% | 90.3% | signoff-tile (fourth run), coverage-top |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 90.0% | 90.0%, 80.0% | signoff-tile (fourth run), mutants-top |
+| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | signoff-tile (sixth run), signoff-top (fifth run) |
+| Branch coverage | 90% | 100% | 90.4% | signoff-tile (sixth run), signoff-top (fifth run) |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 90.0% | 90.0%, 80.0% | signoff-tile (sixth run), signoff-top (fifth run) |
 | Equivalence of each netlist with the RTL | proved | synthesis and layout proved | synthesis and layout proved | `tools/prove-verdicts.txt` |
-| Cells after synthesis | about 320,000 in all | 47,788 | 47,332 of its own, 429,636 in all | synthesis logs of commit `27b1e54` |
+| Cells after synthesis | about 320,000 in all | 47,788 | 44,843 of its own, about 427,000 in all | sign-off size check (fifth run) |
 
-The tile's figures come from its fourth whole sign-off run, on commit
-`27b1e54` (`runs/signoff-tile.rst`). The top's come from its second whole sign-off run, on commit `27b1e54`, on the
-same layout as commit `841b8f5` builds (`runs/route-top.rst`,
-`runs/signoff-top.rst`), and the rows marked check-* from the project's own
-checks on those final layouts. A run of `.ci/run` on a clean clone of commit
-`27b1e54` passed in 49 minutes and built both levels bit for bit as above.
+The tile's figures come from its sixth whole sign-off run and the top's from
+its fifth, both on commit `d51d9aa` and in one build folder
+(`runs/signoff-tile.rst`, `runs/signoff-top.rst`), and the rows marked check-*
+from the project's own checks on those final layouts. The top's rows in
+`runs/signoff.csv` are those of that failing run.
 
-Open at the top (each in `signoff/pending`): IR drop at the SRAMs and in the middle of the strip;
-the crossing check's reset scheme, which counts both resets as reaching the
-synchronously reset registers through the synchronizers' clear arcs; the
-gate-level runs with random start states, where the notch's
-simulation-only tracking assertion fires at time zero (its guard, added before
-the freeze, reads a declaration initializer that the random start overrides);
-and the flat timing check, which reads -2.0 ps on one port path and finds 50
-loaded drivers without parasitics. The capture-mode multicycle on the AHB
-ports has no proof or assertion yet.
+Open at the top (each in `signoff/pending`): setup at SS, where sign-off's
+extraction reads the FFT's stage 2 to stage 3 paths 37 ps slower than the
+router's since the M8 power straps were widened, and an ECO round on
+sign-off's parasitics has not been written yet; port skew in capture mode at
+the fabric reset synchronizer's first stage, which samples `ahb_rst_n` behind
+the test clock multiplexer; and the flat timing check, which reads the same
+setup miss and finds 46 loaded drivers without parasitics. The capture-mode
+multicycle on the AHB ports has no proof or assertion yet.
 
 Weaknesses that are known and not yet answered: 129 of the twiddle table's
 256 exponents (258 case arms) can never be addressed by the transform, 10
 allocator arms need a second notch section, which NOTCHES = 1 leaves out, and
-the top's coverage passes by 9 arms (`runs/coverage-top.rst`). Seven mutants
-survive at the top, each with its reason in `runs/mutants-top.rst`. The AHB
-ports' four-cycle multicycle in capture mode rests on the tester holding the
-bus, which no assertion covers. The tile's router reads 3.3 ps of hold short
-on one end, which sign-off passes.
+the top's coverage passes by 10 arms (`runs/coverage-top.rst`). Three
+mutants of all and four control mutants survive at the top
+(`runs/mutants-top.rst`). The AHB ports' four-cycle multicycle in capture mode
+rests on the tester holding the bus, which no assertion covers. The tile's
+router reads 3.3 ps of hold short on one end, which sign-off passes. The IR
+margin at the top rests on the delay line's register file sitting midway
+between bump columns with a grid of its own.
 
 ## RTL freeze
 
@@ -80,6 +80,16 @@ a default arm in the allocator's state case, which the equivalence proof of
 the top needed, and a simulation-only guard on the notch's tracking-latency
 assertion, which fired on the random start states of the gate-level runs.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+Three changes followed, each with its reason. The guard of the notch's
+tracking check is now cleared by an initial block, because the gate-level runs
+with random start states overrode its declaration initializer (commit
+`4955daa`). The reset synchronizers take both edges through their two flops,
+so that no reset reaches a synchronously reset flop's data input
+asynchronously (`a1d4ae9`, review row F1), and their test bypass is built from
+kit cells, because synthesis had built it with a term through which the pin
+still reached the domain reset with `test_mode` low, which the crossing check
+found (`35f1fa8`, row F2).
 
 The top's die is 950.40 x 172.80 um (164,229 um2, 0.1642 mm2), with the eight
 tiles of 106.92 x 106.92 um in one row along its north edge. This outline can
