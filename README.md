@@ -51,7 +51,9 @@ The tile's figures come from its sixth whole sign-off run and the top's from
 its fifth, both on commit `d51d9aa` and in one build folder
 (`runs/signoff-tile.rst`, `runs/signoff-top.rst`), and the rows marked check-*
 from the project's own checks on those final layouts. The top's rows in
-`runs/signoff.csv` are those of that failing run.
+`runs/signoff.csv` are those of that failing run. A run of `.ci/run` on a
+clean clone of commit `d51d9aa` passed in 32 minutes, with the equivalence
+proofs in `tools/prove-verdicts.txt`.
 
 Open at the top (each in `signoff/pending`): setup at SS, where sign-off's
 extraction reads the FFT's stage 2 to stage 3 paths 37 ps slower than the
