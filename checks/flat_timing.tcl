@@ -55,6 +55,11 @@ if {$annotated > 0} {
     set driver [get_pins -quiet $name]
     if {$driver ne ""} {
       set net [get_nets -quiet -of_objects $driver]
+
+      # The listing also names outputs that the netlist leaves unconnected, which have no net at all
+      if {$net eq ""} {
+        continue
+      }
     } else {
       set net [get_nets -quiet $name]
     }
