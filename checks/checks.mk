@@ -27,9 +27,11 @@ INSERTION_MAX_PS := 650
 SKEW_MAX_PS := 120
 CHAIN_BALANCE_PCT := 5
 
-.PHONY: checks check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop
+.PHONY: checks check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
+	check-capture
 
-checks: check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop
+checks: check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
+	check-capture
 
 check-slvt:
 	@$(PYTHON) checks/vt_share.py --limit $(SLVT_MAX_PCT) \
@@ -72,6 +74,20 @@ check-bist:
 		--work $(CHECK_WORK)/bist \
 		$(call check_netlist,nbic_tile) $(call check_netlist,nbic_top) $(sram_models) \
 		tb/nbic_jtag_driver.sv checks/bist_tb.sv
+
+# The bench keeps the tester protocol that the AHB multicycle in capture rests on. Each bad-input run must
+# fail on the protocol checker's own message, so that the checker is seen to fail every time.
+capture_sources = $(call check_netlist,nbic_tile) $(call check_netlist,nbic_top) $(sram_models) \
+	checks/capture_protocol.sv checks/capture_tb.sv
+capture_run = $(PYTHON) checks/simulate.py --top nbic_capture_tb --label $(CHECK_STAGE) \
+	--work $(CHECK_WORK)/capture
+
+check-capture:
+	@$(capture_run) --name capture $(capture_sources)
+	@$(capture_run) --name capture_early_change --must-fail 'AHB inputs changed' \
+		$(capture_sources) +early_change
+	@$(capture_run) --name capture_early_strobe --must-fail 'AHB outputs strobed' \
+		$(capture_sources) +early_strobe
 
 check-xprop:
 	@$(PYTHON) checks/xprop.py --work $(CHECK_WORK)/xprop \

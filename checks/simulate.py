@@ -75,6 +75,8 @@ def main():
     parser.add_argument('--work', required=True, help='scratch folder outside the repository')
     parser.add_argument('--label', default='', help='what was simulated, for the result line')
     parser.add_argument('--timeout', type=int, default=3600)
+    parser.add_argument('--must-fail', metavar='TEXT',
+                        help='a run on a bad input, which passes only if the bench fails with TEXT in its log')
     parser.add_argument('files', nargs='+', help='sources, then +plusargs')
     args = parser.parse_args()
 
@@ -86,6 +88,20 @@ def main():
     except CannotRun as error:
         print('CHECK %s FAIL %scannot run: %s' % (args.name, label, error))
         return 1
+
+    # A bad input must be flagged by the check itself, not by any other failure of the run
+    if args.must_fail is not None:
+        with open(os.path.join(os.path.abspath(args.work), args.name + '.log')) as log:
+            output = log.read().splitlines()[1:]
+        flagged = any(args.must_fail in line for line in output)
+        if passed:
+            figure = 'the bad input went unflagged: ' + figure
+        elif not flagged:
+            figure = 'failed without "%s": %s' % (args.must_fail, figure)
+        else:
+            figure = 'failed as it must: ' + figure
+        passed = not passed and flagged
+
     print('CHECK %s %s %s%s' % (args.name, 'PASS' if passed else 'FAIL', label, figure))
     return 0 if passed else 1
 

@@ -159,12 +159,27 @@ scan_en (impl)                         multicycle 13 setup,    scan_en switches 
 =====================================  ======================  ==================================
 
 The multicycle on the AHB ports in capture rests on the tester holding the
-bus still through the launch and capture pulses. No bench assertion or proof
-covers that yet, so it stands in ``signoff/pending``. A 1.25 ns budget
-against core_clk cannot fit in one 741 ps cycle. Timing the ports against a
-virtual tester clock at the shift period does not help either, because the
-timer then checks the closest pair of edges of two clocks whose periods
-(10,000 and 741 ps) share no common factor.
+bus still through the launch and capture pulses. A 1.25 ns budget against
+core_clk cannot fit in one 741 ps cycle. Timing the ports against a virtual
+tester clock at the shift period does not help either, because the timer then
+checks the closest pair of edges of two clocks whose periods (10,000 and
+741 ps) share no common factor.
+
+``make check-capture`` checks that tester protocol in simulation of the final
+netlists of both levels. The bench ``nbic_capture_tb`` plays the tester. It
+resets the design through a slow capture, loads the chains while driving
+random bus values, holds the bus over the last four shift edges, gives the
+launch and capture pulses at 741 ps and strobes the bus outputs four periods
+after the capture edge. The checker ``nbic_capture_protocol`` sits beside the
+top and raises an error at any rising edge of core_clk in capture mode whose
+four preceding core cycles saw a bus input change, and at any output strobe
+less than four 741 ps periods after the last capture edge. The target runs the
+bench twice more, once with ``hsel`` changed between the launch and capture
+edges and once with the strobe a period early. It passes only if both runs
+fail on the checker's error, so the checker is seen to fail on a bad input
+every time. This covers the protocol that the multicycle assumes, for this
+bench's sequence. It does not time the bus paths, which the timer checks under
+the multicycle, and a tester program must keep to the same protocol.
 
 The two impl exceptions on ``scan_en`` hold by the modes themselves. Every
 mode that runs core_clk at 741 ps (func, capture, mbist and tap) sets
