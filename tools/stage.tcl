@@ -9,11 +9,21 @@ set_effort [expr {[info exists ::env(PNR_EFFORT)] ? $::env(PNR_EFFORT) : "normal
 # stages from the clock tree on aim without crosstalk. Nor do they cure noise: on the first global
 # route, repair_design put 17,000 buffers on nets into or over the tiles and SRAMs for sharper edges,
 # which no limit asks for, and setup went from +12 ps to -433 ps (48 buffers and +12 ps without).
+#
+# The aim's fitted terms read the top's adder chains faster than the libraries' tables: on the fft's
+# stage 2 to stage 3 paths of the routed top they read +22.0 ps where the tables and sign-off read
+# -16.8 and -15.4 ps. The top's routing stages leave those terms out, so that repair on the routes
+# sees the tables' delays. Left out from placement on, they moved the cells and the tree, and the
+# routed tree came out 83 ps later at its last register, with 17 port registers outside the skew
+# limit where there had been none.
 proc aim {} {
     set stage [file rootname [file tail $::env(STAGE_SCRIPT)]]
     if {$::env(LEVEL) eq "nbic_top" && $stage ni {floorplan place}} {
         set_signoff_aim -coupling 1
         set_signoff_parts -noise_cures 0
+        if {$stage in {route finish}} {
+            set_signoff_parts -fitted_terms 0
+        }
     } else {
         set_signoff_aim
     }
