@@ -86,6 +86,21 @@ dict for {ram iterms} $sram_clocks {
     -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
   incr sram_index
 }
+
+# Fabric reset synchronizer
+# In shift and capture the fabric tree hangs behind the test clock multiplexer on core_clk, and the
+# synchronizer's first stage samples ahb_rst_n as a port register. On its leaf it was clocked 54 ps
+# after the mean of the core's port registers at SS, against 37 ps allowed, so it is fed from the
+# net above its leaf buffer. It only passes ahb_rst_n to the second stage, which gets hold repair.
+foreach inst [$block getInsts] {
+  if {[plain_name $inst] eq {u_fabric_reset_sync.first_stage$_DFF_P_}} {
+    set clock_pin [$inst findITerm CLK]
+  }
+}
+set leaf [$clock_pin getNet]
+set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+$clock_pin disconnect
+$clock_pin connect $feed
 estimate_parasitics -placement
 
 # Port budgets count from the mean arrival of the tree just built, so the constraints are read again,
