@@ -219,6 +219,12 @@ no chain may end on a ``first_stage`` flop, to avoid a metastable value reaching
 ``scan_en`` is the test enable of every clock gate. No scan flop has an asynchronous reset, so
 ``core_rst_n`` and ``ahb_rst_n`` act through the synchronous reset logic during capture.
 
+In capture the tester must hold the AHB inputs still over the four core cycles before each capture
+edge, and strobe the AHB outputs no sooner than four 741 ps periods after the last one, because
+the capture constraints give the bus paths four cycles. ``make check-capture`` runs a capture on
+the final netlists with the checker ``nbic_capture_protocol`` beside the top, which flags any break
+of this rule.
+
 Reset synchronizers
 -------------------
 
