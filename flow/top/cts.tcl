@@ -87,20 +87,26 @@ dict for {ram iterms} $sram_clocks {
   incr sram_index
 }
 
-# Fabric reset synchronizer
-# In shift and capture the fabric tree hangs behind the test clock multiplexer on core_clk, and the
-# synchronizer's first stage samples ahb_rst_n as a port register. On its leaf it was clocked 54 ps
-# after the mean of the core's port registers at SS, against 37 ps allowed, so it is fed from the
-# net above its leaf buffer. It only passes ahb_rst_n to the second stage, which gets hold repair.
+# Test clock multiplexer
+# In shift and capture the fabric tree hangs behind the multiplexer, which the tree builder clocks as
+# a plain sink. The fabric registers then came 40 to 55 ps after the mean of the core's port registers,
+# over the port skew limit, and a lockup latch from a fabric register to a core one missed setup in
+# capture by 19 ps. The multiplexer's core_clk input is fed from the net above its leaf buffer.
 foreach inst [$block getInsts] {
-  if {[plain_name $inst] eq {u_fabric_reset_sync.first_stage$_DFF_P_}} {
-    set clock_pin [$inst findITerm CLK]
+  if {[plain_name $inst] eq {u_fabric_clock_mux.u_clock_ao}} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [string match *core_clk* [$net getName]]} {
+        set mux_pin $iterm
+      }
+    }
   }
 }
-set leaf [$clock_pin getNet]
+set leaf [$mux_pin getNet]
 set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-$clock_pin disconnect
-$clock_pin connect $feed
+$mux_pin disconnect
+$mux_pin connect $feed
+puts "test clock multiplexer fed from [$feed getName]"
 estimate_parasitics -placement
 
 # Port budgets count from the mean arrival of the tree just built, so the constraints are read again,
