@@ -32,7 +32,7 @@ short.nbic_top := top
 
 # Layout stages in flow order
 # A level runs the stages whose scripts exist, so the flow goes as far as flow/ reaches.
-STAGES := floorplan place cts route finish
+STAGES := floorplan place cts route eco finish
 stages.nbic_tile := $(foreach stage,$(STAGES),$(if $(wildcard flow/tile/$(stage).tcl),$(stage)))
 stages.nbic_top := $(foreach stage,$(STAGES),$(if $(wildcard flow/top/$(stage).tcl),$(stage)))
 last.nbic_tile := $(or $(lastword $(stages.nbic_tile)),synth)
@@ -111,7 +111,7 @@ flow-check: flow
 .PHONY: flow-check
 
 # Early sign-off on the latest placed layout, or on the netlist before placement
-placed = $(or $(lastword $(foreach stage,$(filter place cts route finish,$(stages.$(1))),$(call output,$(1),$(stage)))),$(BUILD)/$(1)/synth.v)
+placed = $(or $(lastword $(foreach stage,$(filter place cts route eco finish,$(stages.$(1))),$(call output,$(1),$(stage)))),$(BUILD)/$(1)/synth.v)
 
 early-tile: $(call placed,nbic_tile)
 	signoff run signoff/nbic_tile.toml --early $<

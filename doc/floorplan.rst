@@ -125,6 +125,13 @@ Chain lengths differ by one flop at most. The first placed run gave chains of 1,
 
 Note that the branches of the top's clock tree are not known when the chains are stitched, so a crossing between two taps of the top's tree gets no lockup latch yet. The top's chains run through the strip only, and each tile's chains stay inside that tile.
 
+In shift and capture the fabric tree hangs behind the test clock multiplexer on ``core_clk``. The tree builder clocks the multiplexer's input like a register, so the whole fabric branch came 40 to 55 ps after the mean of the core's port registers, and a lockup latch from a fabric flop to a core flop, which opens on the fabric's falling edge, had too little of its half cycle left for a long hop. Once the tree is built, the multiplexer's ``core_clk`` input is fed from the net above its leaf buffer, which brings the fabric branch about 55 ps earlier.
+
+Timing ECO
+----------
+
+The top gets one more stage between routing and fill. It reads setup and hold by the libraries' tables, as sign-off does, takes out hold delay cells on ends within 10 ps of setup where the hold slack at the worst corner covers them with 10 ps to spare, routes the changes, and then repairs setup and hold on the routes with 10 ps of margin each. The margins cover the few picoseconds by which sign-off read some port and scan paths worse than the router.
+
 Checks
 ------
 

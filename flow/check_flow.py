@@ -5,7 +5,7 @@ import argparse
 import pathlib
 import sys
 
-STAGES = ('finish', 'route', 'cts', 'place')
+STAGES = ('finish', 'eco', 'route', 'cts', 'place')
 
 
 def read_metrics(path):
@@ -43,7 +43,7 @@ def misses(stage, metrics):
         need('setup', 'setup_wns_ps_slow', 0)
         need('hold', 'hold_wns_ps_slow', 0)
         need('hold', 'hold_wns_ps_fast', 0)
-    if stage in ('route', 'finish'):
+    if stage in ('route', 'eco', 'finish'):
         for name in ('router_violations', 'wiring_faults'):
             if name not in metrics:
                 found.append(('route', '%s missing from the route report' % name))
@@ -91,8 +91,10 @@ def main():
             failed = True
             continue
 
-        # The routed figures stand in the route report, which the finish stage does not repeat.
-        report = reports / ('%s_metrics.txt' % ('route' if stage == 'finish' else stage))
+        # The routed figures stand in the report of the last routing stage, which the finish stage does not repeat.
+        if stage == 'finish':
+            stage = 'eco' if (args.build / level / 'eco.def').exists() else 'route'
+        report = reports / ('%s_metrics.txt' % stage)
         if not report.exists():
             print('CHECK flow FAIL %s: no report %s' % (level, report))
             failed = True

@@ -10,7 +10,7 @@ read_lef $tile_views/$tile_cell.lef
 read_kit_corners
 read_liberty -corner slow $tile_views/${tile_cell}_slow.lib
 read_liberty -corner fast $tile_views/${tile_cell}_fast.lib
-read_stage route
+read_stage eco
 
 filler_placement $filler_cells
 global_connect

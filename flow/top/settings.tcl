@@ -114,5 +114,11 @@ set route_time_limit 2400
 # straps cover two thirds of the die, so the routes are repaired with that much margin.
 set routed_setup_margin 20
 
+# Timing ECO
+# On the routed top sign-off read setup up to 14 ps and hold up to 9 ps worse than the router on a few
+# port and scan paths, so the ECO aims at 10 ps of each.
+set eco_setup_margin 10
+set eco_hold_margin 10
+
 # Finish
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
