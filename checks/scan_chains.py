@@ -11,8 +11,9 @@ import simulate
 
 SCAN_FLOP = re.compile(r'^SDFH')
 LOCKUP = re.compile(r'^DLL')
-PASS_THROUGH = re.compile(r'^(BUF|HB|INV)')
-INVERTER = re.compile(r'^INV')
+# Repair also drives long scan wires with the kit's clock inverters (CKINVDC)
+PASS_THROUGH = re.compile(r'^(BUF|HB|INV|CKINV)')
+INVERTER = re.compile(r'^(INV|CKINV)')
 CLOCK_GATE = re.compile(r'^ICG')
 FLOP = re.compile(r'^(DFF|SDF|ASYNC)')
 
