@@ -76,3 +76,31 @@ What is not checked yet
 - The hold buffer split has only seen the repair above, not a repair after the clock tree.
 - Utilization and channels have not seen a final DEF.
 - The scan shift runs in zero-delay simulation, so it proves the connections and the polarity of every chain but not shift timing, which sign-off times in shift mode.
+
+On the final layouts of the top's sixth run
+-------------------------------------------
+
+``make -k checks`` on the layouts of the tile's seventh and the top's sixth
+whole sign-off run (build of commit ``450b270``) printed::
+
+  CHECK slvt PASS nbic_tile 23.4% of 53291, nbic_top 21.8% of 58272 (limit 28%)
+  CHECK holdbuf PASS nbic_tile 0.80% (...), nbic_top 3.25% (sram 0.01 boundary 0.60 scan 0.26 other 2.37) of cell area (limit 7%)
+  CHECK util PASS 69.2% (target 68% +- 2)
+  CHECK channels PASS widest 11.880 um, narrowest 11.880 um (limit 12 um, tile 106.920 x 106.920 um)
+  CHECK flat FAIL SS setup -9.4/-568.2 hold 16.8/0.0 insertion 479.8 skew 129.8; FF setup 174.0/0.0 hold 9.7/0.0 insertion 345.9 skew 110.4
+  CHECK scan FAIL cannot run: chain 35 stops at net _013087_
+  CHECK bist PASS finish 7 SRAMs done and passed 3.7 us after the start
+  CHECK xprop PASS rtl 1766 samples, none unknown; netlist 1766 samples, none unknown
+  CHECK capture PASS finish 4 capture edges with the bus held at least 4 core cycles, ...
+  CHECK capture_early_change PASS finish failed as it must: 1 capture protocol violations ...
+  CHECK capture_early_strobe PASS finish failed as it must: 1 capture protocol violations ...
+
+The scan trace stopped at a CKINVDCx16 that repair had put on a long scan
+wire. With the kit's clock inverters taken as inverters it passed::
+
+  CHECK scan PASS 36 chains shifted 6510 cycles, every bit out as shifted in (longest 3247); 0 structural problems
+
+Flat timing now finds parasitics on every loaded driver. Its listing had also
+named outputs with no net at all (a full adder's spare carry), which it counted
+as 46 unannotated drivers on the fifth run. The skew and setup misses stand in
+``signoff/pending`` (``runs/signoff-top.rst``, sixth run).

@@ -48,3 +48,5 @@ route-top-reset-bypass-and-grid,route,4.5,0,7.2,0,0,9513.4
 global-route-top-grid-over-every-sram,global route,-118.0,-585.3,4.9,8885,,9806.2
 route-top-dense-register-file,route,9.4,0,8.1,0,0,9610.4
 route-top-setup-margin,route,22.0,0,8.1,0,0,9495.4
+route-top-multiplexer-feed,route,-3.7,-3.7,7.8,0,0,9526.3
+eco-top-hold-cells-and-margins,eco,10.4,0,10.0,0,0,9525.3

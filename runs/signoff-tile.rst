@@ -123,3 +123,13 @@ levels check compares the GDS). The tile's layout came out bit for bit as
 before, and its sixth whole run (commit ``d51d9aa``, ``--record``) ended
 ``SIGNOFF PASS`` with the same figures. The excerpt is in
 ``signoff/nbic_tile-sixth.txt``.
+
+Seventh whole run
+-----------------
+
+The tool setup now leaves the aim's fitted terms out of the top's routing
+stages, which reruns the tile's stages too. The tile's layout came out bit for
+bit as before (the DEF compared equal), and its seventh whole run (commit
+``a85f795``, ``--record``, 14 minutes) ended ``SIGNOFF PASS`` with the same
+figures, so ``runs/signoff.csv`` is unchanged. The excerpt is in
+``signoff/nbic_tile-seventh.txt``.

@@ -228,3 +228,76 @@ hold buffers 0.80% and 2.26% (SRAM 0.03%, boundary 1.00%, scan 0.24%, other
 0.99%), tile utilization 69.2%, channels 11.88 um, 36 chains shifted 6,510
 cycles with every bit as shifted in, BIST of all seven SRAMs passed in
 3.7 us, and no unknown control output after reset on the RTL or the netlist.
+
+Sixth run
+---------
+
+Three causes lay behind the fifth run's misses, and each got its own fix.
+
+- The router's aim read the FFT's stage 2 to stage 3 paths 38 ps faster than
+  sign-off. Read on the same routed layout, the plain tables gave -16.8 ps
+  with the router's own extraction and -15.8 ps with sign-off's SPEF, so the
+  extraction was never the gap. The aim's fitted terms were: they read the
+  adder chains faster than the tables. The top's routing stages now leave
+  those terms out (``tools/README.rst``). Leaving them out from placement on
+  moved the cells and the tree, and the routed tree came out 83 ps later at
+  its last register with 17 port registers over the skew limit, so placement
+  and the tree keep them.
+- In shift and capture the whole fabric branch hangs behind the test clock
+  multiplexer, which the tree builder clocks like a register. The fabric
+  registers came 40 to 55 ps after the mean of the core's port registers.
+  That put the fabric reset synchronizer's first stage over the port skew
+  limit, then 123 AHB registers at TT and FF once the tree moved, and it left a
+  lockup latch from a fabric register to a core register 19 ps short of its
+  half cycle in capture. Tapping the synchronizer alone, and then the latch
+  alone, each gained too little (the latch's clock pin got 154 ps of slew two
+  levels up). The multiplexer's ``core_clk`` input is now fed from the net
+  above its leaf buffer, and the capture tree's insertion equals the mission
+  tree's (425.0 ps at SS).
+- Hold repair before routing had put up to five delay cells on the sample
+  inputs, which kept 80 ps of hold at FF once routed and left setup a few
+  picoseconds short. A timing ECO stage between routing and fill
+  (``flow/top/eco.tcl``) takes such cells out where the worst hold slack covers
+  them with 10 ps to spare (29 cells), routes the change and repairs setup and
+  hold on the routes with 10 ps of margin each.
+
+==========================  ==============  ==============
+Figure                      Fifth run       Sixth run
+==========================  ==============  ==============
+Setup at SS                 -15.4 ps        +5.7 ps (capture), +13.0 ps (func)
+Hold at FF                  +4.2 ps         +8.9 ps
+Port skew, capture at SS    53.9 ps         19.9 ps (37.05 allowed)
+Port skew, capture at FF    40.6 ps         25.5 ps
+IR drop VDD, VSS            1.71%, 1.80%    1.63%, 1.76%
+Power on the workload       307.9 mW        307.7 mW
+Branches, lines             90.4%, 92.8%    90.4%, 92.8%
+Mutants, control mutants    90.0%, 80.0%    90.0%, 80.0%
+Router violations           0               0
+Verdict                     SIGNOFF FAIL    SIGNOFF PASS
+==========================  ==============  ==============
+
+The run (commit ``450b270``, ``--record``, after the tile's seventh run in
+the same build folder) took 26 minutes and ended ``SIGNOFF PASS`` with 29
+checks passed and none open. The excerpt is in ``signoff/nbic_top-sixth.txt``
+and the figures are in ``runs/signoff.csv``. The router read +10.4 ps of setup
+and +10.0 ps of hold after the ECO. Sign-off's worst setup, +5.7 ps in capture,
+is the fabric lockup latch's hop to tile 7's bus stage.
+
+The project's checks on these layouts (``make checks``): SLVT 23.4% (tile) and
+21.8% (top), hold buffers 0.80% and 3.25% of cell area (top: SRAM 0.01%,
+boundary 0.60%, scan 0.26%, other 2.37%), tile utilization 69.2%, channels
+11.88 um, 36 chains traced and shifted 6,510 cycles with every bit as shifted
+in, BIST of all seven SRAMs passed in 3.7 us, no unknown control output after
+reset, and the capture protocol check passed with both bad-input runs failing
+as they must. The scan trace first stopped at a clock inverter that repair had
+put on a long scan wire, which the trace did not know; it now passes through
+them.
+
+Flat timing (``make check-flat``) fails. It reads a clock skew of 129.8 ps at
+SS over both levels, against 120 ps, from a capture bank's SRAM clock pin at
+350.0 ps, which its own buffer clocks early on purpose, to a tile register at
+479.8 ps (110.4 ps at FF). It also reads -9.4 ps of setup at SS on the sample
+inputs, because the input budgets count from the mean arrival of the port
+registers, which is 452.8 ps in the flat run, where it sees the tiles' own
+registers, and 430.3 ps in sign-off. Insertion is 479.8 ps at SS and 345.9 ps
+at FF, and hold +16.8 and +9.7 ps. Both stand in ``signoff/pending``.
