@@ -168,7 +168,7 @@ class Netlist:
                 continue
             visited.add(current)
             for inst, pin in self.loads[current]:
-                if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", self.master(inst)):
+                if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", self.master(inst)):
                     stack.append(self.net_of.get((inst, "Y")))
                 else:
                     found.append((inst, pin))
@@ -189,7 +189,7 @@ class Netlist:
             if cell.startswith("ICG"):
                 gate = gate or driver[0]
                 net = self.net_of.get((driver[0], "CLK"))
-            elif re.match(r"(BUF|INV|HB)", cell):
+            elif re.match(r"(BUF|INV|HB|CKINV)", cell):
                 net = self.net_of.get((driver[0], "A"))
             else:
                 return f"{driver[0]}/{gate}"
