@@ -52,9 +52,10 @@ The tile's figures come from its seventh whole sign-off run (commit
 folder (`runs/signoff-tile.rst`, `runs/signoff-top.rst`), and the rows marked
 check-* from the project's own checks on those final layouts. The tile's layout
 is the same at both commits, since the commits between them changed only the
-top's flow. The equivalence verdicts in
-`tools/prove-verdicts.txt` come from a CI run on commit `d51d9aa` (see below
-for the latest CI run).
+top's flow. A run of `.ci/run` on a clean clone of
+commit `b0f3d76` passed in 34 minutes. It rebuilt the top's final layout bit
+for bit as signed off (the DEF compared equal) and proved both levels'
+netlists equal to the RTL (`tools/prove-verdicts.txt`).
 
 Open, each in `signoff/pending` as a miss of the project's own checks: the
 flat timing check reads a clock skew of 129.8 ps at SS over both levels,
