@@ -50,16 +50,20 @@ Simulation          24.9 s        21.3 s
 Arms that no input reaches
 --------------------------
 
-Of the 275 arms still open, 273 cannot be reached from the ports of the design as built.
+Of the 275 arms still open, 273 could not be reached from the ports of the design as built.
 
-The twiddle ROM has a case item for every exponent 0 to 255, for the real and the imaginary part.
-Twiddle stage ``PAIR`` looks up ``n3 * k << 2 PAIR``, where the quadrant of the position gives
-k = 0, 2, 1 or 3 and n3 takes the low 6, 4 or 2 bits of the position. Over all 256 positions the
-three stages therefore produce 127 exponents: every value up to 63, the even values up to 126, the
-multiples of 3 up to 189 and the multiples of 4 up to 180. The other 129 (for example 65, 67, 128
-and everything from 190 up) are never addressed, which is exactly the 258 arms in
-``uncovered.txt``. Every burst visits every position, so no longer or different spectrum run
-reads them.
+Most were in the twiddle ROM, which had a case item for every exponent 0 to 255, for the real and
+the imaginary part. Over all 256 positions the three twiddle stages address only 127 exponents,
+so 129 of them (258 arms) were never read. Synthesis had also built the whole table in every
+stage, so the ROM now has a first-quadrant table of its own for each stage, and every one of its
+entries is read in each burst (run record "Twiddle tables per stage pair"). The same ten runs
+then give::
+
+  pass branches: 99.362 % (at least 90), 2492 of 2508 covered
+  pass lines: 99.183 % (at least 90), 3640 of 3670 covered
+
+The 16 arms left open are the 15 below that no input reaches and ``nbic_bridge_core`` line 140
+under Open items. ``nbic_bridge_ahb`` line 103 was reached in this run.
 
 The allocator's 11 open arms read and decide on the second notch (``notch_count`` of 2, reads of
 words 0x1A and 0x1B, the sweep's release of notch 1) or catch a state that is not one-hot. The
@@ -86,9 +90,8 @@ three fabric cycles, and even back-to-back transfers reach ISSUE later than that
 ``nbic_bridge_core`` line 140 is a bin read dropped because MBIST starts while it waits for the
 bin port, a race of about one core cycle between the TAP and the AHB port.
 
-Excluding the unreachable arms under ``[[coverage.exclude]]`` in ``signoff/nbic_top.toml`` would
-put the figure near 99.9%. Without that, the most that the RTL allows is 2575 of 2848 (90.4%),
-so the margin over the limit stays small.
+No arm is excluded under ``[[coverage.exclude]]``. The most that the RTL allows is 2493 of 2508
+(99.4%).
 
 All ten runs also pass in the four-state simulator with the kit's cell models. The new stimulus
 was not run on the netlists. It drives and reads only ports and registers and sets no input to an

@@ -50,3 +50,4 @@ route-top-dense-register-file,route,9.4,0,8.1,0,0,9610.4
 route-top-setup-margin,route,22.0,0,8.1,0,0,9495.4
 route-top-multiplexer-feed,route,-3.7,-3.7,7.8,0,0,9526.3
 eco-top-hold-cells-and-margins,eco,10.4,0,10.0,0,0,9525.3
+synthesis-top-twiddle-tables,synthesis,-34.2,-97.1,,,,10728.4

@@ -65,10 +65,9 @@ a mean arrival that the flat run takes over the tiles' registers too (452.8 ps
 against sign-off's 430.3 ps). The tile's router reads 3.3 ps of hold short on
 one end, which sign-off passes.
 
-Weaknesses that are known and not yet answered: 129 of the twiddle table's
-256 exponents (258 case arms) can never be addressed by the transform, 10
-allocator arms need a second notch section, which NOTCHES = 1 leaves out, and
-the top's coverage passes by 10 arms (`runs/coverage-top.rst`). Three
+Weaknesses that are known and not yet answered: 10
+allocator arms need a second notch section, which NOTCHES = 1 leaves out
+(`runs/coverage-top.rst`). Three
 mutants of all and four control mutants survive at the top
 (`runs/mutants-top.rst`). The AHB ports' four-cycle multicycle in capture mode
 rests on the tester holding the bus, which `make check-capture` checks in
