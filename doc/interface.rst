@@ -616,71 +616,316 @@ current readings.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0001. Data registers shift least significant bit first. The block has no
-boundary-scan register, so the codes of EXTEST and SAMPLE/PRELOAD select
-BYPASS here.
+The TAP follows IEEE 1149.1 on ``tck`` (20 ns) with a 4-bit instruction
+register. ``tms`` and ``tdi`` are taken at the rising edge of ``tck``, and
+``tdo`` changes at the falling edge, so the tester strobes it before the next
+rising edge. Outside Shift-IR and Shift-DR ``tdo`` is driven 0, and it has no
+output enable. ``trst_n`` resets the TAP asynchronously (see Resets).
+
+Every register shifts least significant bit first. Bit 0 sits next to ``tdo``
+and leaves first, and ``tdi`` enters at the highest bit, so in a scan longer
+than the register the bits from ``tdi`` appear on ``tdo`` after exactly as many
+cycles as the register is long. In the tables below bit 0 is the first bit out
+and the first bit in.
+
+Instructions
+~~~~~~~~~~~~
+
+The instruction register captures 0001, so the first four bits on ``tdo`` in
+Shift-IR are 1, 0, 0, 0. An instruction is shifted in with its least
+significant bit first (0x8 is 0, 0, 0, 1 on ``tdi``) and takes effect at
+Update-IR. IDCODE is selected by ``trst_n`` and in Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 16 20 8 18 24
 
-   * - Instruction
-     - Code
-     - DR bits
+   * - Code
+     - Instruction
+     - Data register
+     - Bits
      - Capture-DR loads
      - Update-DR does
-   * - IDCODE
-     - 0x1, selected by reset
+   * - 0001 (0x1)
+     - IDCODE
+     - device identification
      - 32
      - 0x14E43001
      - nothing
-   * - MBIST_CTRL
-     - 0x8
+   * - 1000 (0x8)
+     - MBIST_CTRL
+     - start
      - 1
      - 0
-     - a 1 starts a March run
-   * - MBIST_STATUS
-     - 0x9
+     - a 1 starts a March run on every SRAM
+   * - 1001 (0x9)
+     - MBIST_STATUS
+     - MBIST status
      - 77
-     - the status of the seven SRAMs
+     - done, pass, fail and first failing address of the seven SRAMs
      - nothing
-   * - BYPASS
-     - 0xF and every other code
+   * - 1111 (0xF)
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+     - nothing
+   * - every other code
+     - BYPASS
+     - bypass
      - 1
      - 0
      - nothing
 
-The IDCODE value holds version 0x1, part number 0x4E43 and a manufacturer field
-of 0, with bit 0 set.
+The block has no boundary-scan register, so the codes that the chip may use
+for EXTEST and SAMPLE/PRELOAD (0000 among them) select the bypass register
+here. Bypass and MBIST_CTRL are the same one-bit register, which captures 0,
+so a bypass scan returns a 0 and then ``tdi`` one cycle late. They differ only
+at Update-DR.
 
-``MBIST_STATUS`` holds SRAM ``i`` in bits 11i+10 .. 11i.
+IDCODE
+~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 24 20 40
 
    * - Bits
      - Field
-   * - 11i
+     - Value
+     - Bits on ``tdo``, first out on the left
+   * - 0
+     - fixed by IEEE 1149.1
+     - 1
+     - 1
+   * - 11:1
+     - manufacturer
+     - 0x000
+     - 0 0 0 0 0 0 0 0 0 0 0
+   * - 27:12
+     - part number
+     - 0x4E43
+     - 1 1 0 0 0 0 1 0 0 1 1 1 0 0 1 0
+   * - 31:28
+     - version
+     - 0x1
+     - 1 0 0 0
+
+The whole register reads 0x14E43001. A manufacturer field of 0 is no JEDEC
+code. The value is the ``IDCODE_VALUE`` parameter of ``nbic_tap``, which the top
+leaves at its default, so another value needs a new synthesis.
+
+MBIST_CTRL
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - start
+     - captures 0. Updated as 1, it raises the start pulse for the one TCK cycle
+       that follows Update-DR, and the core starts a run at the pulse's rising
+       edge. Updated as 0, it does nothing.
+
+A start is ignored while a run is in progress, while the core is in reset,
+and when the pulse is still high as the core leaves reset. Update-DR straight
+from Capture-DR updates the captured 0, so it starts nothing. The pulse
+reaches the core through a two-flop synchronizer. It lasts one TCK cycle
+(20 ns), which is 27 core cycles at 741 ps, so the core cannot miss it.
+
+MBIST_STATUS
+~~~~~~~~~~~~
+
+Each SRAM has an 11-bit group at bits 11i+10 .. 11i, in the order done, pass,
+fail and the first failing address, least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 24 10 7 7 7 20
+
+   * - i
+     - SRAM
+     - Wrapper instance
+     - Words x bits
      - done
-   * - 11i+1
      - pass
-   * - 11i+2
      - fail
-   * - 11i+10 .. 11i+3
-     - first failing address (the delay line uses the low 6 bits)
+     - first failing address
+   * - 0
+     - capture bank 0
+     - ``g_capture[0].u_bank``
+     - 256 x 64
+     - 0
+     - 1
+     - 2
+     - 10:3
+   * - 1
+     - capture bank 1
+     - ``g_capture[1].u_bank``
+     - 256 x 64
+     - 11
+     - 12
+     - 13
+     - 21:14
+   * - 2
+     - capture bank 2
+     - ``g_capture[2].u_bank``
+     - 256 x 64
+     - 22
+     - 23
+     - 24
+     - 32:25
+   * - 3
+     - capture bank 3
+     - ``g_capture[3].u_bank``
+     - 256 x 64
+     - 33
+     - 34
+     - 35
+     - 43:36
+   * - 4
+     - bin bank 0
+     - ``g_bin[0].u_bank``
+     - 256 x 32
+     - 44
+     - 45
+     - 46
+     - 54:47
+   * - 5
+     - bin bank 1
+     - ``g_bin[1].u_bank``
+     - 256 x 32
+     - 55
+     - 56
+     - 57
+     - 65:58
+   * - 6
+     - FFT delay line
+     - ``u_delay_line``
+     - 64 x 64
+     - 66
+     - 67
+     - 68
+     - 74:69, with 76:75 reading 0
 
-SRAMs 0 to 3 are the capture banks (256 x 64), 4 and 5 the bin banks
-(256 x 32) and 6 the FFT delay line (64 x 64). A start clears every field, and
-a run takes about 2,600 core cycles after the monitor has drained. The tester
-polls ``MBIST_STATUS`` until the seven done bits are 1. A captured done of 1
-means that the other fields of that SRAM are final. For example, a bit of bin
-bank 1 stuck at 1 at address 0x5A reads back as done, fail and address 0x5A in
-bits 65 .. 55, and done and pass for the other six. The March C- elements are in
-*Test logic*, section March C-.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-TDO changes on the falling edge of TCK, so the tester samples it on the next
-rising edge. Outside Shift-IR and Shift-DR it is driven 0, and it has no output
-enable.
+   * - Field
+     - Meaning
+   * - done
+     - the engine has finished all six March C- elements and its read pipeline
+       is empty. It is captured through a two-flop synchronizer on TCK.
+   * - pass
+     - 1 with done when no read mismatched, and 0 while the engine runs
+   * - fail
+     - 1 from the first mismatching read on. It can rise before done, but only
+       a captured done of 1 makes it final.
+   * - first failing address
+     - the word address of the first mismatching read, or 0 when there is none
+
+Every field reads 0 after the core reset and from the start of a run until the
+engine sets it. An engine changes pass, fail and the address only while its
+done is low, and done reaches Capture-DR two TCK edges after it rises, so a
+captured done of 1 means that the other ten bits of its group are final. The
+fields keep their values until the next start or core reset.
+
+After a run in which all seven SRAMs pass, every group reads 011 followed by
+eight zeros (done, pass, fail, address), which is 0xC_0180_3006_00C0_1803
+for the 77 bits. For example, a bit of bin bank 1 stuck at 1 at address 0x5A is
+seen by the first read of element 1 there, so bits 65 .. 55 read done 1, pass
+0, fail 1 and address 0x5A (on ``tdo``: 1 0 1 0 1 0 1 1 0 1 0), the status
+reads 0xD_6A80_3006_00C0_1803, and the other six groups read done and pass.
+
+MBIST sequence
+~~~~~~~~~~~~~~
+
+MBIST runs in the mbist mode of *Scan and test*: ``test_mode`` and ``scan_en``
+at 0, ``core_clk`` at 741 ps, both functional resets released and ``tck`` at
+20 ns. Samples and AHB may keep running, because the run first drains the
+monitor and freezes the allocator (see *Test logic*, section MBIST entry and
+exit, and the rows on MBIST in Where requests meet).
+
+Every scan below starts and ends in Run-Test/Idle and is written as the
+values of ``tms`` and ``tdi`` at successive rising edges of ``tck``, with
+``tdo`` as strobed before the edge of each shift cycle. An IR scan takes 10
+TCK cycles and a DR scan of n bits takes n + 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 19 24 22 22 8
+
+   * - Step
+     - Scan
+     - ``tms``
+     - ``tdi``
+     - ``tdo`` in the shift cycles
+     - TCK
+   * - 1
+     - TAP reset
+     - 1 1 1 1 1 0 (or ``trst_n`` low for 5 ns with ``tms`` at 1, then 0)
+     - any
+     - 0
+     - 6
+   * - 2
+     - IR, MBIST_CTRL
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - x x x x, 0 0 0 1, x x
+     - 1 0 0 0
+     - 10
+   * - 3
+     - DR, 1 bit
+     - 1 0 0, 1, 1 0
+     - x x x, 1, x x
+     - 0
+     - 6
+   * - 4
+     - IR, MBIST_STATUS
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - x x x x, 1 0 0 1, x x
+     - 1 0 0 0
+     - 10
+   * - 5
+     - DR, 77 bits
+     - 1 0 0, 76 x 0 then 1, 1 0
+     - 0 in every cycle
+     - the status, bit 0 first
+     - 82
+
+The start pulse rises at the last edge of step 3, as the TAP leaves
+Update-DR. Step 5 captures the status at its third edge. The tester repeats
+step 5 (the instruction stays selected, and repeating step 4 as well does no
+harm) until the seven done bits (0, 11, 22, 33, 44, 55 and 66) are 1, and then
+compares the whole register with the pass value above. A run with every SRAM
+good gives 110 00000000 on ``tdo`` seven times over.
+
+The run takes about 2,580 core cycles from the start pulse to the last done.
+Entry takes about 12 of them: three to synchronize the pulse and start the
+sequence, six for the monitor to drain, and three to switch the wrappers and
+start the engines. The allocator freezes within that time when it is idle,
+and otherwise after its open tile transfer and bin reads. The six elements
+issue one operation a cycle, 10 per word, so a 256-word SRAM takes 2,560
+cycles (1.90 us) and the delay line 640, and done rises six cycles after an
+engine's last operation, once its read pipeline is empty. Altogether that is
+about 1.91 us at 741 ps, and done reaches the TAP two TCK cycles (40 ns)
+later. The run time scales with the core period, while the scans scale with
+TCK.
+
+For example, the BIST check on the final netlist runs steps 1 to 5 with step 4
+repeated before each status scan, so each poll takes 92 TCK cycles. Its first
+capture comes 13 TCK cycles (260 ns, about 350 core cycles) after the start,
+before any engine can be done, and the bench's MBIST run checks that such a
+capture reads all zeros. The second capture, 105 cycles (2.10 us) after the
+start, reads all seven SRAMs done and passed, and its scan ends 184 TCK cycles
+(3.68 us) after the start. That is the 3.7 us that *Simulation results*,
+section Checks on the netlists, reports. A tester that waits in Run-Test/Idle
+instead should still check every done bit, because the allocator can delay
+the start of the run.
 
 Resets
 ------
