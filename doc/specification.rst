@@ -44,30 +44,45 @@ written to the other, and the two banks swap roles at each burst.
 Sizing
 ------
 
-``NOTCHES`` is the number of notch sections per tile. It is planned at 2 and
-accepted at 1 or 2. We synthesize both levels at full size and set ``NOTCHES``
-to the value whose total (eight tiles plus the top's own cells) comes nearest
-the planned 320,000 cells. The counts and the choice are recorded in the
-synthesis run record.
+``NOTCHES`` is the number of notch sections per tile. It was planned at 2 and
+is accepted at 1 or 2. The plan put the tile at about 36,000 cells at
+``NOTCHES`` = 2 and the top at about 30,000 of its own, and the block at about
+320,000 cells in all. The trial synthesis (*Trial synthesis at full size*)
+found a notch section of about 46,000 cells against the plan's 17,000,
+so the block came to 784,944 cells at ``NOTCHES`` = 2 and 418,272 at 1. We set
+``NOTCHES`` to 1, the value whose total comes nearest the plan, and each chain
+therefore cancels one interferer instead of two.
+
+The measured sizes below are the cell counts of the signed-off netlists, as
+the sign-off size check reads them (tile sign-off, seventh run, and top
+sign-off, sixth run). The top is synthesized with the tile as a black box, so
+its count is its own logic, and the whole block is eight tiles and the top.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned cells
+     - Measured cells
      - Sign-off cells setting
-   * - nbic_tile at ``NOTCHES`` = 2
-     - 36,000
+   * - nbic_tile
+     - 36,000 at ``NOTCHES`` = 2
+     - 47,788 at ``NOTCHES`` = 1
      - 72,000
    * - nbic_top, own logic
      - 30,000
+     - 44,843
      - 60,000
    * - whole block
      - 320,000
+     - about 427,000 (427,147)
      -
 
-The settings are twice each level's estimate because synthesis settings alone
-move a count by half. The size check allows 1.5 times the setting.
+Without buffers and ties the size check counts 47,747 cells in the tile and
+44,821 in the top, 426,797 in all. The settings are twice each level's planned
+estimate, because synthesis settings alone move a count by half, and the size
+check allows 1.5 times the setting (108,000 and 90,000), which both levels
+meet.
 
 Clocks
 ------
