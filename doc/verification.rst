@@ -1,0 +1,314 @@
+Simulation results
+==================
+
+The block is verified in simulation at three levels. The self-checking
+top-level testbench (``tb/nbic_tb.sv``) drives ``nbic_top`` at its ports and
+compares what comes out with the reference models. The sign-off command runs
+it on the RTL, then on the synthesized and the final netlists of both levels
+from four start states, and uses it for coverage, mutants and the workload's
+power. Our own checks simulate the final netlists for what sign-off does not
+measure: BIST through the TAP, the scan shift, unknown outputs after reset and
+the tester's protocol in capture. The unit benches in ``tests/`` check each
+unit against its model.
+
+Every figure below names the run that made it. The tile's seventh whole
+sign-off run (commit ``a85f795``) and the top's sixth (commit ``450b270``) were
+run in one build folder and both ended SIGNOFF PASS. The tile's layout is the
+same at both commits. Our checks ran on the final layouts of that build. The
+RTL has not changed since commit ``35f1fa8``, before both runs.
+
+Netlist simulations run on the kit's cell models without timing annotation, so
+they show connections, polarities and function, while sign-off times the same
+paths in every mode. The SRAMs are simulated with the project's behavioural
+models at every level (see *Narrowband interference canceller*, section
+Memories).
+
+Top-level testbench
+-------------------
+
+Each run is selected by ``+test=NAME``. The tile's sign-off runs the same
+bench through the top, with the tile as ``g_tile[0].u_tile`` to
+``g_tile[7].u_tile``, and leaves out ``testlogic``, which exercises only the
+top's TAP and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - What it checks
+     - Results
+   * - workload
+     - every chain at full rate with every valid high, every notch tracking, the
+       monitor transforming and the allocator running. Outputs against the
+       model (first outputs bit for bit and a signature over the window),
+       latency of every chain, and samples per cycle from the first output
+       pair to the last.
+     - pass. 16.0 samples per cycle (least and most 16.0) at both levels.
+   * - frontend
+     - the front-end's pattern of valid cycles with random stops, a retune
+       during a long stop and bus writes landing in gap cycles. Every output
+       pair against the model.
+     - pass
+   * - xprop
+     - ``din_valid`` low through reset and long after, with unknown data on
+       idle inputs. IDCODE selected from reset without an instruction scan, and
+       every pair out again after a drain.
+     - pass
+   * - resets
+     - each reset alone at its minimum length in every cycle of a tile read and
+       a tile write, with traffic on every chain, and an access in the first
+       cycle after each. TAP reset with TCK held in Shift-DR, and in Shift-DR of
+       MBIST_CTRL holding a 1, which must start nothing. The core reset alone
+       clears the core-side registers. All resets together from a busy state,
+       released in random order.
+     - pass
+   * - spectrum
+     - accumulation over 2^m bursts with saturation, the bin window rules, the
+       software lock, and a reselect in mid-accumulation with the allocator
+       running. Bins against the model.
+     - pass
+   * - control
+     - the register map, refusals, addresses outside every window and transfers
+       other than words, owners of seeded notches, depth readings around window
+       ends while the allocator reads the same tile, and four pairs of AHB
+       transfers back to back
+     - pass
+   * - mbist
+     - IDCODE, BYPASS for used and unused codes, a zero status before any run,
+       an update of 0 that starts nothing, a quiet run whose first capture must
+       read all zeros, then three runs started during capture, during the
+       transform and around it, with every chain running. Bin reads get ERROR
+       during a run, every run passes on all seven SRAMs, no notch moves, and
+       the first spectrum after a run matches the model.
+     - pass
+   * - allocator
+     - rounds on chain 6: seed, no release on a reading from before the seed,
+       retune, release, software writes against the allocator's seeds at every
+       step around a seed, the release margin at the power gap and one above,
+       and ``ALLOC_STATUS`` cleared by a core reset
+     - pass
+   * - sweep
+     - every tile retuned through the frequency range, so that the lookups read
+       every entry of the quarter-wave table. Outputs, ``NOTCH_STATUS`` and
+       ``NOTCH_DEPTH`` of all eight tiles against the model, and a retune queued
+       behind one in flight.
+     - pass
+   * - testlogic
+     - TAP paths through Pause and Exit2 of both scans, Capture straight to
+       Exit1, a 40-bit IDCODE scan with two pauses, an MBIST start updated from
+       Exit2 that must pass on all seven SRAMs, and a core reset in
+       ``test_mode``, which must let the first pair in two core cycles sooner
+     - pass (top only)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 24 30
+
+   * - Runs
+     - Netlist
+     - Tile sign-off, seventh run
+     - Top sign-off, sixth run
+   * - every run above
+     - RTL
+     - 9 of 9 pass
+     - 10 of 10 pass
+   * - every run, from seeds 1, 2, 3 and all ones
+     - synthesized
+     - 9 of 9 pass
+     - 10 of 10 pass
+   * - every run, from seeds 1, 2, 3 and all ones
+     - final
+     - 9 of 9 pass
+     - 10 of 10 pass
+   * - workload, samples per cycle
+     - RTL
+     - 16.0
+     - 16.0
+
+Coverage and mutants
+--------------------
+
+Coverage is taken over every run of the bench on the RTL. Mutants are drawn by
+sign-off, 30 over all modules and 20 in control logic, and each is run through
+the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Tile sign-off, seventh run
+     - Top sign-off, sixth run
+   * - Lines (90% needed)
+     - 100% (1,144 of 1,144)
+     - 92.8% (3,714 of 4,002)
+   * - Branches (90% needed)
+     - 100% (739 of 739)
+     - 90.4% (2,570 of 2,844)
+   * - Mutants caught, all modules (85% needed)
+     - 100% (30 of 30, 5 more proved equivalent)
+     - 90.0% (27 of 30)
+   * - Mutants caught, control (70% needed)
+     - 90.0% (18 of 20, 3 more proved equivalent)
+     - 80.0% (16 of 20)
+
+The top's branch figure passes by a small margin. Of the arms it misses, 258
+are the twiddle table's case arms for the 129 exponents that the transform can
+never address, and 10 are allocator arms that need a second notch section,
+which ``NOTCHES`` = 1 leaves out. The causes of every missed arm are in
+*Branch coverage of the top bench*.
+
+The tile's two surviving control mutants force ``!abort`` to 1 in the notch's
+table lookup (``nbic_notch_lookup.sv`` lines 83 and 283). The top's survivors
+are mutants 4, 6 and 10 of the full draw (a capture write enable, a bit of the
+arbiter's write data copy, a digit of the pole coefficient) and 90, 95, 100 and
+101 of the control draw (the monitor's drain count, a March engine's start
+address in elements 3 and 4, an allocator state bit, a sequencer start). *First mutant run
+of the top*, section Survivors, explains why each cannot show at the ports or
+needs a faulty SRAM.
+
+Checks on the netlists
+----------------------
+
+``make checks`` ran on the final layouts of the tile's seventh and the top's
+sixth run. Each check was also seen to fail on a bad input (see *Project checks on the
+first netlists*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - Check
+     - What it checks
+     - Netlist
+     - Result
+   * - check-bist
+     - March C- on all seven SRAMs, started and read through the TAP at TCK
+       20 ns and ``core_clk`` 741 ps, with the resets at their minimum lengths
+       (steps 1 to 5 of *Interface*, section MBIST sequence)
+     - final, both levels
+     - pass. All 7 SRAMs done and passed 3.7 us after the start, every group
+       reading done 1, pass 1, fail 0, address 0.
+   * - check-scan
+     - trace of all 36 chains (lockup latches at every change of clock branch,
+       no chain ending on a synchronizer's first stage, balance within 5% at
+       each level), then a shift through all of them with ``test_mode`` and
+       ``scan_en`` high
+     - final, both levels
+     - fail at first (the trace stopped at a kit clock inverter that repair had
+       put on a scan wire), then pass with the trace of commit ``98d9a27``.
+       36 chains shifted 6,510 cycles with every bit out as shifted in, and 0
+       structural problems.
+   * - check-xprop
+     - four-state run from an unknown start with every reset at its minimum
+       length and no samples, one AHB read and one IDCODE scan.
+       ``dout_valid``, ``hreadyout``, ``hresp`` and ``tdo`` are checked at every
+       core cycle after reset.
+     - RTL and synthesized
+     - pass. 1,766 core cycles each, none unknown.
+   * - check-capture
+     - a capture sequence with the checker ``nbic_capture_protocol`` beside the
+       top: the AHB inputs held four core cycles before each capture edge, and
+       the outputs strobed four periods after it
+     - final, both levels
+     - pass. 4 capture edges with the bus held at least 4 core cycles, outputs
+       strobed 2.964 ns after the capture. Both bad-input runs (``hsel`` changed
+       between launch and capture, strobe a period early) fail on the checker,
+       as they must.
+
+The chains are four of 1,444 flops in each copy of the tile and 3,246, 3,246,
+3,246 and 3,247 in the top's own four, so the shift takes 6,510 cycles. At the
+10 ns shift period that is 65.1 us for one load and unload.
+
+The four-state run reads the synthesized netlists, not the final ones, since
+the check names them. The final netlists were run from four start states
+(seeds 1 to 3 and all ones) in the gate-level runs above, which include the
+bench's own xprop run.
+
+Unit benches
+------------
+
+The unit benches check each unit against its bit-accurate model. We ran them
+on the signed-off RTL at commit ``d898fc8`` with the tool setup's simulators,
+and the four-state runs where noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Bench
+     - What it checks
+     - Result
+   * - tile, ``NOTCHES`` = 1
+     - passthrough, seeds, front-end pattern, owners, depth readings, resets in
+       mid-traffic and an xprop scenario, each pair and bus read against the
+       cycle model, and the top's sample distribution
+     - pass, all seven scenarios and the sample distribution (two-state only)
+   * - notch section
+     - 13,859 cycles of tone and noise with valid gaps, flushes, seeds,
+       superseded retunes, releases, tracking and a reset, every output bit
+       against the model, and the tracking latency from outside
+     - pass in both simulators, 0 mismatches, 802 tracking loads checked
+   * - monitor
+     - accumulate, tone, reselect, hold and MBIST scenarios, every completed
+       accumulation against the model
+     - pass, all five scenarios (two-state only)
+   * - allocator
+     - 200 rounds from generated readings, three seeds
+     - pass in both simulators
+   * - control
+     - slave, bridge, register file and arbiters, with each reset in every
+       cycle of tile transfers
+     - fail. It does not build: the reset synchronizer now instantiates kit
+       cells, which the bench's file list does not name.
+   * - MBIST (``mbist_tb``)
+     - TAP reset, IDCODE, BYPASS, clean and faulty March runs, entry order, a
+       core reset in mid-run and ``trst_n`` in Shift-DR
+     - fail. It does not build, for the same reason as the control bench.
+   * - synchronizers (``sync_tb``)
+     - reset synchronizer, two-flop synchronizer and the test clock
+       multiplexer
+     - fail in both simulators, 3 seeds each. It still expects the reset to
+       assert without a clock, which the synchronizer stopped doing on purpose
+       at commit ``a1d4ae9``.
+
+The three failing benches are stale against the last RTL changes before
+sign-off, not failures of the design, and they stay listed as misses until
+their file lists and expectations are brought up to date. The behaviour they
+cover is checked on the whole design: the resets by the bench's resets and
+testlogic runs and by sign-off's crossing check, the TAP and March engines by
+the mbist and testlogic runs and check-bist, and the bus by the control run.
+The faulty-SRAM runs of ``mbist_tb`` passed when the bench was added (commit
+``5bc216d``). On the final netlist a failing SRAM was shown only by the bad
+input of check-bist on the placed netlist (a bin bank model with bit 8 stuck at
+1 at 0x5A reported fail and address 0x5A in both bin banks).
+
+Earlier runs that failed
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Run
+     - Failure
+     - Answer
+   * - tile sign-off, first run
+     - bench runs workload, frontend and resets failed on the RTL of the
+       moment, so coverage, mutants, gate-level runs and power failed too
+     - bench and RTL fixed, all runs passing from the second run
+   * - tile sign-off, second run
+     - branches 86.2%, mutants 93.3% and 90.0% failing on stale pending rows
+     - sweep run added (branches 100% from the third run)
+   * - top mutants, first run
+     - 23 of 30 (76.7%) and 13 of 20 (65.0%) caught
+     - better tests, 27 of 30 and 16 of 20 from the second run
+   * - top coverage
+     - branches 89.7%
+     - testlogic run added, 90.3%
+   * - top sign-off, second run
+     - gate-level runs from seeds 2 and 3 failed on the notch's tracking
+       assertion at time zero
+     - guard cleared by an initial block (commit ``4955daa``), all 20 runs
+       passing from then on
