@@ -267,7 +267,7 @@ simulator, whose command line comes from the tool setup.
        stand-ins of the monitor and allocator with random drain times, a start during core reset, a
        core reset in mid-run and ``trst_n`` in Shift-DR
    * - ``sync_tb``
-     - reset assertion without a clock, release after two edges, test bypass, the two-flop
+     - reset assertion and release after two edges, test bypass, the two-flop
        synchronizer and the clock multiplexer
    * - ``allocator_tb``
      - see the allocator's page

@@ -10,11 +10,25 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
 HERE = os.path.join(ROOT, 'tests', 'control')
 BUILD = os.path.join(ROOT, 'build', 'tests', 'control')
 TOP = 'nbic_control_tb'
+KIT_CELLS = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'asap7',
+                         'verilog', 'stdcell')
+
+
+def lvt_cell_models():
+    """The reset synchronizers use LVT kit cells, and the kit ships RVT models only, so they get a renamed copy."""
+    os.makedirs(BUILD, exist_ok=True)
+    out = os.path.join(BUILD, 'lvt_cells.v')
+    with open(out, 'w') as target:
+        for name in ('asap7sc7p5t_AO_RVT_TT_201020.v', 'asap7sc7p5t_INVBUF_RVT_TT_201020.v'):
+            with open(os.path.join(KIT_CELLS, name)) as source:
+                target.write(source.read().replace('_ASAP7_75t_R ', '_ASAP7_75t_L '))
+    return out
 
 
 def sources():
     with open(os.path.join(HERE, 'control.f')) as handle:
-        return [os.path.join(ROOT, line.strip()) for line in handle if line.strip()]
+        files = [os.path.join(ROOT, line.strip()) for line in handle if line.strip()]
+    return [lvt_cell_models()] + files
 
 
 def four_state_command():

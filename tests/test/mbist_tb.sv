@@ -183,10 +183,15 @@ module mbist_tb;
   assign frozen = freeze && (frozen_count > frozen_delay);
 
   // Sequencing checks
+  // The synchronizer passes its random start value for two edges, so the checks wait for the first reset.
   logic bist_sel_last = 1'b0;
+  logic core_reset_seen = 1'b0;
   always @(posedge core_clk) begin
     bist_sel_last <= bist_sel;
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (core_rst_n && core_reset_seen) begin
     if (bist_sel && !(mbist_idle && frozen && mbist_active)) begin
       $display("ERROR bist_sel while the monitor or allocator is active");
       errors++;
@@ -369,7 +374,8 @@ module mbist_tb;
     wait (bist_sel);
     #(($urandom % 2000) * 2 * CORE_HALF);
     core_rst_in_n = 1'b0;
-    #(4 * CORE_HALF);
+    // The synchronizer asserts on its second edge and the sequence's flops clear on the third.
+    #(8 * CORE_HALF);
     check(!bist_sel && !mbist_active && !mbist_req && !freeze, "core reset did not end MBIST");
     core_rst_in_n = 1'b1;
 

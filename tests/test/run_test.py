@@ -40,7 +40,7 @@ def lvt_cell_models():
 def sources(list_name):
     with open(os.path.join(HERE, list_name)) as handle:
         files = [os.path.join(ROOT, line.strip()) for line in handle if line.strip()]
-    if list_name == 'sync.f':
+    if any(name.endswith('nbic_reset_sync.sv') for name in files):
         files.insert(0, lvt_cell_models())
     return files
 

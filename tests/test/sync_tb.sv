@@ -46,11 +46,11 @@ module sync_tb;
   endtask
 
   initial begin
-    // Assertion with the clock stopped
+    // Assertion after two edges
     #1 rst_in_n = 1'b0;
-    #10;
-    check(rst_n === 1'b0, "reset not asserted without a clock");
     tick();
+    tick();
+    check(rst_n === 1'b0, "reset not asserted after two edges");
     tick();
     check(q === 1'b0, "synchronizer not reset");
 
@@ -69,9 +69,13 @@ module sync_tb;
     tick();
     check(q === 1'b1, "synchronizer did not pass data in two edges");
 
-    // Assertion in mid-cycle
+    // Assertion in mid-cycle, on the second edge after it
     #100 rst_in_n = 1'b0;
-    #1 check(rst_n === 1'b0, "reset not asserted in mid-cycle");
+    #1 check(rst_n === 1'b1, "reset asserted without an edge");
+    tick();
+    check(rst_n === 1'b1, "reset asserted after one edge");
+    tick();
+    check(rst_n === 1'b0, "reset not asserted after two edges in mid-cycle");
     #100 rst_in_n = 1'b1;
     tick();
     tick();
