@@ -318,6 +318,37 @@ module nbic_control_tb;
     );
   end
 
+  // Request fields of each tile bus
+  // The arbiter loads a bus's copy only with a grant to that tile, in the edge that raises its request.
+  // The edge must have been out of reset, which clears the request but not the copy.
+  logic fields_sampled = 1'b0;
+  logic reset_seen = 1'b0;
+  logic [7:0] stage_write_last;
+  logic [7:0][7:0] stage_addr_last;
+  logic [7:0][31:0] stage_wdata_last;
+  logic [7:0] fields_reported = '0;
+  int field_holds = 0;
+
+  always @(posedge core_clk) begin
+    fields_sampled <= reset_seen && core_reset_n;
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    stage_write_last <= stage_write;
+    stage_addr_last <= stage_addr;
+    stage_wdata_last <= stage_wdata;
+    for (int t = 0; t < 8; t++) begin
+      if (fields_sampled && stage_req[t] === 1'b0) begin
+        field_holds++;
+        if ({stage_write[t], stage_addr[t], stage_wdata[t]}
+            !== {stage_write_last[t], stage_addr_last[t], stage_wdata_last[t]} && !fields_reported[t]) begin
+          fields_reported[t] <= 1'b1;
+          check(1'b0, $sformatf("request fields of tile bus %0d changed without a grant", t));
+        end
+      end
+    end
+  end
+
   // Round trip seen by the arbiter
   int core_cycle = 0;
   int request_cycle [8];
@@ -926,6 +957,7 @@ module nbic_control_tb;
     $display("interrupted writes: %0d landed, %0d not landed", writes_landed, writes_lost);
     $display("software writes seen at the tiles: %0d, allocator transfers: %0d", software_writes_seen, alloc_done);
     $display("tile bus round trips checked: %0d", round_trips);
+    $display("tile bus cycles without a grant whose fields held: %0d", field_holds);
     check(round_trips > 100, "too few tile bus round trips checked");
     $display("checks: %0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) begin

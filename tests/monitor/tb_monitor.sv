@@ -310,6 +310,21 @@ module tb_monitor;
     end
   end
 
+  // mbist_idle to the cycle: high from the sixth cycle of mbist_req on, low from the cycle after it falls
+  int request_cycles = 0;
+  int idle_faults = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && mbist_idle !== (request_cycles >= 6)) begin
+      idle_faults++;
+      if (idle_faults <= 5) begin
+        fail($sformatf("mbist_idle is %0d, expected %0d after %0d cycles of mbist_req", mbist_idle,
+                       request_cycles >= 6, request_cycles));
+      end
+    end
+    request_cycles <= (rst_n && mbist_req) ? request_cycles + 1 : 0;
+  end
+
   task automatic run_mbist();
     int wait_cycles;
     @(negedge clk);

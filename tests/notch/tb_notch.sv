@@ -69,6 +69,68 @@ module tb;
     end
   end
 
+  // Coefficient digits
+  // Every stage register holds radix-4 Booth digits {negative, two, one}, and no digit sets both two and one.
+  int digit_faults = 0;
+
+  function automatic void check_digits(input logic [23:0] digits, input string name, input int copy);
+    for (int d = 0; d < 8; d++) begin
+      if (digits[3 * d + 1] === 1'b1 && digits[3 * d] === 1'b1) begin
+        digit_faults++;
+        if (digit_faults <= 5)
+          $error("%s copy %0d digit %0d holds both one and two (%h)", name, copy, d, digits);
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        check_digits(dut.zero_re[copy], "zero_re", copy);
+        check_digits(dut.zero_im[copy], "zero_im", copy);
+        check_digits(dut.first_re[copy], "first_re", copy);
+        check_digits(dut.first_im[copy], "first_im", copy);
+        check_digits(dut.second_re[copy], "second_re", copy);
+        check_digits(dut.second_im[copy], "second_im", copy);
+        check_digits(dut.third_re[copy], "third_re", copy);
+        check_digits(dut.third_im[copy], "third_im", copy);
+        check_digits(dut.pole_re[copy], "pole_re", copy);
+        check_digits(dut.pole_im[copy], "pole_im", copy);
+      end
+    end
+  end
+
+  // Launch frequency
+  // The sequencer takes a request's frequency in the edge that starts it and holds it until the next start.
+  logic [15:0] request_freq = '0;
+  logic [15:0] launch_before = '0;
+  logic [15:0] request_before = '0;
+  logic start_before = 1'b0;
+  logic running_before = 1'b0;
+  int launch_faults = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      request_freq <= '0;
+    else if (load === 1'b1)
+      request_freq <= load_freq;
+    start_before <= dut.u_sequencer.start;
+    launch_before <= dut.u_sequencer.launch_freq;
+    request_before <= request_freq;
+    running_before <= rst_n === 1'b1 && track_checked;
+    if (running_before && rst_n === 1'b1) begin
+      if (start_before && dut.u_sequencer.launch_freq !== request_before) begin
+        launch_faults++;
+        if (launch_faults <= 5)
+          $error("launch_freq is %h after a start, the request is %h", dut.u_sequencer.launch_freq, request_before);
+      end else if (!start_before && dut.u_sequencer.launch_freq !== launch_before) begin
+        launch_faults++;
+        if (launch_faults <= 5)
+          $error("launch_freq changed without a start, %h to %h", launch_before, dut.u_sequencer.launch_freq);
+      end
+    end
+  end
+
   // Vectors: inputs [89:0], expected outputs [194:128], compare [254], last [255]
   logic [255:0] vectors [MAX_CYCLES];
   string path;
@@ -106,7 +168,8 @@ module tb;
       end
     end
     $display("cycles %0d, mismatches %0d, tracking loads checked %0d", cycles_run, errors, track_updates);
-    if (errors == 0 && track_updates > 0) begin
+    $display("digit faults %0d, launch frequency faults %0d", digit_faults, launch_faults);
+    if (errors == 0 && track_updates > 0 && digit_faults == 0 && launch_faults == 0) begin
       $display("NOTCH UNIT PASS");
     end else begin
       $error("NOTCH UNIT FAIL");

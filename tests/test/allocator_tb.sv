@@ -39,6 +39,7 @@ module allocator_tb;
   bit sweep_mode = 1'b0;
   logic [7:0][1:0] sweep_ours;
   logic [7:0][1:0] sweep_released;
+  logic [7:0][1:0] sweep_software = '0;
 
   always #CLK_HALF clk = ~clk;
 
@@ -106,7 +107,10 @@ module allocator_tb;
   function automatic logic [31:0] register_value(input logic [2:0] tile, input logic [6:0] addr);
     if (sweep_mode) begin
       if (addr == 7'h12 || addr == 7'h1A) begin
-        return (sweep_ours[tile][addr[3]] && !sweep_released[tile][addr[3]]) ? 32'h1234_000B : 32'h0;
+        if (sweep_ours[tile][addr[3]] && !sweep_released[tile][addr[3]]) begin
+          return 32'h1234_000B;
+        end
+        return sweep_software[tile][addr[3]] ? 32'h2345_0009 : 32'h0;
       end
       return 32'h0;
     end
@@ -165,6 +169,50 @@ module allocator_tb;
       stray_requests++;
     end
   end
+
+  // Notch count
+  // Only the TILE_INFO read of a round loads the notch count, and the round's start clears it.
+  logic [1:0] notch_count_last;
+  logic in_round_last = 1'b0;
+  logic count_checked = 1'b0;
+  int count_faults = 0;
+
+  always @(posedge clk) begin
+    notch_count_last <= u_allocator.notch_count;
+    in_round_last <= u_allocator.state[1] || (u_allocator.state[0] && u_allocator.round_due);
+    count_checked <= rst_n;
+    if (count_checked && rst_n && !in_round_last && u_allocator.notch_count !== notch_count_last) begin
+      count_faults++;
+      if (count_faults <= 5) begin
+        fail($sformatf("notch_count changed outside a round's register reads, %0d to %0d", notch_count_last,
+                       u_allocator.notch_count));
+      end
+    end
+  end
+
+  // Release sweep when the allocator is disabled
+  task automatic sweep(input logic [7:0][1:0] ours, input logic [7:0][1:0] software);
+    sweep_mode = 1'b1;
+    sweep_released = '0;
+    sweep_ours = ours;
+    sweep_software = software & ~ours;
+    @(negedge clk);
+    alloc_cfg[0] = 1'b1;
+    wait_cycles(3);
+    @(negedge clk);
+    alloc_cfg[0] = 1'b0;
+    wait_cycles(5);
+    for (int i = 0; i < 3000 && alloc_status[7]; i++) begin
+      wait_cycles(1);
+    end
+    if (alloc_status[7]) begin
+      fail("sweep did not end");
+    end
+    if (sweep_released != sweep_ours) begin
+      fail($sformatf("sweep released %h, owned %h", sweep_released, sweep_ours));
+    end
+    sweep_mode = 1'b0;
+  endtask
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -245,28 +293,18 @@ module allocator_tb;
       fail("outputs not idle after reset");
     end
 
+    // A sweep before the first round passes over software's notches only, so it writes nothing and
+    // leaves the counters that the rounds are checked against at zero.
+    sweep('0, 16'($urandom) | 16'h0001);
+    if (alloc_status != 32'd0) begin
+      fail($sformatf("status %h after a sweep without writes", alloc_status));
+    end
+
     for (int number = 0; number < round_count; number++) begin
       run_round(number);
     end
 
-    // Release sweep when the allocator is disabled
-    sweep_mode = 1'b1;
-    sweep_released = '0;
-    for (int tile = 0; tile < 8; tile++) begin
-      sweep_ours[tile] = 2'($urandom);
-    end
-    @(negedge clk);
-    alloc_cfg[0] = 1'b0;
-    wait_cycles(5);
-    for (int i = 0; i < 3000 && alloc_status[7]; i++) begin
-      wait_cycles(1);
-    end
-    if (alloc_status[7]) begin
-      fail("sweep did not end");
-    end
-    if (sweep_released != sweep_ours) begin
-      fail($sformatf("sweep released %h, owned %h", sweep_released, sweep_ours));
-    end
+    sweep(16'($urandom), 16'($urandom));
 
     if (stray_requests != 0) begin
       fail("requests without a completed accumulation");

@@ -162,6 +162,23 @@ module mbist_tb;
     end
   end
 
+  // Decoder fault
+  // A write to the last word of capture bank 0 also writes word 0. Only the descending elements of
+  // March C- see it, after {up r1 w0} has cleared word 0 and {down r0 w1} starts at the last word.
+  logic inject_decoder = 1'b0;
+  logic alias_write = 1'b0;
+
+  always @(posedge core_clk) begin
+    alias_write <= inject_decoder && g_capture[0].u_bank.ram_ce && g_capture[0].u_bank.ram_we
+                   && g_capture[0].u_bank.ram_addr == 8'hFF;
+  end
+
+  always @(negedge core_clk) begin
+    if (alias_write) begin
+      g_capture[0].u_bank.u_ram.mem[0] = g_capture[0].u_bank.u_ram.mem[255];
+    end
+  end
+
   // Monitor and allocator stand-ins
   int idle_count = 0;
   int frozen_count = 0;
@@ -350,6 +367,19 @@ module mbist_tb;
       end
     end
     inject_faults = 1'b0;
+
+    // Decoder fault run
+    inject_decoder = 1'b1;
+    run_mbist(status);
+    for (int i = 0; i < 7; i++) begin
+      field = status[11 * i +: 11];
+      if (i == 0) begin
+        check(field == {8'h00, 3'b101}, $sformatf("capture bank 0 decoder fault status %b", field));
+      end else begin
+        check(field == 11'b000_0000_0011, $sformatf("SRAM %0d status %b with the decoder fault", i, field));
+      end
+    end
+    inject_decoder = 1'b0;
 
     // A zero update starts nothing
     load_instruction(4'h8, captured);
