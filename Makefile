@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all test ci lint bench synth flow early floorplan-check prove signoff views clean FORCE
+.PHONY: all test ci lint bench unit check-mutants synth flow early floorplan-check prove signoff views clean FORCE
 .PHONY: $(foreach level,tile top,synth-$(level) flow-$(level) early-$(level) prove-$(level) bench-$(level))
 
 all: flow
@@ -128,6 +128,20 @@ bench-top:
 	signoff run signoff/nbic_top.toml --only lock,design,bench,mutants -j 8
 bench: bench-tile bench-top
 
+# Unit benches of the blocks, in Verilator and in the four-state simulator
+MONITOR_SCENARIOS := accumulate tone reselect hold mbist
+unit:
+	$(PYTHON) tests/control/run_control.py
+	$(PYTHON) tests/test/run_test.py
+	$(PYTHON) tests/notch/run_notch.py --work $(BUILD)/tests/notch
+	$(PYTHON) tests/tile/run_tile.py
+	for scenario in $(MONITOR_SCENARIOS); do $(PYTHON) tests/monitor/run.py $$scenario || exit 1; done
+	$(PYTHON) tests/monitor/run.py short --simulator four-state
+
+# Survivors of the top's mutant check, each of which a unit bench must catch
+check-mutants:
+	$(PYTHON) tests/mutants/run_survivors.py --work $(BUILD)/tests/mutants
+
 # Floorplan and scan targets of the placed layouts
 floorplan-check: $(call placed,nbic_tile) $(call placed,nbic_top)
 	$(PYTHON) flow/check_floorplan.py --build $(BUILD)
@@ -168,7 +182,7 @@ prove-top: $(call output,nbic_top,$(last.nbic_top))
 prove: prove-tile prove-top
 
 # Continuous integration
-test: lint bench flow flow-check early floorplan-check prove
+test: lint bench unit check-mutants flow flow-check early floorplan-check prove
 ci: test
 
 # Sign-off of every level from the routed layouts, tile first, then the project's own checks

@@ -45,7 +45,10 @@ def build_verilator():
     command = ['verilator', '--binary', '--timing', '-j', '2', '--timescale', '1ps/1ps',
                '--top-module', TOP, '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-ZERODLY', '--Mdir', work,
                '-o', TOP] + sources()
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        print('\n'.join(result.stdout.splitlines()[-25:]))
+        raise SystemExit('Verilator build of %s failed' % TOP)
     return os.path.join(work, TOP)
 
 
