@@ -240,5 +240,7 @@ notches) and writes them with the model's writes and status. ``tests/test/alloca
 each round to the RTL with random bin grants and checks every write and the status word. In about
 one round in seven it raises ``freeze`` during the bin read and checks that the allocator freezes,
 that it does not act on the old accumulation after ``freeze`` falls, and that the round then runs
-in full on the next one. It ends with the release sweep. Each run takes 200 rounds, and the bench
+in full on the next one. Before the first round it runs a release sweep over software's notches
+alone, which reads every status and writes nothing, and it ends with a release sweep over its own.
+The notch count must change only while a round reads the tile's registers, or at the round's start. Each run takes 200 rounds, and the bench
 passes in Verilator and in the four-state simulator for seeds 1 to 6.

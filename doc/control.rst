@@ -438,7 +438,10 @@ the same with ``core_rst_n`` in each ``core_clk`` cycle, alone and together with
   transfer's data,
 * the allocator's reads always return its own data,
 * no tile request arrives in tile reset or within 16 cycles of the core reset,
-* every acknowledge reaches the arbiter exactly five cycles after its request.
+* every acknowledge reaches the arbiter exactly five cycles after its request,
+* the arbiter's copy of a tile bus's request fields changes only in the edge
+  that raises that bus's request, after the first core reset. The bus stage
+  loads the copy only then, so no tile sees a copy that drifts.
 
 .. list-table::
    :header-rows: 1

@@ -412,5 +412,10 @@ random gains, and a reset in mid-traffic). It runs the model, writes the
 inputs and expected outputs to a vector file, and runs
 ``tests/notch/tb_notch.sv`` in Verilator and in the four-state simulator.
 The testbench compares every output bit in every cycle and repeats the
-tracking-latency assertion from outside the design. The four-state simulator
+tracking-latency assertion from outside the design. It also checks two
+internal rules that no output shows. No Booth digit of a stage register sets
+both its "one" and its "two" bit, because the multipliers take "one" first and
+would hide it. The sequencer's launch frequency changes only in the edge of a
+start and then equals the request, because the lookup reads it only after the
+radius powers, by which time any later load has restarted the request. The four-state simulator
 command is taken from ``FOUR_STATE_SIM``, and a run without it fails.

@@ -263,7 +263,9 @@ simulator, whose command line comes from the tool setup.
      - TAP reset with TCK held at 0 from a random start (Test-Logic-Reset, IDCODE selected, start
        pulse low, TDO 0, wrappers on the functional path), IDCODE, IR capture, BYPASS for used and
        unused codes, an update of 0 that starts nothing, a clean run of all seven SRAMs, a run with
-       stuck bits in three SRAMs showing fail and the failing address, the entry order against
+       stuck bits in three SRAMs showing fail and the failing address, a decoder fault in capture
+       bank 0 (a write to word 255 also writes word 0) that only the descending elements find, at
+       address 0, the entry order against
        stand-ins of the monitor and allocator with random drain times, a start during core reset, a
        core reset in mid-run and ``trst_n`` in Shift-DR
    * - ``sync_tb``

@@ -110,3 +110,120 @@ The other three change only timing or memory contents that no output reads:
 Both bars now pass, so the check's row in ``signoff/pending`` was taken out.
 The second run failed the check only on that row, which listed a failure that
 no longer occurs.
+
+Unit tests for the survivors
+----------------------------
+
+None of the seven survivors reaches a port of the top, so each got a check in
+the unit bench of the block where it shows. The top's bench and the RTL are
+unchanged. ``tests/mutants/run_survivors.py`` (``make check-mutants``) writes
+each survivor's change into a copy of ``rtl/`` under ``build/tests/mutants``,
+runs the unit bench there and requires it to fail with the new check's own
+message, while the same bench passes on an unchanged copy. Where the mutant
+check changed one instance, the copy changes the module, so every instance
+carries the mutant. The failure messages name the instance that the check
+mutated (tile bus 0, capture bank 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Cause
+     - Check that catches it, and its message on the mutant
+   * - 4
+     - capture bank 0 is written at every transform read
+     - already caught by the monitor bench, which follows every capture write
+       at the monitor's ports: ``capture pair 128 out of sequence``
+   * - 6
+     - tile 0's copy of write data bit 18 goes to 1 after the grant cycle
+     - control bench, the request fields of each tile bus change only in the
+       edge that raises its request: ``request fields of tile bus 0 changed
+       without a grant``
+   * - 10
+     - the pole's Booth digit 3 (imaginary part) sets "two" beside "one"
+     - notch bench, no digit of any stage register sets both: ``pole_im copy 0
+       digit 3 holds both one and two``
+   * - 90
+     - ``mbist_idle`` pulses once in seven cycles instead of staying high
+     - monitor bench, ``mbist_idle`` is high from the sixth cycle of
+       ``mbist_req`` on: ``mbist_idle is 0, expected 1 after 7 cycles of
+       mbist_req``
+   * - 95
+     - the descending March elements start at word 253
+     - MBIST bench, a decoder fault in capture bank 0 (a write to word 255
+       also writes word 0) must fail at address 0. The mutant passes it:
+       ``capture bank 0 decoder fault status 00000000011``
+   * - 100
+     - a bus acknowledge outside the register reads loads ``notch_count``
+     - allocator bench, a sweep over software's notches before the first round,
+       and ``notch_count`` changes only in the register reads or at a round's
+       start: ``notch_count changed outside a round's register reads, 0 to 2``
+   * - 101
+     - ``launch_freq`` follows the request one cycle late
+     - notch bench, ``launch_freq`` changes only in a start's edge and then
+       equals the request: ``launch_freq is 0000 after a start, the request is
+       2658``
+
+We used a decoder fault because March C- catches it only in its descending
+elements. After ``{up r1 w0}`` word 0 holds 0, and ``{down r0
+w1}`` writes 1 to word 255 first, which also sets word 0, so its read of word
+0 fails. Stuck bits are found by the ascending elements, which the mutant
+leaves alone.
+
+The survivor script on this commit::
+
+  allocator  on the RTL: pass
+  control    on the RTL: pass
+  mbist      on the RTL: pass
+  monitor    on the RTL: pass
+  notch      on the RTL: pass
+  mutant   4 (all, monitor): caught
+  mutant   6 (all, control): caught
+  ...
+  mutant 101 (control, notch): caught
+  survivors: 0 of 7 not caught, 0 unit benches failing on the RTL
+
+We also saw it fail on a bad input. With the ``mbist_idle`` check switched
+off in a copy of the benches, mutant 90 survived, and with a wrong expected
+address in the decoder fault run, the MBIST bench failed on the RTL. The
+script exited with 1 both times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Top's mutant check, all modules (bar 85%)
+     - 27 of 30 (90.0%)
+     - 27 of 30 (90.0%)
+   * - Top's mutant check, control logic (bar 70%)
+     - 16 of 20 (80.0%)
+     - 16 of 20 (80.0%)
+   * - Survivors caught by a unit bench
+     - 1 of 7
+     - 7 of 7
+
+Sign-off counts only benches of the top itself, so the unit checks leave its
+figures where they were. We ran the check again on this commit to confirm
+that (``--only lock,design,bench,mutants -j 4``, 14 minutes), and the same
+seven mutants survived::
+
+  PASS  bench        15 of 15 items passed, 84 s
+  PASS  mutants      2 of 2 items passed, 733 s
+  pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+  pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control and MBIST benches no longer built once the reset synchronizer's
+bypass became kit cells, and the MBIST and synchronizer benches still expected
+the reset to assert without a clock edge, so both failed on the RTL. No make
+target ran the unit benches, so this went unnoticed. The benches now take the
+cells' models and the synchronizer's two-edge assertion from the
+specification, and ``make unit`` and ``make check-mutants`` are part of ``make
+test``. The survivor script runs Verilator only. The four-state runs of the
+same benches pass in ``make unit``, but were not run on the mutants.

@@ -68,8 +68,9 @@ one end, which sign-off passes.
 Weaknesses that are known and not yet answered: 10
 allocator arms need a second notch section, which NOTCHES = 1 leaves out
 (`runs/coverage-top.rst`). Three
-mutants of all and four control mutants survive at the top
-(`runs/mutants-top.rst`). The AHB ports' four-cycle multicycle in capture mode
+mutants of all and four control mutants survive the top's bench, because no
+port can see them. Unit benches catch all seven, which `make check-mutants`
+shows on mutated copies of the RTL (`runs/mutants-top.rst`). The AHB ports' four-cycle multicycle in capture mode
 rests on the tester holding the bus, which `make check-capture` checks in
 simulation of one capture sequence, not for every tester program. The IR
 margin at the top rests on the delay line's register file sitting midway
@@ -125,7 +126,9 @@ lists, and the `signoff` command, which is the project's sign-off. Outputs go to
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lint, the bench at both levels with the tile's coverage and the top's mutants, the flow of both levels at full size through detailed routing, the top's timing ECO and GDS, the flow check (slack, router violations and wiring faults that `signoff/pending` does not list, and the IR-drop sources), early sign-off of every mode on the final layouts (constraints, unconstrained ends, exceptions that match nothing), the floorplan and scan check, and the equivalence proofs of each level's last netlist |
+| `make test` | the CI test: lint, the bench at both levels with the tile's coverage and the top's mutants, the unit benches and the survivor check below, the flow of both levels at full size through detailed routing, the top's timing ECO and GDS, the flow check (slack, router violations and wiring faults that `signoff/pending` does not list, and the IR-drop sources), early sign-off of every mode on the final layouts (constraints, unconstrained ends, exceptions that match nothing), the floorplan and scan check, and the equivalence proofs of each level's last netlist |
+| `make unit` | the unit benches of every block (`tests/`), in Verilator and in the four-state simulator |
+| `make check-mutants` | each survivor of the top's mutant check applied to a copy of the RTL, where its unit bench must fail, while every such bench passes on the RTL |
 | `make synth` | synthesis of both levels |
 | `make flow` | both levels through the last stage that the flow has |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
