@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Unit benches against the survivors of the top's mutant check.
-
-Each survivor's change is applied to a copy of the sources in a scratch folder, never to rtl/, and
-the unit bench that answers it runs there. The bench must pass on the unchanged copy and fail on the
-mutant with its own check's message.
-"""
+"""Unit benches against the survivors of the top's mutant check, each on a mutated copy of the RTL."""
 
 import argparse
 import concurrent.futures
