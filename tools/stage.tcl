@@ -50,6 +50,17 @@ proc after_hold_repair {} {
     aim
 }
 
+# Stage reports read hold the same way. On the routed tile the aim read ctl_wdata[4] at -4.1 ps of
+# hold at FF, with 2 to 2.5 ps off each cell and -2.6 ps on the last wire; without it, +3.6 ps,
+# with every cell's delay equal to sign-off's (+6.9 ps there, the rest being the reference clock).
+proc before_hold_reading {} {
+    set_signoff_aim -off
+}
+
+proc after_hold_reading {} {
+    aim
+}
+
 # Repair on the routes: extraction, repair, routing again and undoing of rounds that lose
 proc repair_routes {args} {
     set options {}
