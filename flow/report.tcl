@@ -23,7 +23,20 @@ proc unit_of {pin} {
 set stage [expr {[info exists report_stage] ? $report_stage : "place"}]
 
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 > $report_dir/${stage}_setup.txt
+
+# Hold is read from the libraries' own tables, as hold repair reads it. On the routed tile the
+# router's estimate of sign-off took a port input's hold path 7.7 ps faster than the tables did,
+# and sign-off read the tables' delays.
+run_hook before_hold_reading
 report_checks -path_delay min -digits 1 > $report_dir/${stage}_hold.txt
+set hold_wns [worst_slack -min]
+set hold_by_scene {}
+if {[info exists ::scenes]} {
+  foreach scene $::scenes {
+    dict set hold_by_scene $scene [list [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
+  }
+}
+run_hook after_hold_reading
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
 
 set units [dict create]
@@ -74,7 +87,7 @@ foreach inst [$block getInsts] {
 set lines [list \
   [format "setup_wns_ps %.1f" [worst_slack -max]] \
   [format "setup_tns_ps %.1f" [total_negative_slack -max]] \
-  [format "hold_wns_ps %.1f" [worst_slack -min]] \
+  [format "hold_wns_ps %.1f" $hold_wns] \
   [format "cells %d" $cells] \
   [format "slvt_pct %.1f" [expr {100.0 * $slvt_cells / $cells}]] \
   [format "cell_area_um2 %.1f" $cell_area] \
@@ -86,8 +99,9 @@ if {[info exists ::scenes]} {
   foreach scene $::scenes {
     lappend lines [format "setup_wns_ps_%s %.1f" $scene [worst_slack -max -corner $scene]]
     lappend lines [format "setup_tns_ps_%s %.1f" $scene [total_negative_slack -max -corner $scene]]
-    lappend lines [format "hold_wns_ps_%s %.1f" $scene [worst_slack -min -corner $scene]]
-    lappend lines [format "hold_tns_ps_%s %.1f" $scene [total_negative_slack -min -corner $scene]]
+    lassign [dict get $hold_by_scene $scene] hold_scene_wns hold_scene_tns
+    lappend lines [format "hold_wns_ps_%s %.1f" $scene $hold_scene_wns]
+    lappend lines [format "hold_tns_ps_%s %.1f" $scene $hold_scene_tns]
   }
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -39,8 +39,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tile clock pins off the tree
+# The tree builder took the tiles' pins as sinks with their views' insertion, but balanced them only
+# within its skew limit, and the routes moved them further apart: 242 to 314 ps at SS, so that the
+# tiles' registers spread over 130 ps in the flat run. The tiles get a tree of their own below.
+set tile_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_cell} {
+    set iterm [$inst findITerm $tile_clock_pin]
+    set box [$iterm getBBox]
+    lappend tile_clocks [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+      [expr {double([$box yMin]) / $dbu}] $iterm]
+    $iterm disconnect
+  }
+}
+set tile_clocks [lsort -real -index 0 $tile_clocks]
+
 # Tree from the clock pin at the centre of the south edge
-# The tiles' clock pins are sinks with the insertion of their timing views, which the tree balances.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_slew -max_skew $clock_skew -useful_skew $clock_useful_skew
 
@@ -108,6 +123,105 @@ $mux_pin disconnect
 $mux_pin connect $feed
 puts "test clock multiplexer fed from [$feed getName]"
 estimate_parasitics -placement
+
+# Tile clock tree
+# A symmetric tree along the south edge of the tile row, fed from the root buffer's net, gives every
+# tile's pin the same arrival: a buffer below each pin, one between each pair, one for each half of
+# the row, a repeater halfway to the centre on each side and one at the centre.
+set root_net ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      set root_net [$output getNet]
+    }
+  }
+}
+set row_y [expr {[lindex $tile_clocks 0 1] - $tile_clock_offset}]
+set level {}
+foreach tile $tile_clocks {
+  lassign $tile x y iterm
+  $iterm connect $root_net
+  set pin [get_pins "[[$iterm getInst] getName]/$tile_clock_pin"]
+  set buffer [insert_buffer -buffer_cell $tile_clock_buffer -load_pins $pin \
+    -buffer_name tile_clock_leaf -net_name tile_clock_leaf -location [list $x $row_y]]
+  lappend level [list $x [get_full_name $buffer]]
+}
+foreach name {pair half} {
+  set next {}
+  foreach {left right} $level {
+    set x [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}]
+    set buffer [insert_buffer -buffer_cell $tile_clock_buffer \
+      -load_pins [get_pins [list [lindex $left 1]/A [lindex $right 1]/A]] \
+      -buffer_name tile_clock_$name -net_name tile_clock_$name -location [list $x $row_y]]
+    lappend next [list $x [get_full_name $buffer]]
+  }
+  set level $next
+}
+set centre [expr {([lindex $level 0 0] + [lindex $level 1 0]) / 2.0}]
+set repeaters {}
+foreach node $level {
+  set x [expr {([lindex $node 0] + $centre) / 2.0}]
+  set buffer [insert_buffer -buffer_cell $tile_clock_buffer -load_pins [get_pins [lindex $node 1]/A] \
+    -buffer_name tile_clock_repeater -net_name tile_clock_repeater -location [list $x $row_y]]
+  lappend repeaters [get_full_name $buffer]/A
+}
+set tile_root [insert_buffer -buffer_cell $tile_clock_buffer -load_pins [get_pins $repeaters] \
+  -buffer_name tile_clock_root -net_name tile_clock_root -location [list $centre $row_y]]
+estimate_parasitics -placement
+
+# Tile clock delay
+# The tiles' registers should come with the strip's, so that the port budgets, which count from the
+# mean arrival of the registers, read the same for the top alone and for both levels flat. Delay
+# buffers go ahead of the tile tree's root until its pins reach the strip's mean arrival at SS less the
+# tiles' own latency.
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2}]
+}
+set ::clock_tree_built 1
+set strip_mean [mean_clock_arrival core_clk slow]
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_cell" *] -filter "name == $tile_clock_pin"]
+proc tile_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [slow_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set tile_target [expr {$strip_mean - $tile_register_latency}]
+set delays 0
+set arrival [tile_arrival $tile_pins]
+while {$delays < $tile_clock_delays} {
+  set delay_buffer [insert_buffer -buffer_cell $tile_clock_buffer -load_pins [get_pins [get_full_name $tile_root]/A] \
+    -buffer_name tile_clock_delay -net_name tile_clock_delay -location [list $centre $row_y]]
+  estimate_parasitics -placement
+  set later [tile_arrival $tile_pins]
+  if {abs($later - $tile_target) >= abs($arrival - $tile_target)} {
+    set inst [$block findInst [get_full_name $delay_buffer]]
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  set tile_root $delay_buffer
+  set arrival $later
+  incr delays
+}
+puts [format "tile clock tree: %d delay buffers, pins at %.1f ps at SS against %.1f (strip mean %.1f)" \
+  $delays [tile_arrival $tile_pins] $tile_target $strip_mean]
+foreach pin [get_pins $tile_pins] {
+  puts [format "  %s %.1f" [get_full_name $pin] [slow_arrival $pin]]
+}
+detailed_placement
 
 # Port budgets count from the mean arrival of the tree just built, so the constraints are read again,
 # with the capture mode beside them.

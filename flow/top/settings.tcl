@@ -100,6 +100,14 @@ set clock_skew 40
 # lose 25 to 45 ps to the derate on the branches that they do not share.
 set clock_useful_skew 40
 set sram_clock_pins {clk wclk rclk}
+# Tile clock tree along the tile row, a row below the tiles' south edge
+set tile_clock_pin core_clk
+set tile_clock_buffer BUFx12f_ASAP7_75t_SL
+set tile_clock_offset 1.5
+set tile_clock_delays 6
+# Mean clock latency of the tile's registers behind its clock pin at SS, from the flat run of the
+# seventh tile and sixth top sign-off runs (146 to 166 ps); the tile's view gives 137 to 162 ps.
+set tile_register_latency 157.0
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 # From the tree on, estimates follow the extraction rules rather than each layer's own values.
 set extraction_rules $platform_dir/rcx_patterns.rules
