@@ -187,10 +187,12 @@ ci: test
 
 # Sign-off of every level from the routed layouts, tile first, then the project's own checks
 # Every run goes ahead after a failure, so that one call shows all misses, and the call fails if any did.
+# SIGNOFF_ARGS passes options such as --record to both runs.
+SIGNOFF_ARGS ?=
 signoff: $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
 	status=0; \
-	signoff run signoff/nbic_tile.toml || status=1; \
-	signoff run signoff/nbic_top.toml || status=1; \
+	signoff run signoff/nbic_tile.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/nbic_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

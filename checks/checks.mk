@@ -94,3 +94,17 @@ check-xprop:
 		--rtl $(rtl.nbic_top) $(sram_models) \
 		--netlist $(BUILD)/nbic_tile/synth.v $(BUILD)/nbic_top/synth.v $(sram_models) \
 		--bench tb/nbic_ahb_master.sv tb/nbic_jtag_driver.sv checks/xprop_tb.sv
+
+# Further draws of sign-off's DRC windows at both levels, and the windows and markers of each
+DRC_SEEDS ?= 1 2 3 4
+DRC_JOBS ?= 6
+.PHONY: drc-seeds
+drc-seeds:
+	@mkdir -p $(CHECK_WORK)/drc; status=0; \
+	for level in $(LEVELS); do for seed in $(DRC_SEEDS); do \
+		signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_JOBS) --out $(CHECK_WORK)/drc/$$level-$$seed \
+			> $(CHECK_WORK)/drc/$$level-$$seed.log 2>&1 || status=1; \
+	done; done; \
+	$(PYTHON) checks/drc_windows.py $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),$(CHECK_WORK)/drc/$(level)-$(seed))) \
+		|| status=1; \
+	exit $$status
