@@ -196,14 +196,60 @@ signoff: $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels
-views: $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish)
-	mkdir -p $(BUILD)/views
-	cp constraints/*.sdc $(tile_views) $(BUILD)/views/
-	cp $(BUILD)/nbic_tile/finish.gds $(BUILD)/views/nbic_tile.gds
-	cp $(BUILD)/nbic_tile/finish.v $(BUILD)/views/nbic_tile.v
-	cp $(BUILD)/nbic_top/finish.gds $(BUILD)/views/nbic_top.gds
-	$(call place_route,nbic_top,$(BUILD)/nbic_top,flow/top/views.tcl,$(BUILD)/nbic_top/views.log)
+# Hand-off views of both levels, from the final layouts
+# The tile's abstract and models are copies of those that the top was laid out and signed off with.
+handoff := $(BUILD)/views
+handoff_modes.nbic_tile := func capture shift
+handoff_modes.nbic_top := func shift capture mbist tap
+handoff_corners := SS TT FF
+handoff_scripts := $(wildcard flow/views/*.tcl)
+commit = $(shell git describe --always --dirty --abbrev=12)
+
+# $(1) level, $(2) script, $(3) log name
+handoff_session = VIEW_DIR=$(handoff) $(call place_route,$(1),$(BUILD)/$(1),flow/views/$(2).tcl,$(BUILD)/$(1)/handoff_$(3).log)
+
+corner_name.SS := slow
+corner_name.TT := typical
+corner_name.FF := fast
+
+# $(1) view, $(2) level, $(3) corner, $(4) modes, $(5) file, $(6) note
+manifest_row = echo '$(1),$(2),$(3),$(4),finish,$(commit),$(5),$(6)' >> $@.new$(newline)
+
+define newline
+
+
+endef
+
+# The top's model is written from the plain constraints of func, which mbist and tap equal: the same
+# clocks, budgets and case analysis. Test mode moves the fabric registers onto core_clk, so shift and
+# capture are timed on the netlist with their own constraints.
+model_modes := func mbist tap
+
+$(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish) $(handoff_scripts)
+	rm -rf $(handoff)
+	mkdir -p $(handoff)
+	cp $(BUILD)/nbic_tile/finish.gds $(handoff)/nbic_tile.gds
+	cp $(BUILD)/nbic_top/finish.gds $(handoff)/nbic_top.gds
+	cp $(view_dir)/nbic_tile.lef $(handoff)/nbic_tile.lef
+	for corner in slow typical fast; do cp $(view_dir)/nbic_tile_$$corner.lib $(handoff)/; done
+	$(foreach level,$(LEVELS),$(call handoff_session,$(level),physical,physical)$(newline))
+	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),VIEW_MODE=$(mode) $(call handoff_session,$(level),sdc,sdc_$(mode))$(newline)))
+	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func $(call handoff_session,nbic_top,model,model_$(corner))$(newline))
+	echo 'view,level,corner,modes,stage,commit,file,note' > $@.new
+	$(call manifest_row,gds,nbic_tile,,,nbic_tile.gds,)
+	$(call manifest_row,gds,nbic_top,,,nbic_top.gds,with the layout of nbic_tile merged in)
+	$(call manifest_row,lef,nbic_tile,,,nbic_tile.lef,)
+	$(call manifest_row,lef,nbic_top,,,nbic_top.lef,)
+	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_tile,$(corner),$(handoff_modes.nbic_tile),nbic_tile_$(corner_name.$(corner)).lib,test controls free; no derates or uncertainty))
+	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_top,$(corner),$(model_modes),nbic_top_$(corner_name.$(corner)).lib,5% derates and 10% on the SRAMs inside; no uncertainty))
+	$(foreach level,$(LEVELS),$(call manifest_row,verilog,$(level),,,$(level).v,))
+	$(foreach level,$(LEVELS),$(call manifest_row,spef,$(level),SS TT FF,,$(level).spef,one set of extraction rules in the kit))
+	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),$(call manifest_row,sdc,$(level),,$(mode),$(level)_$(mode).sdc,)))
+	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),$(model_modes),nbic_top_model_$(corner_name.$(corner)).sdc,budgets at the ports of the model of this corner))
+	mv $@.new $@
+
+views: $(handoff)/manifest.csv
+	@$(check_views)
 
 include checks/checks.mk
 

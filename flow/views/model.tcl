@@ -1,0 +1,54 @@
+# Timing model of the top's ports at one corner, with the tile's view of that corner
+
+source [file dirname [info script]]/../common.tcl
+source $flow_dir/views/level.tcl
+
+set mode $::env(VIEW_MODE)
+read_level_views $corner
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+
+# The model reads the mode's plain constraints without the driving cells, which would count into every
+# arc, and without clock uncertainty, which the chip's own clocks carry.
+set plain [open $view_dir/${design}_$mode.sdc]
+set lines [split [read $plain] \n]
+close $plain
+set model_sdc $build_dir/handoff_model_$mode.sdc
+set kept [open $model_sdc w]
+foreach line $lines {
+  if {![regexp {^set_(driving_cell|clock_uncertainty) } $line]} {
+    puts $kept $line
+  }
+}
+close $kept
+read_sdc $model_sdc
+
+write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib
+
+# Port budgets of the model
+# The plain constraints count each budget from a register's clock pin. The model has no such pin, so
+# the pin's latency at this corner moves into the budget, late for input -max and output -min, early
+# for the others. The derates go, since the model's arcs carry them, and so do the driving cells of
+# the clock ports, since the model's clock arcs start at its own pin.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set budgets [open $view_dir/${design}_model_$view_corner.sdc w]
+set delay {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) -reference_pin \[get_pins \{([^\}]*)\}\](.*)$}
+foreach line $lines {
+  if {[regexp {^set_timing_derate } $line]} {
+    continue
+  }
+  if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
+    continue
+  }
+  if {![regexp $delay $line -> direction value clock options pin ports]} {
+    puts $budgets $line
+    continue
+  }
+  set edge [expr {[string match "*-clock_fall*" $options] ? "fall" : "rise"}]
+  set edge_time [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] [expr {$edge eq "fall"}]]]
+  set late [expr {[string match "*-max*" $options] == ($direction eq "input")}]
+  set arrival [get_property [get_pins $pin] arrival_[expr {$late ? "max" : "min"}]_$edge]
+  set latency [expr {$arrival - $edge_time}]
+  set value [expr {$direction eq "input" ? $value + $latency : $value - $latency}]
+  puts $budgets [format "set_%s_delay %.4f -clock \[get_clocks {%s}\]%s%s" $direction $value $clock $options $ports]
+}
+close $budgets

@@ -1,0 +1,13 @@
+# Abstract, netlist and parasitics of a level's final layout
+
+source [file dirname [info script]]/../common.tcl
+source $flow_dir/views/level.tcl
+
+read_level_views $corner
+
+write_verilog $view_dir/$design.v
+write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+# The kit has one set of extraction rules, so one file serves the slow, typical and fast corners.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $view_dir/$design.spef
