@@ -234,6 +234,7 @@ $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call ou
 	for corner in slow typical fast; do cp $(view_dir)/nbic_tile_$$corner.lib $(handoff)/; done
 	$(foreach level,$(LEVELS),$(call handoff_session,$(level),physical,physical)$(newline))
 	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),VIEW_MODE=$(mode) $(call handoff_session,$(level),sdc,sdc_$(mode))$(newline)))
+	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func VIEW_SDC=$(BUILD)/nbic_top/handoff_func_$(corner_name.$(corner)).sdc $(call handoff_session,nbic_top,sdc,sdc_func_$(corner))$(newline))
 	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func $(call handoff_session,nbic_top,model,model_$(corner))$(newline))
 	echo 'view,level,corner,modes,stage,commit,file,note' > $@.new
 	$(call manifest_row,gds,nbic_tile,,,nbic_tile.gds,)
@@ -241,7 +242,7 @@ $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call ou
 	$(call manifest_row,lef,nbic_tile,,,nbic_tile.lef,)
 	$(call manifest_row,lef,nbic_top,,,nbic_top.lef,)
 	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_tile,$(corner),$(handoff_modes.nbic_tile),nbic_tile_$(corner_name.$(corner)).lib,test controls free; no derates or uncertainty))
-	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_top,$(corner),$(model_modes),nbic_top_$(corner_name.$(corner)).lib,5% derates and 10% on the SRAMs inside; no uncertainty))
+	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_top,$(corner),$(model_modes),nbic_top_$(corner_name.$(corner)).lib,setup and hold arcs with the 5% derates inside and 10% on the SRAMs; delay arcs take the derates of the chip))
 	$(foreach level,$(LEVELS),$(call manifest_row,verilog,$(level),,,$(level).v,))
 	$(foreach level,$(LEVELS),$(call manifest_row,spef,$(level),SS TT FF,,$(level).spef,one set of extraction rules in the kit))
 	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),$(call manifest_row,sdc,$(level),,$(mode),$(level)_$(mode).sdc,)))

@@ -9,7 +9,7 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 # The model reads the mode's plain constraints without the driving cells, which would count into every
 # arc, and without clock uncertainty, which the chip's own clocks carry.
-set plain [open $view_dir/${design}_$mode.sdc]
+set plain [open $build_dir/handoff_${mode}_$view_corner.sdc]
 set lines [split [read $plain] \n]
 close $plain
 set model_sdc $build_dir/handoff_model_$mode.sdc
@@ -26,14 +26,15 @@ write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$vie
 
 # Port budgets of the model
 # The plain constraints count each budget from a register's clock pin. The model has no such pin, so
-# the pin's latency at this corner moves into the budget, late for input -max and output -min, early
-# for the others. The derates go, since the model's arcs carry them, and so do the driving cells of
-# the clock ports, since the model's clock arcs start at its own pin.
+# the pin's latency at this corner moves into the budget: the late latency into -max budgets and the
+# early one into -min budgets, as the timer reads a reference pin, for outputs too. The model's setup and hold arcs carry the derates, and its delay arcs take the
+# chip's own, so the global derates stay and those of the SRAMs, which are inside the model, go. The
+# clock ports lose their driving cells, since the model's clock arcs start at its own pin.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set budgets [open $view_dir/${design}_model_$view_corner.sdc w]
 set delay {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) -reference_pin \[get_pins \{([^\}]*)\}\](.*)$}
 foreach line $lines {
-  if {[regexp {^set_timing_derate } $line]} {
+  if {[regexp {^set_timing_derate -cell_delay } $line]} {
     continue
   }
   if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
@@ -45,7 +46,7 @@ foreach line $lines {
   }
   set edge [expr {[string match "*-clock_fall*" $options] ? "fall" : "rise"}]
   set edge_time [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] [expr {$edge eq "fall"}]]]
-  set late [expr {[string match "*-max*" $options] == ($direction eq "input")}]
+  set late [string match "*-max*" $options]
   set arrival [get_property [get_pins $pin] arrival_[expr {$late ? "max" : "min"}]_$edge]
   set latency [expr {$arrival - $edge_time}]
   set value [expr {$direction eq "input" ? $value + $latency : $value - $latency}]

@@ -12,4 +12,10 @@ set ::clock_tree_built 1
 read_sdc $project_dir/constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 
-write_sdc -digits 4 $view_dir/${design}_$mode.sdc
+# The top's model takes each corner's own reading, as sign-off does, since the register nearest the
+# mean arrival differs between corners.
+if {[info exists ::env(VIEW_SDC)]} {
+  write_sdc -digits 4 $::env(VIEW_SDC)
+} else {
+  write_sdc -digits 4 $view_dir/${design}_$mode.sdc
+}
