@@ -28,7 +28,7 @@ SKEW_MAX_PS := 120
 CHAIN_BALANCE_PCT := 5
 
 .PHONY: checks check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
-	check-capture
+	check-capture check-views
 
 checks: check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
 	check-capture
@@ -108,3 +108,23 @@ drc-seeds:
 	$(PYTHON) checks/drc_windows.py $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),$(CHECK_WORK)/drc/$(level)-$(seed))) \
 		|| status=1; \
 	exit $$status
+
+# Hand-off views read back: abstracts against the GDS labels, every model and plain SDC in the timer,
+# and the top's model against sign-off's worst port slacks of its main mode, by port group.
+# The model is written from the flow's own extraction, which reads the AHB and JTAG nets on the west
+# edge with up to 11% more capacitance than sign-off's. With sign-off's parasitics the flat layout
+# met sign-off's port slacks within 7 ps on AHB and 12 ps on JTAG, and with the flow's it moved by up
+# to 14 ps on AHB and 42 ps on JTAG. We allow 15 ps (2% of the core period) everywhere but JTAG,
+# whose 20 ns period leaves 9 ns of slack, and 50 ps there.
+VIEWS_TOLERANCE_PS := 15
+VIEWS_WIDER := 'tdi|tms|tdo=50'
+# The resets are bounded by set_max_delay with no clock latency, which no clock arc of a model describes.
+VIEWS_SKIP_PORTS := core_rst_n|ahb_rst_n|trst_n
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+check_views = $(VIEWS_PYTHON) checks/views.py --views $(or $(VIEWS_DIR),$(BUILD)/views) \
+	--timer "$(FLAT_TIMER)" --platform $(FLOW_HOME)/platforms/asap7 --tile nbic_tile --top nbic_top \
+	--signoff-timing '$(SIGNOFF_OUT)/nbic_top/timing/{mode}/{corner}/sta.tsv' --corners SS FF \
+	--skip-ports '$(VIEWS_SKIP_PORTS)' --tolerance $(VIEWS_TOLERANCE_PS) --wider $(VIEWS_WIDER) --work $(CHECK_WORK)/views
+
+check-views:
+	@$(check_views)
