@@ -111,11 +111,11 @@ drc-seeds:
 
 # Hand-off views read back: abstracts against the GDS labels, every model and plain SDC in the timer,
 # and the top's model against sign-off's worst port slacks of its main mode, by port group.
-# The model is written from the flow's own extraction, which reads the AHB and JTAG nets on the west
-# edge with up to 11% more capacitance than sign-off's. With sign-off's parasitics the flat layout
-# met sign-off's port slacks within 7 ps on AHB and 12 ps on JTAG, and with the flow's it moved by up
-# to 14 ps on AHB and 42 ps on JTAG. We allow 15 ps (2% of the core period) everywhere but JTAG,
-# whose 20 ns period leaves 9 ns of slack, and 50 ps there.
+# The model is written from the flow's own extraction, which reads the AHB and JTAG port nets on the
+# west edge with up to 16% more capacitance than sign-off's. With sign-off's parasitics the flat layout
+# met sign-off's port slacks within 7 ps on AHB and 13 ps on JTAG, and with the flow's it moved by up
+# to 14 ps on AHB and 41 ps on JTAG. We allow 15 ps (2% of the core period) everywhere but JTAG,
+# whose 20 ns period leaves 9 ns of setup slack and 218 ps of hold slack, and 50 ps there.
 VIEWS_TOLERANCE_PS := 15
 VIEWS_WIDER := 'tdi|tms|tdo=50'
 # The resets are bounded by set_max_delay with no clock latency, which no clock arc of a model describes.
