@@ -42,6 +42,17 @@ cell, clock uncertainty or derate, because the top applies all three to the
 tile's arcs, and a second copy in the view would count them twice (the driving
 cell alone adds about 25 ps to every arc).
 
+The hand-off constraints are these files as the timer reads them on the final
+layout, written out plainly, so that an integrator needs neither the sign-off
+helper nor our Tcl. Each port budget then counts from the register whose clock
+arrival lies nearest the mean, named by ``-reference_pin``. The top's timing
+model has no such register, so each corner's model comes with its own budgets,
+in which the register's late latency is added to every ``-max`` budget and its
+early latency to every ``-min`` budget. For example, at SS the ``din`` inputs
+have 300 ps of budget and the register 419 ps of late latency, so the model's
+``-max`` input delay is 719 ps. The model's setup and hold arcs already carry
+the 5% derates, and its delay arcs take the chip's own.
+
 Clocks
 ------
 

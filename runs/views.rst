@@ -1,0 +1,176 @@
+Hand-off views of the signed-off layouts
+========================================
+
+``make views`` writes the hand-off views of both levels from the final
+databases (``finish``) into ``build/views``, with ``manifest.csv`` naming each
+file's view, level, corner, modes, stage and commit. It then reads every view
+back (``make check-views``). We ran it on the layouts of the seventh tile and
+sixth top sign-off runs, both SIGNOFF PASS. The content stamps of every layout
+stage were unchanged, so no stage ran again. The whole target takes about two
+minutes, and no session needs more than 10 s.
+
+What is built
+-------------
+
+=========  ===============================================  ================================================
+View       Files                                            Source
+=========  ===============================================  ================================================
+GDS        ``nbic_tile.gds``, ``nbic_top.gds``              the finish stage's GDS; the top's already has
+                                                            the tile's layout merged in
+LEF        ``nbic_tile.lef``, ``nbic_top.lef``              the tile's is the abstract that the top was laid
+                                                            out with; the top's is written the same way
+Liberty    ``nbic_tile_{slow,typical,fast}.lib``            copies of the views that the top was laid out
+                                                            and signed off with
+Liberty    ``nbic_top_{slow,typical,fast}.lib``             one session a corner, with the tile's view of
+                                                            that corner
+Verilog    ``nbic_tile.v``, ``nbic_top.v``                  the final databases
+SPEF       ``nbic_tile.spef``, ``nbic_top.spef``            the flow's extraction with the kit's rules
+SDC        ``LEVEL_MODE.sdc`` for every mode                each mode's constraints read on the final layout
+                                                            and written plainly
+SDC        ``nbic_top_model_{slow,typical,fast}.sdc``       budgets at the ports of each corner's top model
+=========  ===============================================  ================================================
+
+ASAP7 has one set of extraction rules, and sign-off's three parasitics files
+(SS, TT and FF) are byte for byte the same. So each level has one SPEF, which
+serves all three corners. It comes from the flow's own extraction, the one that
+the layout was repaired with, not from sign-off's. The two differ slightly: the
+top's port nets read 1 to 16% more capacitance in ours (``haddr[8]`` 0.725 fF
+against 0.654 fF, ``tdi`` 0.297 fF against 0.255 fF), and the ``ahb_clk`` port
+net 39% more.
+
+The plain SDC files keep the budgets as sign-off reads them, counted from the
+register nearest the mean clock arrival (``-reference_pin``). They source
+nothing and hold no Tcl. The comments that give each exception's reason are
+lost in writing, so ``constraints/`` stays the place to read them.
+
+The top's model is written from the plain func constraints without driving
+cells and without clock uncertainty. Func, mbist and tap have the same clocks,
+budgets and case analysis, so it covers those three. Shift and capture move the
+fabric registers onto core_clk and are timed on the netlist with their own SDC.
+The model's setup and hold arcs carry the 5% derates (10% on the SRAMs), and
+its delay arcs do not, so the chip's own derates apply to them once. Beside
+each corner's model we write its budgets, since the reference register is
+inside the model: the register's late latency goes into every ``-max`` budget
+and its early latency into every ``-min`` budget.
+
+Read-back
+---------
+
+The check prints one line, here::
+
+  CHECK views PASS nbic_tile abstract 187 pins; nbic_top abstract 982 pins; nbic_tile sdc 3 modes;
+  nbic_top sdc 5 modes; nbic_top model at SS and FF, worst port group +13.5 ps from sign-off
+  (tolerance 15 ps, tdi|tms|tdo=50)
+
+Each LEF loads in the timer with the technology LEF. Its pins equal the pins of
+every Liberty model of the level, and the GDS labels of the level's own cell
+(read with KLayout), and every label lies on its pin's layer inside one of the
+pin's shapes. The supply pins are on layers of their own: M6 in the tile, whose
+signal pins are on M5, and M9 in the top, whose signal pins are on M4 and M5.
+Each plain SDC reads on its level's netlist (the top's with the tile's model)
+with no warning or error, and none has ``source``, ``set``, ``expr``,
+``at_mean_arrival`` or the sign-off helper's path in it.
+
+The top's model is read as the chip will see it: a wrapper holds one instance
+of the model, with the corner's budgets, and every port's worst setup and hold
+slack is compared with sign-off's worst slack of that port (``sta.tsv`` of the
+func runs), by port group (``din0``, ``hrdata`` and so on).
+
+=========  ======  =================  ======================  ==========
+Ports      Corner  Worst model/s-o    Model minus sign-off    Tolerance
+=========  ======  =================  ======================  ==========
+din        SS      14.6 / 13.0 ps     -1.4 to +7.3 ps         15 ps
+dout       SS      49.7 / 50.8 ps     -2.9 to +0.5 ps         15 ps
+scan       SS      32.0 / 31.6 ps     -0.6 to +4.9 ps         15 ps
+AHB        SS      271.3 / 272.0 ps   -7.2 to +13.5 ps        15 ps
+JTAG       SS      513.7 / 480.4 ps   -41.7 to +33.3 ps       50 ps
+din        FF      16.8 / 14.4 ps     -1.3 to +4.1 ps         15 ps
+dout       FF      70.6 / 71.0 ps     -2.8 to +1.4 ps         15 ps
+scan       FF      9.8 / 8.9 ps       -0.6 to +1.3 ps         15 ps
+AHB        FF      202.2 / 204.4 ps   -10.7 to +6.8 ps        15 ps
+JTAG       FF      233.2 / 218.0 ps   -17.5 to +15.2 ps       50 ps
+=========  ======  =================  ======================  ==========
+
+The core_clk ports agree within 8 ps. What is left on the AHB and JTAG ports,
+which run along the west edge, is the extraction. We timed the flat layout in
+the same timer once with our SPEF and once with sign-off's: with sign-off's the
+AHB slacks came within 7 ps of sign-off and the JTAG slacks within 13 ps, and
+with ours they moved by up to 14 ps on AHB and 41 ps on JTAG. The tolerance is
+therefore 15 ps (2% of the core period) on every port but JTAG, and 50 ps on
+JTAG, whose 20 ns period leaves 9 ns of setup slack and 218 ps of hold slack.
+The resets (``core_rst_n``, ``ahb_rst_n``, ``trst_n``) are bounded by
+``set_max_delay -ignore_clock_latency``, which no clock arc of a model
+describes, so they are left out.
+
+How the budgets got there
+-------------------------
+
+The first model's budgets took one reference register, chosen at SS, for every
+corner, and the early latency for output ``-max`` budgets, as a clock that
+captures late data would, and they left the derates out. Keeping the global
+derates, so that the model's delay arcs take them, moved the output groups a
+further 30 ps down (``scan_out`` -54 ps at SS, ``dout`` -34 to -38 ps at FF).
+That showed that the output budgets took the wrong side of the reference
+latency. The largest differences from sign-off, in ps:
+
+=====================================  ===============  ===========
+Port groups                            First budgets    Budgets now
+=====================================  ===============  ===========
+dout setup, SS                         -24.6            -2.9
+dout hold, SS                          -29.3            -2.7
+dout setup, FF                         -28.9            -2.8
+din setup, FF                          +15.1            +2.6
+din hold, FF                           -11.9            +4.1
+=====================================  ===============  ===========
+
+Sign-off picks the reference register again at each corner, and its FF
+register's latency sits 11 ps from that of our SS register at FF. Each
+corner's model now takes its own register. Sign-off's output paths also show
+the reference register's clock path with the same delays as the launch path,
+so its timer reads the late latency for output ``-max`` budgets too, and ours
+now does the same. Against our own flat timing of the layout, the model was
+within 3 ps on every input group from the start (5 ps on the ``scan_in`` hold
+at SS).
+
+A bad input makes the check fail
+--------------------------------
+
+Each bad input was a copy of ``build/views`` with one file changed, checked
+with ``make check-views VIEWS_DIR=DIR``.
+
+=======================================  =====================================================================
+Bad input                                Line
+=======================================  =====================================================================
+tile LEF with ``din[7]`` renamed         ``CHECK views FAIL nbic_tile SS: the model's pins differ from the
+                                         abstract's (abstract only ['din_7'], model only ['din[7]'])``
+top LEF with one ``hwdata[3]`` shape     ``CHECK views FAIL nbic_top: 1 GDS labels lie outside their abstract
+moved 5 um                               pin, such as hwdata[3]``
+top FF model cut at 1 MB                 ``CHECK views FAIL load_nbic_top: the timer exited 1 (Error: views.tcl,
+                                         50 STA-0164)``
+mbist SDC with a false path from a       ``CHECK views FAIL .../nbic_top_mbist.sdc: 2 warnings or errors while
+port that does not exist                 reading, the first: [WARNING STA-0366] port 'tdi_spare' not found.``
+SS model in place of the FF model        ``CHECK views FAIL nbic_top model: FF din0 max off by -83.7; ...``
+=======================================  =====================================================================
+
+Not checked
+-----------
+
+- The TT model is written but not compared, since sign-off judges slack at SS
+  and FF only.
+- Port groups that sign-off names as no endpoint's worst start are not
+  compared: the hold of every AHB input, of ``tdi`` and ``tms`` and of a few
+  ``din*_valid``, and ``hsel``, ``hsize``, ``htrans`` and ``hready``
+  altogether.
+- The plain SDC's reference registers are chosen at SS. At FF, sign-off
+  chooses another one, whose latency differs by about 11 ps.
+- The plain SDC on the netlist and SPEF was read back but not timed against
+  sign-off. In our timer, the flat layout with these constraints reads the
+  ``dout`` slacks 47 to 49 ps below sign-off's at SS with either SPEF, where
+  the ``din`` slacks agree within 6 ps. The cause is not known yet.
+- The views' SPEF and the GDS are not compared with sign-off's beyond the port
+  nets above, and the GDS is not checked again for DRC or LVS.
+- A fresh checkout beside a copied build has ``flow/tile/views.tcl`` and the
+  tile's view constraints newer than the tile's views, so make would write the
+  tile's views again and then lay out the top again. We set their dates back
+  with ``touch -r build/nbic_tile/finish.def`` on those three files before
+  running ``make views``.

@@ -132,7 +132,7 @@ lists, and the `signoff` command, which is the project's sign-off. Outputs go to
 | `make synth` | synthesis of both levels |
 | `make flow` | both levels through the last stage that the flow has |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make views` | the hand-off views in `build/views` (GDS of both levels, the tile's LEF and Liberty for each corner, netlists, the top's LEF and SPEF, the SDC) |
+| `make views` | the hand-off views in `build/views` with a manifest (GDS, LEF, netlist and SPEF of both levels, Liberty models of both levels at SS, TT and FF, plain SDC of every mode), then their read-back (`make check-views`) |
 | `make checks` | the project's own checks on the final layouts (`checks/`); flat timing reads the outputs of the sign-off runs |
 | `make pictures` | the layout pictures in `runs/` |
 
