@@ -225,7 +225,8 @@ endef
 # capture are timed on the netlist with their own constraints.
 model_modes := func mbist tap
 
-$(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish) $(handoff_scripts)
+$(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish) \
+		$(handoff_scripts) $(sdc.nbic_tile) $(sdc.nbic_top)
 	rm -rf $(handoff)
 	mkdir -p $(handoff)
 	cp $(BUILD)/nbic_tile/finish.gds $(handoff)/nbic_tile.gds

@@ -27,9 +27,10 @@ write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$vie
 # Port budgets of the model
 # The plain constraints count each budget from a register's clock pin. The model has no such pin, so
 # the pin's latency at this corner moves into the budget: the late latency into -max budgets and the
-# early one into -min budgets, as the timer reads a reference pin, for outputs too. The model's setup and hold arcs carry the derates, and its delay arcs take the
-# chip's own, so the global derates stay and those of the SRAMs, which are inside the model, go. The
-# clock ports lose their driving cells, since the model's clock arcs start at its own pin.
+# early one into -min budgets, outputs included, as the timer reads a reference pin.
+# The model's setup and hold arcs carry the derates and its delay arcs take the chip's own, so the
+# global derates stay, and those of the SRAMs, which are inside the model, go. The clock ports lose
+# their driving cells, since the model's clock arcs start at its own pin.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set budgets [open $view_dir/${design}_model_$view_corner.sdc w]
 set delay {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) -reference_pin \[get_pins \{([^\}]*)\}\](.*)$}

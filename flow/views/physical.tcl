@@ -6,7 +6,11 @@ source $flow_dir/views/level.tcl
 read_level_views $corner
 
 write_verilog $view_dir/$design.v
-write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+# The tile's abstract is the one that the top was laid out with, which make copies.
+if {$design eq "nbic_top"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
 
 # The kit has one set of extraction rules, so one file serves the slow, typical and fast corners.
 extract_parasitics -ext_model_file $extraction_rules
