@@ -4,6 +4,7 @@ source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/vt_cap.tcl
 source $flow_dir/top/repair.tcl
+source $flow_dir/top/tile_clock.tcl
 
 set tile_views $build_dir/../$tile_cell/views
 read_kit_lef
@@ -104,24 +105,87 @@ dict for {ram iterms} $sram_clocks {
 
 # Test clock multiplexer
 # In shift and capture the fabric tree hangs behind the multiplexer, which the tree builder clocks as
-# a plain sink. The fabric registers then came 40 to 55 ps after the mean of the core's port registers,
-# over the port skew limit, and a lockup latch from a fabric register to a core one missed setup in
-# capture by 19 ps. The multiplexer's core_clk input is fed from the net above its leaf buffer.
+# a plain sink. Its registers then came 40 to 63 ps after the mean of the core's port registers, over
+# the port skew limit, and a lockup latch from a fabric register to a core one missed setup in
+# capture by 19 ps. The multiplexer's core_clk input is moved to the net of the tree whose arrival,
+# with the fabric tree's own delay behind the multiplexer, comes nearest the core's mean arrival.
 foreach inst [$block getInsts] {
   if {[plain_name $inst] eq {u_fabric_clock_mux.u_clock_ao}} {
+    set mux $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isInputSignal] && $net ne "NULL" && [string match *core_clk* [$net getName]]} {
         set mux_pin $iterm
+      } elseif {[$iterm isInputSignal] && $net ne "NULL" && [string match *ahb_clk* [$net getName]]} {
+        set mux_fabric_pin $iterm
       }
     }
   }
 }
-set leaf [$mux_pin getNet]
-set feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-$mux_pin disconnect
-$mux_pin connect $feed
-puts "test clock multiplexer fed from [$feed getName]"
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set fabric_input [get_pins [plain_name $mux]/[[$mux_fabric_pin getMTerm] getName]]
+set fabric_delays {}
+foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+  if {[regexp {^(u_bridge_ahb|u_ahb_slave)\.} [get_full_name $pin]]} {
+    lappend fabric_delays [expr {[slow_arrival $pin ahb_clk] - [slow_arrival $fabric_input ahb_clk]}]
+  }
+}
+set fabric_delay [expr {[tcl::mathop::+ {*}$fabric_delays] / [llength $fabric_delays]}]
+set wanted [expr {[mean_clock_arrival core_clk slow] - $fabric_delay}]
+set mux_box [$mux getBBox]
+set candidates {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+      || ![string match *core_clk* [$net getName]]} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set distance [expr {(abs([$box xMin] - [$mux_box xMin]) + abs([$box yMin] - [$mux_box yMin])) / double($dbu)}]
+  if {$distance > $mux_feed_reach} {
+    continue
+  }
+  set arrival [slow_arrival [get_pins [plain_name [$driver getInst]]/[[$driver getMTerm] getName]]]
+  lappend candidates [list [expr {abs($arrival - $wanted)}] $net]
+}
+set trials [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$mux_feed_trials - 1}]] {
+  lindex $candidate 1
+}]
+
+# The nets on the way from the root to the multiplexer's own leaf are tried too.
+set net [$mux_pin getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    break
+  }
+  lappend trials $net
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+
+# The feed goes through a buffer of its own beside the tried net's driver, which keeps the long wire to
+# the multiplexer off that net: hung on a net near the root without one, it slowed the tree by 60 ps.
+set mux_input [get_pins [plain_name $mux]/[[$mux_pin getMTerm] getName]]
+set feed_buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $mux_feed_buffer \
+  -load_pins $mux_input -buffer_name fabric_clock_feed -net_name fabric_clock_feed]]]
+set feed_pin [$feed_buffer findITerm A]
+set best ""
+foreach candidate [lsort -unique $trials] {
+  $feed_pin disconnect
+  $feed_pin connect $candidate
+  $feed_buffer setLocation {*}[[[$candidate getFirstOutput] getInst] getLocation]
+  estimate_parasitics -placement
+  set miss [expr {abs([slow_arrival $mux_input] - $wanted)}]
+  if {$best eq "" || $miss < [lindex $best 0]} {
+    set best [list $miss $candidate]
+  }
+}
+$feed_pin disconnect
+$feed_pin connect [lindex $best 1]
+$feed_buffer setLocation {*}[[[[lindex $best 1] getFirstOutput] getInst] getLocation]
+puts [format "test clock multiplexer fed from %s, %.1f ps from the wanted %.1f ps (fabric tree %.1f ps)" \
+  [[lindex $best 1] getName] [lindex $best 0] $wanted $fabric_delay]
 estimate_parasitics -placement
 
 # Tile clock tree
@@ -165,62 +229,14 @@ foreach node $level {
     -buffer_name tile_clock_repeater -net_name tile_clock_repeater -location [list $x $row_y]]
   lappend repeaters [get_full_name $buffer]/A
 }
-set tile_root [insert_buffer -buffer_cell $tile_clock_buffer -load_pins [get_pins $repeaters] \
-  -buffer_name tile_clock_root -net_name tile_clock_root -location [list $centre $row_y]]
+insert_buffer -buffer_cell $tile_clock_buffer -load_pins [get_pins $repeaters] \
+  -buffer_name tile_clock_root -net_name tile_clock_root -location [list $centre $row_y]
 estimate_parasitics -placement
 
-# Tile clock delay
-# The tiles' registers should come with the strip's, so that the port budgets, which count from the
-# mean arrival of the registers, read the same for the top alone and for both levels flat. Delay
-# buffers go ahead of the tile tree's root until its pins reach the strip's mean arrival at SS less the
-# tiles' own latency.
-proc slow_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  return [expr {($early + $late) / 2}]
-}
+# The long nets of the tile tree keep to the upper layers, where mirrored nets get the same resistance.
+call_hook keep_on_layers $tile_clock_layers [get_nets {tile_clock_pair* tile_clock_half* tile_clock_repeater* tile_clock_root*}]
 set ::clock_tree_built 1
-set strip_mean [mean_clock_arrival core_clk slow]
-set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_cell" *] -filter "name == $tile_clock_pin"]
-proc tile_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [slow_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-set tile_target [expr {$strip_mean - $tile_register_latency}]
-set delays 0
-set arrival [tile_arrival $tile_pins]
-while {$delays < $tile_clock_delays} {
-  set delay_buffer [insert_buffer -buffer_cell $tile_clock_buffer -load_pins [get_pins [get_full_name $tile_root]/A] \
-    -buffer_name tile_clock_delay -net_name tile_clock_delay -location [list $centre $row_y]]
-  estimate_parasitics -placement
-  set later [tile_arrival $tile_pins]
-  if {abs($later - $tile_target) >= abs($arrival - $tile_target)} {
-    set inst [$block findInst [get_full_name $delay_buffer]]
-    set output [[$inst findITerm Y] getNet]
-    set input [[$inst findITerm A] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-    break
-  }
-  set tile_root $delay_buffer
-  set arrival $later
-  incr delays
-}
-puts [format "tile clock tree: %d delay buffers, pins at %.1f ps at SS against %.1f (strip mean %.1f)" \
-  $delays [tile_arrival $tile_pins] $tile_target $strip_mean]
-foreach pin [get_pins $tile_pins] {
-  puts [format "  %s %.1f" [get_full_name $pin] [slow_arrival $pin]]
-}
+balance_tile_clocks {estimate_parasitics -placement}
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree just built, so the constraints are read again,

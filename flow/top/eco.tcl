@@ -4,6 +4,7 @@ source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/vt_cap.tcl
 source $flow_dir/top/repair.tcl
+source $flow_dir/top/tile_clock.tcl
 
 set ::clock_tree_built 1
 set tile_views $build_dir/../$tile_cell/views
@@ -26,6 +27,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 set report_stage eco_before
 source $flow_dir/report.tcl
+
+# Tile clock balance
+# The routes moved the tile tree's pins apart by 36 to 68 ps at SS, and no estimate before them
+# foretold it, so the tree is balanced once more on the extracted routes.
+global_route -start_incremental
+plan_tile_clocks
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+puts "tile clock tree after the balance:"
+report_tile_clocks
 
 # The ECO reads setup and hold by the libraries' tables alone, as hold repair does.
 run_hook before_hold_repair
