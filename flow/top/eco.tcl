@@ -48,6 +48,8 @@ run_hook before_hold_repair
 # 80 ps of hold to spare at FF once routed, and setup repair keeps such cells. On each end within the
 # setup margin, the cells of its worst hold path go, one behind the other, while its hold slack less
 # their delays stays over the hold margin. Port buffers and cells that drive more than one pin stay.
+# Hold repair also strings plain buffers, named hold*: eight of them left a scan input into tile 2
+# 5 ps short of setup at SS with 175 ps of hold to spare at FF.
 set block [ord::get_db_block]
 set trimmed {}
 foreach setup_path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
@@ -63,7 +65,11 @@ foreach setup_path [find_timing_paths -path_delay max -slack_max $eco_setup_marg
       continue
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]] || $input_arrival eq ""} {
+    if {$inst eq "NULL" || $input_arrival eq ""} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match HB* $master] && !([string match BUF* $master] && [string match hold* [$inst getName]])} {
       continue
     }
     set delay [expr {[get_property $point arrival] - $input_arrival}]
