@@ -125,12 +125,23 @@ Chain lengths differ by one flop at most. The first placed run gave chains of 1,
 
 Note that the branches of the top's clock tree are not known when the chains are stitched, so a crossing between two taps of the top's tree gets no lockup latch yet. The top's chains run through the strip only, and each tile's chains stay inside that tile.
 
-In shift and capture the fabric tree hangs behind the test clock multiplexer on ``core_clk``. The tree builder clocks the multiplexer's input like a register, so the whole fabric branch came 40 to 55 ps after the mean of the core's port registers, and a lockup latch from a fabric flop to a core flop, which opens on the fabric's falling edge, had too little of its half cycle left for a long hop. Once the tree is built, the multiplexer's ``core_clk`` input is fed from the net above its leaf buffer, which brings the fabric branch about 55 ps earlier.
+Clock trees of the top
+----------------------
+
+The skew target covers every register and SRAM clock pin of both levels as the chip sees them, so the tiles' registers must come with the strip's. Each tile has its own tree of about 157 ps at SS behind its ``core_clk`` pin, and the top's tree must put the eight pins at the same time, that much earlier than the strip's registers.
+
+The tree builder takes the strip's registers, lockup latches and the test clock multiplexer. The SRAMs' clock pins and the tiles' pins are taken off the clock net before it runs. Each SRAM then gets a buffer of its own beside its pin, fed from the tree two levels above the leaf of its wrapper's read register. The tiles get a tree of their own along the south edge of the tile row, fed from the root buffer's net: a buffer below each tile's pin, one between each pair of tiles, one for each half of the row, a repeater halfway to the centre on each side and one at the centre. The tree is symmetric, so all pins arrive together as placed, and its long nets keep to M6 and M7. Delay buffers ahead of its root then bring the pins to the strip's mean arrival at SS less the tiles' own latency.
+
+Left to the tree builder with the tiles as sinks, the tile pins lay 242 to 314 ps apart at SS after routing, and the registers of both levels spread over 130 ps. The symmetric tree arrives within 2 ps at the clock tree stage, but its routes still moved the pins 36 to 68 ps apart. No estimate before the routes foretold that, so the timing ECO balances the tile tree again on the extracted routes (below).
+
+In shift and capture the fabric tree hangs behind the test clock multiplexer on ``core_clk``. The tree builder clocks the multiplexer's input like a register, so the whole fabric branch came 40 to 63 ps after the mean of the core's port registers, over the port skew limit, and a lockup latch from a fabric flop to a core flop, which opens on the fabric's falling edge, had too little of its half cycle left for a long hop. Once the tree is built, the multiplexer's ``core_clk`` input is fed through a buffer of its own from the tree net whose arrival, with the fabric tree's delay behind the multiplexer (about 281 ps at SS), comes nearest the core's mean arrival. The nets near the multiplexer and those on its way to the root are tried, and the buffer sits beside the chosen net's driver, so that the long wire to the multiplexer does not load that net.
 
 Timing ECO
 ----------
 
-The top gets one more stage between routing and fill. It reads setup and hold by the libraries' tables, as sign-off does, takes out hold delay cells on ends within 10 ps of setup where the hold slack at the worst corner covers them with 10 ps to spare, routes the changes, and then repairs setup and hold on the routes with 10 ps of margin each. The margins cover the few picoseconds by which sign-off read some port and scan paths worse than the router.
+The top gets one more stage between routing and fill. First it balances the tile tree on the extracted routes. From each tile pin's arrival at SS and the aim (the strip's mean less the tiles' latency), it plans every change at once, since each edit needs a new detailed route: the root takes as many delay buffers as it can without any tile then needing fewer than none of its own, and each tile takes the rest as buffers ahead of its leaf, or loses those it has. A buffer is about 13 ps at SS. The changes are placed, routed and extracted again.
+
+The stage then reads setup and hold by the libraries' tables, as sign-off does, takes out hold delay cells on ends within 10 ps of setup where the hold slack at the worst corner covers them with 10 ps to spare, routes the changes, and then repairs setup and hold on the routes with 10 ps of margin each. The margins cover the few picoseconds by which sign-off read some port and scan paths worse than the router.
 
 Checks
 ------

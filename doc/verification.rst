@@ -229,9 +229,11 @@ bench's own xprop run.
 Unit benches
 ------------
 
-The unit benches check each unit against its bit-accurate model. We ran them
-on the signed-off RTL at commit ``d898fc8`` with the tool setup's simulators,
-and the four-state runs where noted.
+The unit benches check each unit against its bit-accurate model. ``make unit``
+runs them all, in Verilator and in the four-state simulator where noted, and
+``make check-mutants`` runs the benches that answer the top's mutant
+survivors. Both are part of ``make test`` and passed on the final RTL (RTL of
+commit ``0fb3b32``, run in the CI run of commit ``71c80de``).
 
 .. list-table::
    :header-rows: 1
@@ -244,45 +246,53 @@ and the four-state runs where noted.
      - passthrough, seeds, front-end pattern, owners, depth readings, resets in
        mid-traffic and an xprop scenario, each pair and bus read against the
        cycle model, and the top's sample distribution
-     - pass, all seven scenarios and the sample distribution (two-state only)
+     - pass, all seven scenarios and the sample distribution
    * - notch section
      - 13,859 cycles of tone and noise with valid gaps, flushes, seeds,
        superseded retunes, releases, tracking and a reset, every output bit
-       against the model, and the tracking latency from outside
-     - pass in both simulators, 0 mismatches, 802 tracking loads checked
+       against the model, and the tracking latency from outside. No Booth
+       digit of a stage register sets both "one" and "two", and the launch
+       frequency changes only when a request starts.
+     - pass in both simulators, 0 mismatches
    * - monitor
      - accumulate, tone, reselect, hold and MBIST scenarios, every completed
-       accumulation against the model
-     - pass, all five scenarios (two-state only)
+       accumulation against the model, every capture write in sequence, and
+       ``mbist_idle`` high from exactly the sixth cycle of ``mbist_req``
+     - pass, all five scenarios, and the short scenario in four states
    * - allocator
-     - 200 rounds from generated readings, three seeds
+     - 200 rounds from generated readings, three seeds, a sweep over
+       software-owned notches before the first round, and ``notch_count``
+       changing only in a round's register reads
      - pass in both simulators
    * - control
      - slave, bridge, register file and arbiters, with each reset in every
-       cycle of tile transfers
-     - fail. It does not build: the reset synchronizer now instantiates kit
-       cells, which the bench's file list does not name.
+       cycle of tile transfers, and a tile bus's request fields changing only
+       in the edge that raises its request
+     - pass
    * - MBIST (``mbist_tb``)
-     - TAP reset, IDCODE, BYPASS, clean and faulty March runs, entry order, a
+     - TAP reset, IDCODE, BYPASS, clean and faulty March runs, a decoder fault
+       in capture bank 0 that only the descending elements find, entry order, a
        core reset in mid-run and ``trst_n`` in Shift-DR
-     - fail. It does not build, for the same reason as the control bench.
+     - pass
    * - synchronizers (``sync_tb``)
      - reset synchronizer, two-flop synchronizer and the test clock
        multiplexer
-     - fail in both simulators, 3 seeds each. It still expects the reset to
-       assert without a clock, which the synchronizer stopped doing on purpose
-       at commit ``a1d4ae9``.
+     - pass, 3 seeds in each simulator
 
-The three failing benches are stale against the last RTL changes before
-sign-off, not failures of the design, and they stay listed as misses until
-their file lists and expectations are brought up to date. The behaviour they
-cover is checked on the whole design: the resets by the bench's resets and
-testlogic runs and by sign-off's crossing check, the TAP and March engines by
-the mbist and testlogic runs and check-bist, and the bus by the control run.
-The faulty-SRAM runs of ``mbist_tb`` passed when the bench was added (commit
-``5bc216d``). On the final netlist a failing SRAM was shown only by the bad
-input of check-bist on the placed netlist (a bin bank model with bit 8 stuck at
-1 at 0x5A reported fail and address 0x5A in both bin banks).
+Three of these benches failed at first on the signed-off RTL of commit
+``d898fc8``. The control and MBIST benches did not build, because the reset
+synchronizer now instantiates kit cells that their file lists did not name,
+and ``sync_tb`` still expected the reset to assert without a clock edge. The
+specification has the reset assert on the second clock edge since commit
+``a1d4ae9``, so the benches were brought up to date with the RTL and the
+specification (commit ``a894d83``), not the other way round.
+
+``make check-mutants`` applies each of the seven survivors to a copy of the
+RTL and requires its bench to fail with the new check's own message, while
+every such bench passes on the RTL. It reports 0 of 7 not caught. The copy
+changes the whole module, so for mutants 6, 10, 95 and 101, which sign-off drew
+in one instance, every instance carries the change. The mutants run in
+Verilator only.
 
 Earlier runs that failed
 ------------------------
