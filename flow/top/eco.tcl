@@ -33,12 +33,14 @@ source $flow_dir/report.tcl
 # foretold it, so the tree is balanced once more on the extracted routes.
 global_route -start_incremental
 plan_tile_clocks
+plan_fabric_feed
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 puts "tile clock tree after the balance:"
 report_tile_clocks
+report_fabric_branch
 
 # The ECO reads setup and hold by the libraries' tables alone, as hold repair does.
 run_hook before_hold_repair

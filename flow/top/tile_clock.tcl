@@ -1,8 +1,8 @@
 # Arrivals and delays of the tiles' own clock tree, which the clock tree and routing stages balance
 
 # Clock arrival at SS, midway between early and late, as the port budgets count it
-proc slow_arrival {pin {clock core_clk}} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+proc slow_arrival {pin {clock core_clk} {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no $clock arrival at [get_full_name $pin]"
   }
@@ -145,4 +145,78 @@ proc report_tile_clocks {} {
   foreach pin [tile_clock_pins] {
     puts [format "  %s %.1f" [get_full_name $pin] [slow_arrival $pin]]
   }
+}
+
+# Fabric branch in capture
+# The multiplexer's feed chosen at the clock tree stage put the fabric registers 82 ps after the mean
+# of the port registers in capture once routed, since the routes sped the core's tree up more than the
+# fabric's. On the extracted routes the feed buffer moves to the tree net whose arrival is earlier by
+# what the fabric is late, among the nets near the multiplexer and those on the way to the root.
+proc plan_fabric_feed {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set arrivals {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    if {[regexp {^(u_bridge_ahb|u_ahb_slave)\.} [get_full_name $pin]]} {
+      lappend arrivals [slow_arrival $pin core_clk capture_slow]
+    }
+  }
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [mean_clock_arrival core_clk capture_slow]}]
+
+  set feed [$block findInst [get_full_name [get_cells fabric_clock_feed*]]]
+  set feed_pin [$feed findITerm A]
+  set current [$feed_pin getNet]
+  set driver [$current getFirstOutput]
+  set wanted [expr {[slow_arrival [get_pins [string map {\\ ""} [[$driver getInst] getName]]/Y]] - $late}]
+
+  set mux [$block findInst u_fabric_clock_mux.u_clock_ao]
+  set mux_box [$mux getBBox]
+  set trials {}
+  foreach net [$block getNets] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]
+        || ![string match *core_clk* [$net getName]]} {
+      continue
+    }
+    set box [[$output getInst] getBBox]
+    if {(abs([$box xMin] - [$mux_box xMin]) + abs([$box yMin] - [$mux_box yMin])) / double($dbu) <= $::mux_feed_reach} {
+      lappend trials $net
+    }
+  }
+  set net $current
+  while {1} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match clk* [[$output getInst] getName]]} {
+      break
+    }
+    lappend trials $net
+    set net [[[$output getInst] findITerm A] getNet]
+  }
+
+  set best ""
+  foreach net [lsort -unique $trials] {
+    set output [$net getFirstOutput]
+    set miss [expr {abs([slow_arrival [get_pins [string map {\\ ""} [[$output getInst] getName]]/Y]] - $wanted)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net]
+    }
+  }
+  puts [format "fabric branch %.1f ps late in capture at SS; feed moved from %s to %s, %.1f ps from the wanted %.1f ps" \
+    $late [$current getName] [[lindex $best 1] getName] [lindex $best 0] $wanted]
+  if {[lindex $best 1] ne $current} {
+    $feed_pin disconnect
+    $feed_pin connect [lindex $best 1]
+    $feed setLocation {*}[[[[lindex $best 1] getFirstOutput] getInst] getLocation]
+  }
+}
+
+proc report_fabric_branch {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    if {[regexp {^(u_bridge_ahb|u_ahb_slave)\.} [get_full_name $pin]]} {
+      lappend arrivals [slow_arrival $pin core_clk capture_slow]
+    }
+  }
+  puts [format "fabric registers in capture at SS: %.1f to %.1f ps, core mean %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_clock_arrival core_clk capture_slow]]
 }

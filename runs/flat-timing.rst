@@ -1,0 +1,123 @@
+Flat timing over both levels
+============================
+
+The skew target covers every register and SRAM clock pin of both levels as
+the chip sees them, so ``make check-flat``, which times the top's and all
+eight tiles' netlists and parasitics flat, is the run that counts. After the
+tile's seventh and the top's sixth sign-off run it failed: 129.8 ps of skew at
+SS against 120, and -9.4 ps of setup on the sample inputs.
+
+Where the arrivals lay
+----------------------
+
+We dumped the clock arrival of every register and SRAM clock pin from the flat
+run (derates off, as the check reads them). At SS:
+
+==========================  ===============  ==================
+Sinks                       Arrival, ps      Note
+==========================  ===============  ==================
+Capture and bin SRAMs       359 to 383       own buffers, early on purpose
+Strip registers             395 to 431       mean 430.3 in sign-off
+Tile 4 registers            388 to 406       pin at 241.8 ps
+Tile 3 registers            462 to 480       pin at 313.7 ps
+All tiles                   388 to 480       pins at 242 to 314 ps
+==========================  ===============  ==================
+
+Inside each tile the registers span only 146 to 166 ps behind its clock pin,
+as the tile's own sign-off says. The skew came from the top's tree, which fed
+the eight tile pins 72 ps apart. The tree builder had the pins as sinks with
+their views' insertion, balanced them only within its skew limit (38 ps apart
+at the clock tree stage), and the routes pulled them further apart (tile 3
+hung on a weak leaf 137 um from its branch). The SRAM pins at the early end
+were not the cause: they lie inside the strip's own spread.
+
+The fix
+-------
+
+Both changes are in ``flow/top/cts.tcl``, ``flow/top/eco.tcl`` and
+``flow/top/tile_clock.tcl`` (see *Floorplan, power grid and scan*, section
+Clock trees of the top):
+
+1. The tiles' pins leave the built tree and hang on a symmetric tree of
+   their own along the tile row, with its long nets on M6 and M7. Delay
+   buffers at its root bring the pins to the strip's mean arrival at SS less
+   the tiles' register latency (157 ps), so that the tiles' registers come
+   with the strip's.
+2. The routes still moved the pins apart (36 ps with the first layout, 68 ps
+   after a balance on global-route estimates, which we took out again), so
+   the timing ECO balances the tile tree once more on the extracted routes,
+   with one plan for every buffer at the root and ahead of each leaf.
+
+Taking the tiles off the built tree changed its shape, and in capture the
+fabric branch behind the test clock multiplexer came 63 ps after the mean of
+the port registers, which failed sign-off's port skew (the top's seventh run).
+The multiplexer is now fed through its own buffer from the tree net whose
+measured arrival, with the fabric tree's 281 ps, comes nearest the core's mean.
+The eighth run then missed setup by 5 ps at SS on ``scan_in[11]`` into tile 2,
+through eight plain buffers that hold repair had strung, with 175 ps of hold
+to spare at FF. The ECO's trim of hold cells now takes such buffers too.
+
+Tile pins at SS (derates off) in the runs along the way:
+
+==================================  ================  ==========
+Layout                              Tile pins, ps     Spread
+==================================  ================  ==========
+Sixth run, tree builder             241.8 to 313.7    72 ps
+Own tile tree, balanced at CTS      290 to 326        36 ps
+Own tree, ECO balance (final)       246.5 to 253.4    7 ps
+==================================  ================  ==========
+
+Before and after
+----------------
+
+``make check-flat`` on the sign-off parasitics of both levels:
+
+==========================  =================  =================
+Figure                      Sixth run          Final run
+==========================  =================  =================
+Insertion, SS               479.8 ps           FINAL_INS_SS
+Skew, SS                    129.8 ps           FINAL_SKEW_SS
+Setup, SS (worst path)      -9.4 ps            FINAL_SETUP_SS
+Hold, SS                    +16.8 ps           FINAL_HOLD_SS
+Insertion, FF               345.9 ps           FINAL_INS_FF
+Skew, FF                    110.4 ps           FINAL_SKEW_FF
+Setup, FF                   +174.0 ps          FINAL_SETUP_FF
+Hold, FF (worst path)       +9.7 ps            FINAL_HOLD_FF
+Verdict                     FAIL               FINAL_VERDICT
+==========================  =================  =================
+
+FINAL_PATHS
+
+The sample inputs
+-----------------
+
+The worst input path of the sixth run, ``din1[39]`` into
+``u_sample_dist.tile_din[87]``, took 327 ps from the port to its register at
+SS: 2.3 ps of pin, 16.7 ps of port buffer and 308 ps in three hold delay cells
+(the -568.2 ps that the check printed beside it is the total negative slack,
+not the path). The register does sit beside the pins, as the plan has it. The
+delay cells came from hold repair before routing, which saw hold at FF
+against the reference register that the budgets count from
+(``g_tile[7].u_bus_stage.ack_out``, at the far east end), with which the port
+register shares only the first two levels of the tree, so the derates on the
+rest count against hold. Routed, the path had 65.8 ps of hold to spare at FF,
+but the ECO trims only ends within 10 ps of setup, and sign-off read +13.0 ps
+there.
+
+The budgets count from the mean clock arrival of the registers. Sign-off's
+timing chapter says so for the port budgets, and its helper leaves out
+macros, so sign-off's run of the top counts the strip's registers only
+(430.3 ps at SS), while the flat run counts the tiles' registers too, 80% of
+them (452.8 ps). Nothing in that chapter says the budget means the top's own
+registers rather than all that the chip will time, so we left the flat
+script's reference as it is: the flat run is the block as the integrator will
+time it. With the tiles' registers now aimed at the strip's mean, the two
+means agree within FINAL_MEAN_GAP, and the input paths read the same in both
+runs.
+
+Not checked
+-----------
+
+The flat run times func at SS and FF only, not capture, shift, mbist or tap,
+and not TT. Its reference is chosen by the same helper as sign-off's, in the
+flat session.
