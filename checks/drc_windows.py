@@ -12,21 +12,29 @@ WINDOW_UM = 10.0
 
 
 def window_of(gds):
-    """Column and row of a window's GDS, from the overlap of every layer's extent."""
+    """Column and row of a window's GDS, from the overlap of every layer's extent, or where the layers
+    do not overlap (beside a black-box SRAM), from the middle of their extents."""
     layout = db.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
-    overlap = None
+    boxes = []
     for layer in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(layer))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        overlap = box if overlap is None else overlap & box
-    if overlap is None or overlap.empty():
+        if not region.is_empty():
+            boxes.append(region.bbox().to_dtype(layout.dbu))
+    if not boxes:
         raise ValueError('%s holds no shapes' % gds)
-    centre = overlap.center()
-    return int(centre.x // WINDOW_UM), int(centre.y // WINDOW_UM)
+    overlap = boxes[0]
+    for box in boxes[1:]:
+        overlap = overlap & box
+    if not overlap.empty():
+        centre = overlap.center()
+        x, y = centre.x, centre.y
+    else:
+        xs = sorted(box.center().x for box in boxes)
+        ys = sorted(box.center().y for box in boxes)
+        x, y = xs[len(xs) // 2], ys[len(ys) // 2]
+    return int(x // WINDOW_UM), int(y // WINDOW_UM)
 
 
 def main():

@@ -11,9 +11,14 @@ on M9 from bumps over its whole outline. This page gives the chip team what
 the block needs from the chip and what the chip can rely on. The ports and
 registers themselves are specified in *Interface*.
 
-Both levels are signed off: the tile's seventh and the top's sixth whole
-sign-off run ended SIGNOFF PASS in every mode and corner. Two of the project's
-own checks stay open (see Known weaknesses).
+The tile is signed off: its seventh to tenth whole sign-off runs ended
+SIGNOFF PASS on the same layout. The top's sixth run passed, and its tenth,
+on the layout with the clock trees described in *Floorplan, power grid and
+scan* (section Clock trees of the top), fails one item, port skew in capture
+(see Known weaknesses). Figures below name their run. Those of the sixth run
+describe the earlier top layout, and the tenth run's are in the sign-off
+records of the top (section Seventh to tenth runs) and *Flat timing over both
+levels*.
 
 Pin map
 -------
@@ -138,10 +143,12 @@ over all registers of both levels at 120 ps.
      - 125.4 ps
      - 103.6 ps
 
-The worst insertion is 479.8 ps at SS, 170 ps inside the cap. The flat check
-times only SS and FF, so TT has no flat figure. Its skew over both levels is
-129.8 ps at SS, which is over the 120 ps limit and open (see Known
-weaknesses), and 110.4 ps at FF. ``ahb_clk`` arrives at its port registers at
+On the sixth run's layout the worst insertion was 479.8 ps at SS and the skew
+over both levels 129.8 ps, over the 120 ps limit. With the tiles' own tree
+aimed at the strip's mean, the tenth run's layout reads 449.7 ps of
+insertion and 90.2 ps of skew at SS, and 315.6 and 63.7 ps at
+FF (flat check, tenth run). The flat check times only SS and FF, so TT has no
+flat figure. ``ahb_clk`` arrives at its port registers at
 257.2, 207.3 and 180.9 ps and ``tck`` at 258.6, 209.1 and 183.2 ps (SS, TT,
 FF, means at their port registers, top sign-off, sixth run). The worst clock pin slew at TT is 53.0 ps at the
 top and 42.2 ps in the tile, within 60 ps.
@@ -308,8 +315,7 @@ that rests on them is an estimate:
   section Memories).
 
 The SRAMs' clock pins are driven early on purpose by their own buffers. That
-sets the earliest clock pin of the flat check and with it the open skew
-figure.
+sets the earliest clock pin of the flat check.
 
 Test access
 -----------
@@ -463,17 +469,14 @@ folder) holds the sign-off figures under the names given here.
 Known weaknesses
 ----------------
 
-These are known and not yet answered. The first two stand in the list of open
+These are known and not yet answered. The first stands in the list of open
 items of the sign-off configuration.
 
-* The flat timing check of both levels fails. It reads a clock skew of
-  129.8 ps at SS against 120 ps, from a capture bank's SRAM clock pin, which its
-  own buffer clocks early on purpose, to a tile register. It also reads
-  -9.4 ps of setup at SS on the sample inputs, because their budgets count
-  from the mean arrival of the port registers, which is 452.8 ps in the flat
-  run, where it takes in the tiles' registers, against 430.3 ps in sign-off.
-* The tile's router reads 3.3 ps of hold short at FF on ``ctl_wdata[4]``, which
-  sign-off passes on the same layout.
+* In capture the fabric registers behind the test clock multiplexer come 72 ps
+  after the port registers' mean at SS, against 37.05 ps (top sign-off, tenth
+  run). The chip's test program sees them later than the core's registers, so
+  the fabric-to-core lockup hop and the AHB capture budgets carry that offset.
+  It stands in the list of open items.
 * The top's worst setup, +5.7 ps in capture, is a fabric lockup latch's 230 um
   hop to a tile bus stage, which gets only what is left of half a cycle.
 * The four-cycle multicycle on the AHB ports in capture rests on the tester
@@ -482,11 +485,8 @@ items of the sign-off configuration.
 * The top's IR margin rests on the delay line's register file sitting midway
   between a VDD and a VSS bump column with a grid of its own. Moving it, or
   a bump pattern that does not match, needs a new IR run.
-* The top's branch coverage passes by about 10 arms (90.4% against 90%). 129
-  of the twiddle table's 256 exponents (258 case arms) can never be addressed
-  by the transform, and 10 allocator arms need a second notch section.
-* Three mutants of the full draw and four control mutants survive at the top.
-  Each is explained in *First mutant run of the top*, section Survivors.
-* Three unit benches (control, MBIST and synchronizers) are stale against the
-  last reset synchronizer changes and fail, while the top-level bench and the
-  netlist checks pass (*Simulation results*, section Unit benches).
+* 10 allocator arms need a second notch section, which ``NOTCHES`` = 1 leaves
+  out, so no bench reaches them.
+* Three mutants of the full draw and four control mutants survive the top's
+  bench, because no port can see them. A unit bench catches each of them
+  (*First mutant run of the top*).

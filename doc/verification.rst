@@ -11,11 +11,18 @@ measure: BIST through the TAP, the scan shift, unknown outputs after reset and
 the tester's protocol in capture. The unit benches in ``tests/`` check each
 unit against its model.
 
-Every figure below names the run that made it. The tile's seventh whole
-sign-off run (commit ``a85f795``) and the top's sixth (commit ``450b270``) were
-run in one build folder and both ended SIGNOFF PASS. The tile's layout is the
-same at both commits. Our checks ran on the final layouts of that build. The
-RTL has not changed since commit ``35f1fa8``, before both runs.
+Every figure below names the run that made it. The tables give the tile's
+seventh whole sign-off run (commit ``a85f795``) and the top's sixth (commit
+``450b270``), on the RTL before the twiddle tables changed. The tenth runs of
+both levels (commits ``0996f34`` and ``fba1dc5``, on the RTL of commit
+``0fb3b32``) repeated every simulation: all 9 bench runs of the tile and all
+10 of the top passed on the RTL, and on the synthesized and final netlists
+from four start states (gatesim 18 of 18 and 20 of 20 items), at 16.0 samples
+per cycle. The top's coverage rose to 99.2% of lines and 99.4% of branches,
+since the twiddle tables lost their unreachable arms, and its mutants stayed at
+27 of 30 and 16 of 20 (the same seven survivors). The tile's mutants caught 30
+of 30 and 18 of 20. Our checks on the tenth runs' layouts all passed
+(*Project checks*, section Checks on the tenth runs' layouts).
 
 Netlist simulations run on the kit's cell models without timing annotation, so
 they show connections, polarities and function, while sign-off times the same
@@ -153,10 +160,11 @@ the bench.
      - 90.0% (18 of 20, 3 more proved equivalent)
      - 80.0% (16 of 20)
 
-The top's branch figure passes by a small margin. Of the arms it misses, 258
-are the twiddle table's case arms for the 129 exponents that the transform can
-never address, and 10 are allocator arms that need a second notch section,
-which ``NOTCHES`` = 1 leaves out. The causes of every missed arm are in
+In the sixth run the top's branch figure passed by a small margin. Of the arms
+it missed, 258 were the twiddle table's case arms for the 129 exponents that
+the transform can never address, which are now gone from the RTL, and 10 are
+allocator arms that need a second notch section, which ``NOTCHES`` = 1 leaves
+out. The causes of every missed arm are in
 *Branch coverage of the top bench*.
 
 The tile's two surviving control mutants force ``!abort`` to 1 in the notch's

@@ -104,3 +104,26 @@ Flat timing now finds parasitics on every loaded driver. Its listing had also
 named outputs with no net at all (a full adder's spare carry), which it counted
 as 46 unannotated drivers on the fifth run. The skew and setup misses stand in
 ``signoff/pending`` (``runs/signoff-top.rst``, sixth run).
+
+Checks on the tenth runs' layouts
+---------------------------------
+
+``make signoff`` ran ``make -k checks`` after the tile's and the top's tenth
+sign-off runs (commit ``fba1dc5``). Every check passed::
+
+  CHECK slvt PASS nbic_tile 23.4% of 53291, nbic_top 25.2% of 57703 (limit 28%)
+  CHECK holdbuf PASS nbic_tile 0.80% (...), nbic_top 2.89% (sram 0.06 boundary 1.12 scan 0.40 other 1.31) of cell area (limit 7%)
+  CHECK util PASS 69.2% (target 68% +- 2)
+  CHECK channels PASS widest 11.880 um, narrowest 11.880 um (limit 12 um, tile 106.920 x 106.920 um)
+  CHECK flat PASS SS setup 6.3/0.0 hold 24.0/0.0 insertion 449.7 skew 90.2; FF setup 167.2/0.0 hold 9.7/0.0 insertion 315.6 skew 63.7 (...)
+  CHECK scan PASS 36 chains shifted 6506 cycles, every bit out as shifted in (longest 3245); 0 structural problems
+  CHECK bist PASS finish 7 SRAMs done and passed 3.7 us after the start
+  CHECK xprop PASS rtl 1766 samples, none unknown; netlist 1766 samples, none unknown
+  CHECK capture PASS finish 4 capture edges with the bus held at least 4 core cycles, ...
+  CHECK capture_early_change PASS finish failed as it must: ...
+  CHECK capture_early_strobe PASS finish failed as it must: ...
+
+Flat timing passes for the first time (``flat-timing.rst``). The top's own
+chains are now 3,244 or 3,245 flops, since the twiddle tables lost six
+registers. ``check-views`` is not part of ``make checks`` and did not run on
+these layouts.

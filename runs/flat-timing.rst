@@ -29,7 +29,9 @@ the eight tile pins 72 ps apart. The tree builder had the pins as sinks with
 their views' insertion, balanced them only within its skew limit (38 ps apart
 at the clock tree stage), and the routes pulled them further apart (tile 3
 hung on a weak leaf 137 um from its branch). The SRAM pins at the early end
-were not the cause: they lie inside the strip's own spread.
+set the early end (350 ps) and still do, 36 ps before the strip's earliest
+registers. With the tiles' registers inside the strip's span the whole
+spread fits.
 
 The fix
 -------
@@ -47,6 +49,8 @@ Clock trees of the top):
    after a balance on global-route estimates, which we took out again), so
    the timing ECO balances the tile tree once more on the extracted routes,
    with one plan for every buffer at the root and ahead of each leaf.
+   Routed on M6 and M7, the final layout's pins lay 7 ps apart before that
+   balance, which took three buffers off the root.
 
 Taking the tiles off the built tree changed its shape, and in capture the
 fabric branch behind the test clock multiplexer came 63 ps after the mean of
@@ -63,7 +67,7 @@ Tile pins at SS (derates off) in the runs along the way:
 Layout                              Tile pins, ps     Spread
 ==================================  ================  ==========
 Sixth run, tree builder             241.8 to 313.7    72 ps
-Own tile tree, balanced at CTS      290 to 326        36 ps
+Own tile tree, balanced at CTS      290 to 326        36 ps (first layout)
 Own tree, ECO balance (final)       246.5 to 253.4    7 ps
 ==================================  ================  ==========
 
@@ -75,18 +79,23 @@ Before and after
 ==========================  =================  =================
 Figure                      Sixth run          Final run
 ==========================  =================  =================
-Insertion, SS               479.8 ps           FINAL_INS_SS
-Skew, SS                    129.8 ps           FINAL_SKEW_SS
-Setup, SS (worst path)      -9.4 ps            FINAL_SETUP_SS
-Hold, SS                    +16.8 ps           FINAL_HOLD_SS
-Insertion, FF               345.9 ps           FINAL_INS_FF
-Skew, FF                    110.4 ps           FINAL_SKEW_FF
-Setup, FF                   +174.0 ps          FINAL_SETUP_FF
-Hold, FF (worst path)       +9.7 ps            FINAL_HOLD_FF
-Verdict                     FAIL               FINAL_VERDICT
+Insertion, SS               479.8 ps           449.7 ps
+Skew, SS                    129.8 ps           90.2 ps
+Setup, SS (worst path)      -9.4 ps            +6.3 ps
+Hold, SS                    +16.8 ps           +24.0 ps
+Insertion, FF               345.9 ps           315.6 ps
+Skew, FF                    110.4 ps           63.7 ps
+Setup, FF                   +174.0 ps          +167.2 ps
+Hold, FF (worst path)       +9.7 ps            +9.7 ps
+Verdict                     FAIL               PASS
 ==========================  =================  =================
 
-FINAL_PATHS
+The final run is the tenth sign-off run of the top (commit ``fba1dc5``) with
+the tile's tenth. Its worst setup path at SS is ``scan_in[12]`` into tile 3's
+scan chain at +6.3 ps (sign-off of the top alone reads +13.6 ps at that tile
+pin), and the sample inputs are no longer among the worst. Its worst hold at
+FF, +9.7 ps, lies inside tile 1 on a scan hop between two of its own
+registers, which the tile's sign-off reads at +6.9 ps or better.
 
 The sample inputs
 -----------------
@@ -112,8 +121,10 @@ them (452.8 ps). Nothing in that chapter says the budget means the top's own
 registers rather than all that the chip will time, so we left the flat
 script's reference as it is: the flat run is the block as the integrator will
 time it. With the tiles' registers now aimed at the strip's mean, the two
-means agree within FINAL_MEAN_GAP, and the input paths read the same in both
-runs.
+means agree: 417.7 ps over every core_clk register of both levels in the flat
+run (from our dump of the arrivals, derates off) against 415.6 ps in the
+tenth sign-off run, so the input budgets read within about 2 ps of each other
+in both runs.
 
 Not checked
 -----------

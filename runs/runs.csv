@@ -51,3 +51,5 @@ route-top-setup-margin,route,22.0,0,8.1,0,0,9495.4
 route-top-multiplexer-feed,route,-3.7,-3.7,7.8,0,0,9526.3
 eco-top-hold-cells-and-margins,eco,10.4,0,10.0,0,0,9525.3
 synthesis-top-twiddle-tables,synthesis,-34.2,-97.1,,,,10728.4
+cts-top-own-tile-tree,cts,11.0,0,5.6,,,9275.2
+eco-top-tile-tree-balanced-on-routes,eco,14.8,0,10.1,,0,9481.2

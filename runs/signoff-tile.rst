@@ -133,3 +133,42 @@ bit as before (the DEF compared equal), and its seventh whole run (commit
 ``a85f795``, ``--record``, 14 minutes) ended ``SIGNOFF PASS`` with the same
 figures, so ``runs/signoff.csv`` is unchanged. The excerpt is in
 ``signoff/nbic_tile-seventh.txt``.
+
+Eighth to tenth whole runs, from clean checkouts
+-------------------------------------------------
+
+The top's clock work and the twiddle tables change nothing in the tile's RTL or
+scripts, but the stage reports now read hold from the libraries' tables, so
+each clean build reran the tile from synthesis. The tile's final DEF came out
+bit for bit as in the seventh run each time. Each clean build ran ``make
+signoff SIGNOFF_ARGS=--record`` with ``build/`` empty: the eighth run at
+commit ``6f35e02``, the ninth at ``0972dd2`` and the tenth at ``0996f34``. All
+three ended ``SIGNOFF PASS`` with the figures of the seventh run, except the
+mutant draw over all modules, which caught 29 of 30 in the eighth and ninth
+runs and 30 of 30 in the tenth. The tile's router now reads hold at FF on the
+routed tile at +4.8 ps, where it read -3.3 ps before with its estimate of
+sign-off (below, and ``tools/README.rst``). The excerpt of the
+tenth run is in ``signoff/nbic_tile-tenth.txt``.
+
+The router's hold reading
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router read the routed tile's hold at FF 3.3 ps short on ``ctl_wdata[4]``,
+where sign-off passed the same path at +6.9 ps. We timed the path on the same
+layout with sign-off's FF parasitics, once with the router's estimate of
+sign-off on, as the stage reports had it, and once with the libraries' plain
+tables, as hold repair reads it::
+
+  cell           estimate on   plain tables   sign-off
+  input5112        7.9 ps        9.7 ps         9.7 ps
+  hold8860        27.8 ps       30.3 ps        30.3 ps
+  hold8861        21.9 ps       22.7 ps        22.7 ps
+  last wire       -2.6 ps        0.0 ps         0.0 ps
+  slack           -4.1 ps       +3.6 ps        +6.9 ps
+
+The plain tables give every cell sign-off's delay, and the estimate took 7.7 ps
+off the early path, so the router's reading was the one in error. The other
+3.3 ps lie in the clock at the reference register that the budget counts from.
+Hold repair had already read hold the plain way, which is why it left the end
+alone. The stage reports now read hold the same way, and the pending row is
+gone.

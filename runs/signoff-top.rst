@@ -301,3 +301,63 @@ inputs, because the input budgets count from the mean arrival of the port
 registers, which is 452.8 ps in the flat run, where it sees the tiles' own
 registers, and 430.3 ps in sign-off. Insertion is 479.8 ps at SS and 345.9 ps
 at FF, and hold +16.8 and +9.7 ps. Both stand in ``signoff/pending``.
+
+Seventh to tenth runs, from clean checkouts
+-------------------------------------------
+
+The closure work (``flat-timing.rst``) changed the top's clock trees and
+timing ECO, and the twiddle tables changed its RTL (``twiddle-rom.rst``). Each
+of these runs came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout with ``build/`` empty, except the tenth, whose top was rebuilt from
+its floorplan on in the ninth run's build folder after a change to the timing
+ECO (the stage stamps cover every top script, so every top stage ran again).
+
+=====  ==========  =====================================================  ==========================================
+Run    Commit      Top verdict                                            Answer
+=====  ==========  =====================================================  ==========================================
+7th    ``6f35e02``  FAIL: port skew in capture, 63 ps at SS (tiles' own   multiplexer feed by measured arrival
+                   tree at CTS, fabric behind the multiplexer late)
+8th    ``0972dd2``  FAIL: setup -5.1 ps at SS, ``scan_in[11]`` into tile  the ECO's trim takes hold repair's
+                   2 through eight hold buffers (175 ps of hold spare)    plain buffers too
+9th    ``0996f34``  FAIL: port skew in capture, 81.8 ps at SS             feed moved on the routes in the ECO
+10th   ``fba1dc5``  FAIL: port skew in capture, 72.1 ps at SS             open (``signoff/pending``)
+=====  ==========  =====================================================  ==========================================
+
+Every other check passed in each run. The eighth run's port skew passed with
+the same feed at the clock tree stage as the ninth run's. The ninth run's ECO
+took out 56 hold cells where the eighth took out 9, and there the fabric came
+82 ps late. We did not find which change moved it. The tile's eighth to tenth
+runs, in the same folders, all passed.
+
+In capture the fabric registers of the AHB bridge and slave run on
+``core_clk`` through the test clock multiplexer on the west edge, and behind it
+through the fabric's own tree, which the tree builder made as deep as the
+core's to spare hold cells between the clocks in function mode: about 330 ps
+at SS once routed. The core's port registers lie at 416 ps on average, so the
+multiplexer must see the clock at about 85 ps, which only the first two levels
+of the core's tree give, 320 um east of it. At the clock tree stage the
+estimate put the fabric on the mean. Once routed it came 82 ps late, and the
+ECO's move of the feed buffer to a level-one net won only 10 ps of that,
+because the buffer then drives 320 um of wire and the multiplexer's own delay
+rose from 29 to 86 ps. A repeated feed line from the root to the multiplexer,
+or a fabric tree built without waiting for the core's, would answer it. The
+tenth run's figures:
+
+==========================  ===============  ===============
+Figure                      Sixth run        Tenth run
+==========================  ===============  ===============
+Setup at SS                 +5.7 ps          +0.0 ps (capture), +13.6 ps (func)
+Hold at FF                  +8.9 ps          +9.7 ps
+Port skew, capture at SS    19.9 ps          72.1 ps (37.05 allowed)
+Port skew, capture at FF    25.5 ps          79.1 ps
+IR drop VDD, VSS            1.63%, 1.76%     1.80%, 1.92%
+Power on the workload       307.7 mW         308.2 mW
+Branches, lines             90.4%, 92.8%     99.4%, 99.2%
+Mutants, control mutants    90.0%, 80.0%     90.0%, 80.0%
+Cells after synthesis       44,843           44,272
+Verdict                     SIGNOFF PASS     SIGNOFF FAIL
+==========================  ===============  ===============
+
+The excerpt is in ``signoff/nbic_top-tenth.txt`` and the figures are in
+``runs/signoff.csv``. The project's checks on the tenth run's layouts are in
+``checks.rst``, and flat timing now passes (``flat-timing.rst``).

@@ -15,55 +15,58 @@ the shared logic and seven SRAMs.
 
 ## Status
 
-Both levels are **signed off**. The tile's seventh whole sign-off run and the
-top's sixth ended SIGNOFF PASS in every mode and corner, with no item open,
-and their figures are recorded in `runs/signoff.csv`. The top is routed with no
-router violation, a timing ECO stage follows its routing, and its GDS is merged
-with the tile's. Two of the project's own checks stay open: flat timing across
-both levels, and the tile router's own hold reading on one end (below).
-NOTCHES is 1, chosen by the trial synthesis (`runs/synthesis.rst`), so each
-chain cancels one interferer.
+The tile is **signed off**; the top is **not**. From clean checkouts, the
+tile's tenth whole sign-off run ended SIGNOFF PASS, and the top's tenth ended
+SIGNOFF FAIL on one item alone: port skew in capture mode, where the fabric
+registers behind the test clock multiplexer come 72 ps after the port
+registers' mean at SS against 37.05 ps allowed. Every other check of the top
+passed, every mode's setup and hold among them, and every one of the
+project's own checks passes, flat timing over both levels included. The open
+item is listed in `signoff/pending` with its cause (`runs/signoff-top.rst`,
+tenth run). NOTCHES is 1, chosen by the trial synthesis (`runs/synthesis.rst`),
+so each chain cancels one interferer.
 
 | Target | Limit | Tile | Top | Runs |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +3.7 ps (sign-off, every mode) | +5.7 ps in capture, +13.0 ps in func (sign-off, every mode) | signoff-tile (seventh run), signoff-top (sixth run) |
-| Hold at FF | 0 ps | +6.9 ps (sign-off, every mode) | +8.9 ps (sign-off, every mode) | signoff-tile (seventh run), signoff-top (sixth run) |
-| Clock insertion from the port | 650 ps over both levels | 167 ps inside the tile | 479.8 ps at SS, 345.9 ps at FF, to every register of both levels (flat) | signoff-tile, check-flat (sixth run) |
-| Clock skew | 120 ps over both levels | 14.3 ps | 129.8 ps at SS (open), 110.4 ps at FF over both levels (flat) | signoff-tile, check-flat (sixth run) |
-| Port skew at port registers | 37.05 ps | 3.0 to 6.6 ps | up to 25.5 ps (capture at FF) | signoff-tile (seventh run), signoff-top (sixth run) |
-| SLVT share of cells | 28% | 23.4% | 21.8% | checks on the final layouts (sixth run) |
-| Hold buffers, split by R12 | under 7% of cell area | 0.80% (boundary 0.10%, scan 0.10%, other 0.60%) | 3.25% (SRAM 0.01%, boundary 0.60%, scan 0.26%, other 2.37%) | checks on the final layouts (sixth run) |
-| Tile utilization | 68% | 69.2% | | check-util (sixth run) |
-| Channels between tiles | 12 um | | 11.88 um | check-channels (sixth run) |
-| Scan chains within 5% of the mean | 5% | 4 chains of 1,444 | 4 own chains of up to 3,247; all 36 shift on the final netlist | check-scan (sixth run) |
-| BIST through the TAP on the final netlist | pass | | all 7 SRAMs pass in 3.7 us | check-bist (sixth run) |
-| No control output unknown after reset | pass | 1,766 samples, none unknown on the RTL and the netlist | | check-xprop (sixth run) |
-| Tester protocol of the capture multicycle | pass | | held and strobed as required; both bad-input runs fail | check-capture (sixth run) |
-| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | 1.63% on VDD, 1.76% on VSS at 307.7 mW | signoff-tile (seventh run), signoff-top (sixth run) |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +3.7 ps (every mode) | +0.0 ps in capture (a fabric lockup latch, which borrows), +13.6 ps in func | signoff-tile (tenth run), signoff-top (tenth run) |
+| Hold at FF | 0 ps | +6.9 ps (every mode) | +9.7 ps (every mode) | signoff-tile (tenth run), signoff-top (tenth run) |
+| Clock insertion from the port | 650 ps over both levels | 167 ps inside the tile | 449.7 ps at SS, 315.6 ps at FF, to every register of both levels (flat) | check-flat (tenth run) |
+| Clock skew | 120 ps over both levels | 14.3 ps | 90.2 ps at SS, 63.7 ps at FF over both levels (flat) | check-flat (tenth run) |
+| Flat setup and hold over both levels | 0 ps | | setup +6.3 ps at SS, hold +9.7 ps at FF | check-flat (tenth run) |
+| Port skew at port registers | 37.05 ps | 3.0 to 6.6 ps | **72.1 ps in capture at SS (open)**, func passes | signoff-top (tenth run) |
+| SLVT share of cells | 28% | 23.4% | 25.2% | checks on the final layouts (tenth run) |
+| Hold buffers, split by R12 | under 7% of cell area | 0.80% | 2.89% (SRAM 0.06%, boundary 1.12%, scan 0.40%, other 1.31%) | checks on the final layouts (tenth run) |
+| Tile utilization | 68% | 69.2% | | check-util (tenth run) |
+| Channels between tiles | 12 um | | 11.88 um | check-channels (tenth run) |
+| Scan chains within 5% of the mean | 5% | 4 chains of 1,444 | 4 own chains of up to 3,245; all 36 shift on the final netlist | check-scan (tenth run) |
+| BIST through the TAP on the final netlist | pass | | all 7 SRAMs pass in 3.7 us | check-bist (tenth run) |
+| No control output unknown after reset | pass | 1,766 samples, none unknown on the RTL and the netlist | | check-xprop (tenth run) |
+| Tester protocol of the capture multicycle | pass | | held and strobed as required; both bad-input runs fail | check-capture (tenth run) |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | 1.80% on VDD, 1.92% on VSS at 308.2 mW | signoff-tile, signoff-top (tenth runs) |
 | Throughput of the eight chains | 16 samples a cycle | 16 (bench, RTL) | | bench workload run |
-| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | signoff-tile (seventh run), signoff-top (sixth run) |
-| Branch coverage | 90% | 100% | 90.4% | signoff-tile (seventh run), signoff-top (sixth run) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 90.0% | 90.0%, 80.0% | signoff-tile (seventh run), signoff-top (sixth run) |
-| Equivalence of each netlist with the RTL | proved | synthesis and layout proved | synthesis and layout proved | `tools/prove-verdicts.txt` |
-| Cells after synthesis | about 320,000 in all | 47,788 | 44,843 of its own, about 427,000 in all | sign-off size check (sixth run) |
+| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | signoff-tile, signoff-top (tenth runs), DRC draws (`runs/drc-windows.rst`) |
+| Branch coverage | 90% | 100% | 99.4% (lines 99.2%) | signoff-tile, signoff-top (tenth runs) |
+| Mutants caught, all and control | 85%, 70% | 100%, 90.0% | 90.0%, 80.0% | signoff-tile, signoff-top (tenth runs); the seven top survivors each caught by a unit bench (`make check-mutants`) |
+| Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | goals check (tenth runs) |
+| Equivalence of each netlist with the RTL | proved | see `tools/prove-verdicts.txt` | see `tools/prove-verdicts.txt` | CI |
+| Cells after synthesis | about 320,000 in all (plan) | 47,788 | 44,272 of its own, about 427,000 in all | sign-off size check (tenth runs) |
 
-The tile's figures come from its seventh whole sign-off run (commit
-`a85f795`) and the top's from its sixth (commit `450b270`), both in one build
-folder (`runs/signoff-tile.rst`, `runs/signoff-top.rst`), and the rows marked
-check-* from the project's own checks on those final layouts. The tile's layout
-is the same at both commits, since the commits between them changed only the
-top's flow. A run of `.ci/run` on a clean clone of
-commit `b0f3d76` passed in 34 minutes. It rebuilt the top's final layout bit
-for bit as signed off (the DEF compared equal) and proved both levels'
-netlists equal to the RTL (`tools/prove-verdicts.txt`).
+The tile's figures come from its tenth whole sign-off run (commit `0996f34`,
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout) and the top's
+from its tenth (commit `fba1dc5`, its layout rebuilt from the floorplan on in
+the same build folder after a change to the timing ECO). The tile's layout is
+bit for bit that of its seventh run. The rows marked check-* come from the
+project's own checks on those layouts (`runs/checks.rst`). The records of the
+closure work are `runs/flat-timing.rst` (flat skew 129.8 to 90.2 ps at
+SS, flat input setup -9.4 to +6.3 ps), `runs/signoff-tile.rst` (the
+router's hold reading, which was its own error), `runs/mutants-top.rst`,
+`runs/twiddle-rom.rst` (the twiddle tables that no input reached, taken out of
+the RTL) and `runs/drc-windows.rst` (four more DRC draws at each level).
 
-Open, each in `signoff/pending` as a miss of the project's own checks: the
-flat timing check reads a clock skew of 129.8 ps at SS over both levels,
-from an SRAM clock pin that its own buffer clocks early on purpose to a tile
-register, and -9.4 ps of setup on the sample inputs, whose budgets count from
-a mean arrival that the flat run takes over the tiles' registers too (452.8 ps
-against sign-off's 430.3 ps). The tile's router reads 3.3 ps of hold short on
-one end, which sign-off passes.
+Open: port skew in capture at the top (above, `signoff/pending`). The hand-off
+views (`make views`, `runs/views.rst`) were built and read back on the sixth
+run's layouts, not yet on the tenth's. Release 1.0 is not declared: the
+release bars run after this closure lands.
 
 Weaknesses that are known and not yet answered: 10
 allocator arms need a second notch section, which NOTCHES = 1 leaves out
@@ -74,9 +77,8 @@ shows on mutated copies of the RTL (`runs/mutants-top.rst`). The AHB ports' four
 rests on the tester holding the bus, which `make check-capture` checks in
 simulation of one capture sequence, not for every tester program. The IR
 margin at the top rests on the delay line's register file sitting midway
-between bump columns with a grid of its own. The top's worst setup, +5.7 ps in
-capture, is a fabric lockup latch's 230 um hop to a bus stage, which gets
-only what is left of half a cycle.
+between bump columns with a grid of its own. The DRC deck runs on a sample of
+windows: 346 of the top's 1,728 in each draw.
 
 ## RTL freeze
 
@@ -94,11 +96,13 @@ so that no reset reaches a synchronously reset flop's data input
 asynchronously (`a1d4ae9`, review row F1), and their test bypass is built from
 kit cells, because synthesis had built it with a term through which the pin
 still reached the domain reset with `test_mode` low, which the crossing check
-found (`35f1fa8`, row F2).
+found (`35f1fa8`, row F2). Later, each twiddle stage got a table of only the
+exponents that it reads, because the synthesized top held cells for 129
+exponents that no input can address (`0fb3b32`, `runs/twiddle-rom.rst`).
 
 The top's die is 950.40 x 172.80 um (164,229 um2, 0.1642 mm2), with the eight
-tiles of 106.92 x 106.92 um in one row along its north edge. This outline can
-join the limits as a die-area goal.
+tiles of 106.92 x 106.92 um in one row along its north edge. The limits
+carry both outlines as die-area goals, which both runs meet.
 
 ## Layout of the repository
 
