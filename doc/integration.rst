@@ -16,9 +16,9 @@ SIGNOFF PASS on the same layout. The top's sixth run passed, and its tenth,
 on the layout with the clock trees described in *Floorplan, power grid and
 scan* (section Clock trees of the top), fails one item, port skew in capture
 (see Known weaknesses). Figures below name their run. Those of the sixth run
-describe the earlier top layout, and the tenth run's are in the sign-off
-records of the top (section Seventh to tenth runs) and *Flat timing over both
-levels*.
+describe the earlier top layout, and the tenth run's are in *Whole sign-off
+of the top* (section Seventh to tenth runs, from clean checkouts) and *Flat
+timing over both levels*.
 
 Pin map
 -------

@@ -22,7 +22,7 @@ per cycle. The top's coverage rose to 99.2% of lines and 99.4% of branches,
 since the twiddle tables lost their unreachable arms, and its mutants stayed at
 27 of 30 and 16 of 20 (the same seven survivors). The tile's mutants caught 30
 of 30 and 18 of 20. Our checks on the tenth runs' layouts all passed
-(*Project checks*, section Checks on the tenth runs' layouts).
+(*Project checks on the first netlists*, section Checks on the tenth runs' layouts).
 
 Netlist simulations run on the kit's cell models without timing annotation, so
 they show connections, polarities and function, while sign-off times the same
