@@ -174,3 +174,22 @@ Not checked
   tile's views again and then lay out the top again. We set their dates back
   with ``touch -r build/nbic_tile/finish.def`` on those three files before
   running ``make views``.
+
+On the tenth runs' layouts
+--------------------------
+
+``make views`` ran again in the build of the tenth sign-off runs (commit
+``fba1dc5``, 2 minutes). Both abstracts matched their GDS labels (187 and 982)
+and their three models, and every plain SDC read without warnings. The top's
+model failed its read-back on the AHB ports::
+
+  CHECK views FAIL nbic_top model: SS hrdata max off by -25.6; SS hrdata min off by +18.5;
+    SS hready max off by -28.6; SS hwrite max off by -24.7; FF hready max off by -18.9
+
+Every other port group stayed within its tolerance. The model reads those
+ports up to 28.6 ps more pessimistic than sign-off at SS, against 15 ps
+allowed. On the sixth run's layout the flow's extraction alone moved these
+ports by up to 14 ps. We have not yet found what the rest comes from on the
+new layout, whose fabric clock is fed from near the root of the tree, so the
+top's model stands open in ``signoff/pending`` and the views of the tenth run
+are not handed off.

@@ -48,7 +48,7 @@ so each chain cancels one interferer.
 | Branch coverage | 90% | 100% | 99.4% (lines 99.2%) | signoff-tile, signoff-top (tenth runs) |
 | Mutants caught, all and control | 85%, 70% | 100%, 90.0% | 90.0%, 80.0% | signoff-tile, signoff-top (tenth runs); the seven top survivors each caught by a unit bench (`make check-mutants`) |
 | Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | goals check (tenth runs) |
-| Equivalence of each netlist with the RTL | proved | see `tools/prove-verdicts.txt` | see `tools/prove-verdicts.txt` | CI |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass (tenth run) | sign-off's equiv and rtl checks pass (tenth run) | signoff-tile, signoff-top; the project's own proofs of commit `b0f3d76` are in `tools/prove-verdicts.txt`, and CI runs them on every commit |
 | Cells after synthesis | about 320,000 in all (plan) | 47,788 | 44,272 of its own, about 427,000 in all | sign-off size check (tenth runs) |
 
 The tile's figures come from its tenth whole sign-off run (commit `0996f34`,
@@ -63,10 +63,12 @@ router's hold reading, which was its own error), `runs/mutants-top.rst`,
 `runs/twiddle-rom.rst` (the twiddle tables that no input reached, taken out of
 the RTL) and `runs/drc-windows.rst` (four more DRC draws at each level).
 
-Open: port skew in capture at the top (above, `signoff/pending`). The hand-off
-views (`make views`, `runs/views.rst`) were built and read back on the sixth
-run's layouts, not yet on the tenth's. Release 1.0 is not declared: the
-release bars run after this closure lands.
+Open, both in `signoff/pending`: port skew in capture at the top (above), and
+the top's timing model among the hand-off views. `make views` built every view
+of the tenth runs' layouts, and the abstracts, GDS labels and plain SDC read
+back, but the top's model reads the AHB ports up to 28.6 ps off sign-off at SS
+against 15 ps allowed (`runs/views.rst`). Release 1.0 is not declared: the
+top is not signed off, and the release bars run only once it is.
 
 Weaknesses that are known and not yet answered: 10
 allocator arms need a second notch section, which NOTCHES = 1 leaves out
