@@ -15,13 +15,15 @@ the shared logic and seven SRAMs.
 
 ## Status
 
-The tile is **signed off**; the top is **not**. From clean checkouts, the
-tile's tenth whole sign-off run ended SIGNOFF PASS, and the top's tenth ended
+The tile is **signed off**; the top is **not**. The tile's tenth whole
+sign-off run, from a clean checkout, ended SIGNOFF PASS, and the top's tenth,
+rebuilt from its floorplan on after a last change to the timing ECO, ended
 SIGNOFF FAIL on one item alone: port skew in capture mode, where the fabric
 registers behind the test clock multiplexer come 72 ps after the port
 registers' mean at SS against 37.05 ps allowed. Every other check of the top
 passed, every mode's setup and hold among them, and every one of the
-project's own checks passes, flat timing over both levels included. The open
+project's own checks in `make checks` passes, flat timing over both levels
+included. The open
 item is listed in `signoff/pending` with its cause (`runs/signoff-top.rst`,
 tenth run). NOTCHES is 1, chosen by the trial synthesis (`runs/synthesis.rst`),
 so each chain cancels one interferer.
