@@ -50,14 +50,16 @@ so each chain cancels one interferer.
 | Branch coverage | 90% | 100% | 99.4% (lines 99.2%) | signoff-tile, signoff-top (tenth runs) |
 | Mutants caught, all and control | 85%, 70% | 100%, 90.0% | 90.0%, 80.0% | signoff-tile, signoff-top (tenth runs); the seven top survivors each caught by a unit bench (`make check-mutants`) |
 | Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | goals check (tenth runs) |
-| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass (tenth run) | sign-off's equiv and rtl checks pass (tenth run) | signoff-tile, signoff-top; the project's own proofs of commit `b0f3d76` are in `tools/prove-verdicts.txt`, and CI runs them on every commit |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass (tenth run) | sign-off's equiv and rtl checks pass (tenth run) | signoff-tile, signoff-top; the project's own proofs, all EQUIVALENT in a CI run of commit `fba1dc5`, are in `tools/prove-verdicts.txt` |
 | Cells after synthesis | about 320,000 in all (plan) | 47,788 | 44,272 of its own, about 427,000 in all | sign-off size check (tenth runs) |
 
 The tile's figures come from its tenth whole sign-off run (commit `0996f34`,
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout) and the top's
 from its tenth (commit `fba1dc5`, its layout rebuilt from the floorplan on in
 the same build folder after a change to the timing ECO). The tile's layout is
-bit for bit that of its seventh run. The rows marked check-* come from the
+bit for bit that of its seventh run, and a run of `.ci/run` on a clean clone
+of commit `fba1dc5` passed and rebuilt the top's final DEF equal to the
+signed-off one. The rows marked check-* come from the
 project's own checks on those layouts (`runs/checks.rst`). The records of the
 closure work are `runs/flat-timing.rst` (flat skew 129.8 to 90.2 ps at
 SS, flat input setup -9.4 to +6.3 ps), `runs/signoff-tile.rst` (the
