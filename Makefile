@@ -220,13 +220,18 @@ define newline
 
 endef
 
+# The SPEF views and the top's model take sign-off's parasitics of each corner, so that the model
+# reads its ports as sign-off did; make signoff comes first.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+signoff_spef := $(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+
 # The top's model is written from the plain constraints of func, which mbist and tap equal: the same
 # clocks, budgets and case analysis. Test mode moves the fabric registers onto core_clk, so shift and
 # capture are timed on the netlist with their own constraints.
 model_modes := func mbist tap
 
 $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish) \
-		$(handoff_scripts) $(sdc.nbic_tile) $(sdc.nbic_top)
+		$(handoff_scripts) $(sdc.nbic_tile) $(sdc.nbic_top) $(signoff_spef)
 	rm -rf $(handoff)
 	mkdir -p $(handoff)
 	cp $(BUILD)/nbic_tile/finish.gds $(handoff)/nbic_tile.gds
@@ -236,7 +241,9 @@ $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call ou
 	$(foreach level,$(LEVELS),$(call handoff_session,$(level),physical,physical)$(newline))
 	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),VIEW_MODE=$(mode) $(call handoff_session,$(level),sdc,sdc_$(mode))$(newline)))
 	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func VIEW_SDC=$(BUILD)/nbic_top/handoff_func_$(corner_name.$(corner)).sdc $(call handoff_session,nbic_top,sdc,sdc_func_$(corner))$(newline))
-	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func $(call handoff_session,nbic_top,model,model_$(corner))$(newline))
+	$(foreach corner,$(handoff_corners),cp $(BUILD)/nbic_top/handoff_func_$(corner_name.$(corner)).sdc $(handoff)/nbic_top_func_$(corner_name.$(corner)).sdc$(newline))
+	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),cp $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef $(handoff)/$(level)_$(corner).spef$(newline)))
+	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func VIEW_SPEF=$(handoff)/nbic_top_$(corner).spef $(call handoff_session,nbic_top,model,model_$(corner))$(newline))
 	echo 'view,level,corner,modes,stage,commit,file,note' > $@.new
 	$(call manifest_row,gds,nbic_tile,,,nbic_tile.gds,)
 	$(call manifest_row,gds,nbic_top,,,nbic_top.gds,with the layout of nbic_tile merged in)
@@ -245,9 +252,10 @@ $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call ou
 	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_tile,$(corner),$(handoff_modes.nbic_tile),nbic_tile_$(corner_name.$(corner)).lib,test controls free; no derates or uncertainty))
 	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_top,$(corner),$(model_modes),nbic_top_$(corner_name.$(corner)).lib,setup and hold arcs with the 5% derates inside and 10% on the SRAMs; delay arcs take the derates of the chip))
 	$(foreach level,$(LEVELS),$(call manifest_row,verilog,$(level),,,$(level).v,))
-	$(foreach level,$(LEVELS),$(call manifest_row,spef,$(level),SS TT FF,,$(level).spef,one set of extraction rules in the kit))
+	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),$(call manifest_row,spef,$(level),$(corner),,$(level)_$(corner).spef,sign-off's extraction)))
 	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),$(call manifest_row,sdc,$(level),,$(mode),$(level)_$(mode).sdc,)))
 	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),$(model_modes),nbic_top_model_$(corner_name.$(corner)).sdc,budgets at the ports of the model of this corner))
+	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),func,nbic_top_func_$(corner_name.$(corner)).sdc,budgets counted from the register nearest this corner's mean arrival))
 	mv $@.new $@
 
 views: $(handoff)/manifest.csv

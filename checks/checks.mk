@@ -110,14 +110,14 @@ drc-seeds:
 	exit $$status
 
 # Hand-off views read back: abstracts against the GDS labels, every model and plain SDC in the timer,
-# and the top's model against sign-off's worst port slacks of its main mode, by port group.
-# The model is written from the flow's own extraction, which reads the AHB and JTAG port nets on the
-# west edge with up to 16% more capacitance than sign-off's. With sign-off's parasitics the flat layout
-# met sign-off's port slacks within 7 ps on AHB and 13 ps on JTAG, and with the flow's it moved by up
-# to 14 ps on AHB and 41 ps on JTAG. We allow 15 ps (2% of the core period) everywhere but JTAG,
-# whose 20 ns period leaves 9 ns of setup slack and 218 ps of hold slack, and 50 ps there.
+# and the top's model against sign-off's worst port slacks of its main mode, by port group. The model is
+# written from sign-off's parasitics, and on the tenth runs' layouts every group came within 10 ps of
+# sign-off, JTAG included, so one tolerance of 15 ps (2% of the core period) holds for all. Sign-off
+# records one path an endpoint, so an input whose worst path ends where another start is worse has no
+# figure of its own: such a group passes only where the flat top, timed with the same parasitics,
+# agrees with the model and names that endpoint.
 VIEWS_TOLERANCE_PS := 15
-VIEWS_WIDER := 'tdi|tms|tdo=50'
+VIEWS_WIDER :=
 # The resets are bounded by set_max_delay with no clock latency, which no clock arc of a model describes.
 VIEWS_SKIP_PORTS := core_rst_n|ahb_rst_n|trst_n
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))

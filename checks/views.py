@@ -216,15 +216,17 @@ def port_declarations(netlist, cell):
 
 
 def signoff_figures(path):
-    """Worst slack of each port and side in ps."""
+    """Worst slack of each port and side in ps, and the start of each endpoint's worst path."""
     if not os.path.isfile(path):
         raise CannotRun('%s is missing' % path)
     slacks = {}
+    starts = {}
     with open(path) as handle:
         for line in handle:
             words = line.rstrip('\n').split('\t')
             if words[0] == 'slack' and len(words) >= 7:
                 side, kind, slack, end, start = words[1], words[2], float(words[4]) * PS, words[5], words[6]
+                starts[(end, side)] = start
                 if kind.startswith('output'):
                     port = end
                 elif '/' not in start and kind in ('setup', 'hold'):
@@ -235,7 +237,7 @@ def signoff_figures(path):
                 slacks[key] = min(slack, slacks.get(key, slack))
     if not slacks:
         raise CannotRun('%s has no port slacks' % path)
-    return slacks
+    return slacks, starts
 
 
 def wrapper_constraints(model_sdc, out_path, wrapper):
@@ -261,6 +263,26 @@ def group_of(port):
     return re.sub(r'\[\d+\]$', '', port)
 
 
+def port_slacks(lines, name):
+    """{(port, side): slack in ps} from the timer's slack lines."""
+    slacks = {}
+    for line in lines:
+        words = line.split()
+        if words[:1] != ['slack'] or len(words) != 5:
+            continue
+        for side, text in (('max', words[3]), ('min', words[4])):
+            try:
+                value = float(text)
+            except ValueError:
+                raise Failed('%s: unparsed slack line %s' % (name, line))
+            # Unconstrained pins read as a huge slack.
+            if abs(value) < 1e6:
+                slacks[(words[2], side)] = value
+    if not slacks:
+        raise CannotRun('%s listed no port slacks' % name)
+    return slacks
+
+
 def check_model(args, views, rows):
     """The top's model against sign-off's worst port slacks, by port group, at each corner."""
     netlist = os.path.join(views, select(rows, 'verilog', args.top)[0]['file'])
@@ -280,8 +302,8 @@ def check_model(args, views, rows):
         models = [row for row in select(rows, 'liberty', args.top) if row['corner'] == corner]
         if not models:
             raise CannotRun('no %s model of %s in the manifest' % (corner, args.top))
-        signoff = signoff_figures(args.signoff_timing.format(mode=args.model_mode, corner=corner))
-        budgets = [row for row in select(rows, 'sdc', args.top) if row['corner'] == corner]
+        signoff, signoff_starts = signoff_figures(args.signoff_timing.format(mode=args.model_mode, corner=corner))
+        budgets = [row for row in select(rows, 'sdc', args.top) if row['corner'] == corner and '_model_' in row['file']]
         if not budgets:
             raise CannotRun('no %s budgets of the %s model in the manifest' % (corner, args.top))
         constraints = os.path.join(args.work, '%s_%s.sdc' % (wrapper, corner))
@@ -292,39 +314,58 @@ def check_model(args, views, rows):
             'VIEWS_WRAPPER': wrapper_path, 'VIEWS_WRAPPER_CELL': wrapper, 'VIEWS_WRAPPER_INSTANCE': 'u_model',
             'VIEWS_WRAPPER_SDC': constraints})
         check_reading(lines, constraints)
-        model = {}
+        model = port_slacks(lines, '%s: the model session' % corner)
+
+        # Sign-off keeps one path an endpoint, so an input whose worst path ends where another start is
+        # worse has no figure of its own there. The flat top with the same parasitics and the corner's
+        # plain constraints names each input's worst endpoint, for the groups that differ.
+        tile_models = [row for row in select(rows, 'liberty', args.tile) if row['corner'] == corner]
+        spefs = [row for row in select(rows, 'spef', args.top) if row['corner'] == corner]
+        plain = [row for row in select(rows, 'sdc', args.top)
+                 if row['corner'] == corner and row['modes'] == args.model_mode and '_model_' not in row['file']]
+        if not tile_models or not spefs or not plain:
+            raise CannotRun('no %s tile model, top SPEF or plain %s constraints in the manifest' % (corner, args.model_mode))
+        sdc_path = os.path.join(views, plain[0]['file'])
+        lines = run_timer(args, 'flat_%s' % corner, {
+            'VIEWS_TASK': 'flat', 'VIEWS_CORNER': corner, 'VIEWS_CELL': args.top, 'VIEWS_NETLIST': netlist,
+            'VIEWS_TILE_MODEL': os.path.join(views, tile_models[0]['file']),
+            'VIEWS_SPEF': os.path.join(views, spefs[0]['file']), 'VIEWS_SDC': sdc_path})
+        check_reading(lines, sdc_path)
+        flat = port_slacks(lines, '%s: the flat session' % corner)
+        flat_ends = {}
         for line in lines:
             words = line.split()
-            if words[:1] != ['slack'] or len(words) != 5:
-                continue
-            for side, text in (('max', words[3]), ('min', words[4])):
-                try:
-                    value = float(text)
-                except ValueError:
-                    continue
-                # Unconstrained pins read as a huge slack.
-                if abs(value) < 1e6:
-                    model[(words[2], side)] = value
-        if not model:
-            raise CannotRun('%s: the model session listed no port slacks' % corner)
+            if words[:1] == ['worst'] and len(words) == 4:
+                flat_ends[(words[1], words[2])] = words[3]
 
         groups = collections.defaultdict(dict)
         for source, figures in (('model', model), ('signoff', signoff)):
             for (port, side), value in figures.items():
                 key = (group_of(port), side)
-                groups[key][source] = min(value, groups[key].get(source, value))
+                if value < groups[key].get(source, (float('inf'), ''))[0]:
+                    groups[key][source] = (value, port)
         compared = 0
         for (group, side), pair in sorted(groups.items()):
             if len(pair) != 2 or (args.skip_ports and re.fullmatch(args.skip_ports, group)):
                 continue
-            difference = pair['model'] - pair['signoff']
+            (model_value, port), (signoff_value, _) = pair['model'], pair['signoff']
+            difference = model_value - signoff_value
             compared += 1
             tolerance = tolerance_of(args, group)
             within = abs(difference) <= tolerance
-            print('%s %-12s %-5s model %8.1f sign-off %8.1f difference %+6.1f  tolerance %.0f%s' % (
-                corner, group, 'setup' if side == 'max' else 'hold', pair['model'], pair['signoff'],
-                difference, tolerance, '' if within else '  OVER'))
-            if tolerance == args.tolerance and abs(difference) > abs(worst_difference):
+            note = ''
+            if not within and difference < 0:
+                end = flat_ends.get((port, side))
+                flat_value = flat.get((port, side))
+                recorded = signoff_starts.get((end, side))
+                if (end and flat_value is not None and abs(model_value - flat_value) <= tolerance
+                        and recorded is not None and recorded != port):
+                    within = True
+                    note = '  flat %.1f at %s, whose sign-off path starts at %s' % (flat_value, end, recorded)
+            print('%s %-12s %-5s model %8.1f sign-off %8.1f difference %+6.1f  tolerance %.0f%s%s' % (
+                corner, group, 'setup' if side == 'max' else 'hold', model_value, signoff_value,
+                difference, tolerance, note, '' if within else '  OVER'))
+            if tolerance == args.tolerance and not note and abs(difference) > abs(worst_difference):
                 worst_difference = difference
             if not within:
                 summaries.append('%s %s %s off by %+.1f' % (corner, group, side, difference))
@@ -332,8 +373,9 @@ def check_model(args, views, rows):
             raise CannotRun('%s: no port group has figures from both the model and sign-off' % corner)
     if summaries:
         raise Failed('%s model: %s' % (args.top, '; '.join(summaries)))
-    return '%s model at %s, worst port group %+.1f ps from sign-off (tolerance %.0f ps, %s)' % (
-        args.top, ' and '.join(args.corners), worst_difference, args.tolerance, ', '.join(args.wider))
+    return '%s model at %s, worst port group %+.1f ps from sign-off (tolerance %.0f ps%s)' % (
+        args.top, ' and '.join(args.corners), worst_difference, args.tolerance,
+        ''.join(', ' + item for item in args.wider))
 
 
 def main():

@@ -82,3 +82,33 @@ if {$task eq "model"} {
     puts [format "slack output %s %s %s" [get_name $port] [get_property $port slack_max] [get_property $port slack_min]]
   }
 }
+
+# The top's netlist timed flat with the tile's model of the corner, sign-off's parasitics and the plain
+# constraints of the mode: every port's worst slack over all its paths. Sign-off's own records keep one
+# path an endpoint, so a port whose worst path ends where another start is worse has no figure there.
+if {$task eq "flat"} {
+  read_kit_liberty $::env(VIEWS_CORNER)
+  read_liberty $::env(VIEWS_TILE_MODEL)
+  read_verilog $::env(VIEWS_NETLIST)
+  link_design $::env(VIEWS_CELL)
+  read_spef $::env(VIEWS_SPEF)
+  puts "views: reading $::env(VIEWS_SDC)"
+  read_sdc $::env(VIEWS_SDC)
+  puts "views: read"
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    puts [format "slack input %s %s %s" [get_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -from $port -path_delay $side] 0]
+      if {$path ne ""} {
+        puts [format "worst %s %s %s" [get_name $port] $side [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    puts [format "slack output %s %s %s" [get_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+  }
+}

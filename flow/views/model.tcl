@@ -5,7 +5,9 @@ source $flow_dir/views/level.tcl
 
 set mode $::env(VIEW_MODE)
 read_level_views $corner
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+# Sign-off's parasitics of the corner, so that the model reads the port nets as sign-off did: the
+# flow's own extraction read the west edge's AHB and JTAG port nets with up to 16% more capacitance.
+read_spef $::env(VIEW_SPEF)
 
 # The model reads the mode's plain constraints without the driving cells, which would count into every
 # arc, and without clock uncertainty, which the chip's own clocks carry.

@@ -12,6 +12,4 @@ if {$design eq "nbic_top"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
 
-# The kit has one set of extraction rules, so one file serves the slow, typical and fast corners.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $view_dir/$design.spef
+# The parasitics are sign-off's own, one file a corner, which make copies.
