@@ -56,6 +56,67 @@ foreach inst [$block getInsts] {
 }
 set tile_clocks [lsort -real -index 0 $tile_clocks]
 
+# Fabric branch beside its registers
+# The placer put the test clock multiplexer beside the ahb_clk pin on the west edge, 290 um from the
+# fabric's registers in the middle of the strip, so the branch behind it took 330 ps at SS once routed.
+# In capture its core_clk feed then had to come from next to the root, 320 um east of it, and one
+# buffer on that wire left the fabric 72 ps after the port registers' mean. The multiplexer, and those
+# registers behind it that lie away from the fabric (the fabric's reset synchronizer by the bus pins),
+# move to the fabric registers' median, so that the branch is short and its feed comes from a tree net
+# beside it. The wire from the ahb_clk pin is buffered by the tree. Scan lockup latches stay where the
+# chains put them: one moved to the fabric left its output 250 um from the next register of its chain,
+# and that path missed setup in capture by 35 ps.
+set fabric_mux [$block findInst u_fabric_clock_mux.u_clock_ao]
+set fabric_sinks {}
+set fabric_front [list [[$fabric_mux findITerm Y] getNet]]
+while {[llength $fabric_front]} {
+  set next {}
+  foreach net $fabric_front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend fabric_sinks $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set fabric_front $next
+}
+set xs {}
+set ys {}
+foreach inst $fabric_sinks {
+  if {[regexp {^(u_bridge_ahb|u_ahb_slave)\.} [plain_name $inst]]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set fabric_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set fabric_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+set moved {}
+foreach inst $fabric_sinks {
+  lassign [$inst getLocation] x y
+  if {![string match scan_lockup* [$inst getName]]
+      && (abs($x - $fabric_x) + abs($y - $fabric_y)) / double($dbu) > $fabric_gather_reach} {
+    $inst setLocation $fabric_x $fabric_y
+    lappend moved [plain_name $inst]
+  }
+}
+lassign [$fabric_mux getLocation] x y
+puts [format "test clock multiplexer moved from (%.1f, %.1f) to the fabric's median (%.1f, %.1f) um, with %s" \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($fabric_x) / $dbu}] \
+  [expr {double($fabric_y) / $dbu}] [expr {[llength $moved] ? [join $moved {, }] : "no other cell"}]]
+$fabric_mux setLocation $fabric_x $fabric_y
+detailed_placement
+
 # Tree from the clock pin at the centre of the south edge
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_slew -max_skew $clock_skew -useful_skew $clock_useful_skew
@@ -102,91 +163,6 @@ dict for {ram iterms} $sram_clocks {
     -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
   incr sram_index
 }
-
-# Test clock multiplexer
-# In shift and capture the fabric tree hangs behind the multiplexer, which the tree builder clocks as
-# a plain sink. Its registers then came 40 to 63 ps after the mean of the core's port registers, over
-# the port skew limit, and a lockup latch from a fabric register to a core one missed setup in
-# capture by 19 ps. The multiplexer's core_clk input is moved to the net of the tree whose arrival,
-# with the fabric tree's own delay behind the multiplexer, comes nearest the core's mean arrival.
-foreach inst [$block getInsts] {
-  if {[plain_name $inst] eq {u_fabric_clock_mux.u_clock_ao}} {
-    set mux $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL" && [string match *core_clk* [$net getName]]} {
-        set mux_pin $iterm
-      } elseif {[$iterm isInputSignal] && $net ne "NULL" && [string match *ahb_clk* [$net getName]]} {
-        set mux_fabric_pin $iterm
-      }
-    }
-  }
-}
-estimate_parasitics -placement
-set ::clock_tree_built 1
-set fabric_input [get_pins [plain_name $mux]/[[$mux_fabric_pin getMTerm] getName]]
-set fabric_delays {}
-foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
-  if {[regexp {^(u_bridge_ahb|u_ahb_slave)\.} [get_full_name $pin]]} {
-    lappend fabric_delays [expr {[slow_arrival $pin ahb_clk] - [slow_arrival $fabric_input ahb_clk]}]
-  }
-}
-set fabric_delay [expr {[tcl::mathop::+ {*}$fabric_delays] / [llength $fabric_delays]}]
-set wanted [expr {[mean_clock_arrival core_clk slow] - $fabric_delay}]
-set mux_box [$mux getBBox]
-set candidates {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
-      || ![string match *core_clk* [$net getName]]} {
-    continue
-  }
-  set box [[$driver getInst] getBBox]
-  set distance [expr {(abs([$box xMin] - [$mux_box xMin]) + abs([$box yMin] - [$mux_box yMin])) / double($dbu)}]
-  if {$distance > $mux_feed_reach} {
-    continue
-  }
-  set arrival [slow_arrival [get_pins [plain_name [$driver getInst]]/[[$driver getMTerm] getName]]]
-  lappend candidates [list [expr {abs($arrival - $wanted)}] $net]
-}
-set trials [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$mux_feed_trials - 1}]] {
-  lindex $candidate 1
-}]
-
-# The nets on the way from the root to the multiplexer's own leaf are tried too.
-set net [$mux_pin getNet]
-while {1} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    break
-  }
-  lappend trials $net
-  set net [[[$driver getInst] findITerm A] getNet]
-}
-
-# The feed goes through a buffer of its own beside the tried net's driver, which keeps the long wire to
-# the multiplexer off that net: hung on a net near the root without one, it slowed the tree by 60 ps.
-set mux_input [get_pins [plain_name $mux]/[[$mux_pin getMTerm] getName]]
-set feed_buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $mux_feed_buffer \
-  -load_pins $mux_input -buffer_name fabric_clock_feed -net_name fabric_clock_feed]]]
-set feed_pin [$feed_buffer findITerm A]
-set best ""
-foreach candidate [lsort -unique $trials] {
-  $feed_pin disconnect
-  $feed_pin connect $candidate
-  $feed_buffer setLocation {*}[[[$candidate getFirstOutput] getInst] getLocation]
-  estimate_parasitics -placement
-  set miss [expr {abs([slow_arrival $mux_input] - $wanted)}]
-  if {$best eq "" || $miss < [lindex $best 0]} {
-    set best [list $miss $candidate]
-  }
-}
-$feed_pin disconnect
-$feed_pin connect [lindex $best 1]
-$feed_buffer setLocation {*}[[[[lindex $best 1] getFirstOutput] getInst] getLocation]
-puts [format "test clock multiplexer fed from %s, %.1f ps from the wanted %.1f ps (fabric tree %.1f ps)" \
-  [[lindex $best 1] getName] [lindex $best 0] $wanted $fabric_delay]
-estimate_parasitics -placement
 
 # Tile clock tree
 # A symmetric tree along the south edge of the tile row, fed from the root buffer's net, gives every
@@ -237,6 +213,96 @@ estimate_parasitics -placement
 call_hook keep_on_layers $tile_clock_layers [get_nets {tile_clock_pair* tile_clock_half* tile_clock_repeater* tile_clock_root*}]
 set ::clock_tree_built 1
 balance_tile_clocks {estimate_parasitics -placement}
+
+# Test clock multiplexer
+# In shift and capture the fabric tree hangs behind the multiplexer, which the tree builder clocks as
+# a plain sink. Its registers then came 40 to 63 ps after the mean of the core's port registers, over
+# the port skew limit, and a lockup latch from a fabric register to a core one missed setup in
+# capture by 19 ps. The multiplexer's core_clk input is moved to the net of the tree whose arrival,
+# with the fabric tree's own delay behind the multiplexer, comes nearest the core's mean arrival. This
+# comes after the tiles' tree, whose balance may make the core's tree wait at its root: a feed taken
+# from the root net before that was left 130 ps early.
+foreach inst [$block getInsts] {
+  if {[plain_name $inst] eq {u_fabric_clock_mux.u_clock_ao}} {
+    set mux $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [string match *core_clk* [$net getName]]} {
+        set mux_pin $iterm
+      } elseif {[$iterm isInputSignal] && $net ne "NULL" && [string match *ahb_clk* [$net getName]]} {
+        set mux_fabric_pin $iterm
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set fabric_input [get_pins [plain_name $mux]/[[$mux_fabric_pin getMTerm] getName]]
+set fabric_delays {}
+foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+  if {[regexp {^(u_bridge_ahb|u_ahb_slave)\.} [get_full_name $pin]]} {
+    lappend fabric_delays [expr {[slow_arrival $pin ahb_clk] - [slow_arrival $fabric_input ahb_clk]}]
+  }
+}
+set fabric_delay [expr {[tcl::mathop::+ {*}$fabric_delays] / [llength $fabric_delays]}]
+set wanted [expr {[mean_clock_arrival core_clk slow] - $fabric_delay}]
+set mux_box [$mux getBBox]
+set candidates {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+      || ![string match *core_clk* [$net getName]]} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set distance [expr {(abs([$box xMin] - [$mux_box xMin]) + abs([$box yMin] - [$mux_box yMin])) / double($dbu)}]
+  if {$distance > $mux_feed_reach} {
+    continue
+  }
+  set arrival [slow_arrival [get_pins [plain_name [$driver getInst]]/[[$driver getMTerm] getName]]]
+  lappend candidates [list [expr {abs($arrival - $wanted)}] $net]
+}
+set trials [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$mux_feed_trials - 1}]] {
+  lindex $candidate 1
+}]
+
+# The nets on the way from the root to the multiplexer's own leaf are tried too, the core's delay
+# buffers at the root among them.
+set net [$mux_pin getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || (![string match clkbuf_* [[$driver getInst] getName]]
+                            && ![string match core_clock_delay* [[$driver getInst] getName]])} {
+    break
+  }
+  lappend trials $net
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+
+# The feed goes through a buffer of its own beside the tried net's driver, which keeps the long wire to
+# the multiplexer off that net: hung on a net near the root without one, it slowed the tree by 60 ps.
+set mux_input [get_pins [plain_name $mux]/[[$mux_pin getMTerm] getName]]
+set feed_buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $mux_feed_buffer \
+  -load_pins $mux_input -buffer_name fabric_clock_feed -net_name fabric_clock_feed]]]
+set feed_pin [$feed_buffer findITerm A]
+set best ""
+foreach candidate [lsort -unique $trials] {
+  $feed_pin disconnect
+  $feed_pin connect $candidate
+  $feed_buffer setLocation {*}[[[$candidate getFirstOutput] getInst] getLocation]
+  estimate_parasitics -placement
+  set miss [expr {abs([slow_arrival $mux_input] - $wanted)}]
+  if {$best eq "" || $miss < [lindex $best 0]} {
+    set best [list $miss $candidate]
+  }
+}
+$feed_pin disconnect
+$feed_pin connect [lindex $best 1]
+$feed_buffer setLocation {*}[[[[lindex $best 1] getFirstOutput] getInst] getLocation]
+puts [format "test clock multiplexer fed from %s, %.1f ps from the wanted %.1f ps (fabric tree %.1f ps)" \
+  [[lindex $best 1] getName] [lindex $best 0] $wanted $fabric_delay]
+estimate_parasitics -placement
+
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree just built, so the constraints are read again,

@@ -38,6 +38,11 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit
 extract_parasitics -ext_model_file $extraction_rules -for_timing
+# The core's delay buffers move the mean arrival that the port budgets count from, so they are read again.
+add_capture_mode
+set_extraction_rules_file $extraction_rules
+set_wire_rc -clock -layer $clock_wire_layer
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 puts "tile clock tree after the balance:"
 report_tile_clocks
 report_fabric_branch

@@ -105,6 +105,8 @@ set tile_clock_pin core_clk
 set tile_clock_buffer BUFx12f_ASAP7_75t_SL
 set tile_clock_offset 1.5
 set tile_clock_layers M6-M7
+# Sinks of the test clock multiplexer further than this from the fabric registers' median move to it
+set fabric_gather_reach 60.0
 # Clock nets within this reach of the test clock multiplexer, and how many of them are tried as its feed
 set mux_feed_reach 80.0
 set mux_feed_trials 8
@@ -112,6 +114,8 @@ set mux_feed_buffer BUFx12f_ASAP7_75t_SL
 # Delay of one buffer of the tile tree at SS, and the most buffers that a balance adds or takes out
 set tile_clock_step 13.0
 set tile_clock_rounds 8
+# The most buffers that the core's tree may wait at its root
+set core_clock_rounds 24
 # Mean clock latency of the tile's registers behind its clock pin at SS, from the flat run of the
 # seventh tile and sixth top sign-off runs (146 to 166 ps); the tile's view gives 137 to 162 ps.
 set tile_register_latency 157.0

@@ -45,6 +45,56 @@ proc remove_clock_buffer {cell} {
   odb::dbNet_destroy $output
 }
 
+# The net of the root buffer behind the core_clk pin, which feeds the core's tree and the tiles'
+proc core_root_net {} {
+  set block [ord::get_db_block]
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        return [$output getNet]
+      }
+    }
+  }
+  error "no root buffer behind the core_clk pin"
+}
+
+# Delay buffers at the root of the core's own tree, nearest the root first
+proc core_delays {} {
+  set delays {}
+  set net [core_root_net]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [string match core_clock_delay* $name]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $delays
+    }
+    lappend delays [get_cells [string map {\\ ""} [$next getName]]]
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+# One more buffer at the root of the core's own tree: it drives what the root net drove but the tiles'
+# tree and the fabric's feed.
+proc add_core_delay {} {
+  set block [ord::get_db_block]
+  set net [core_root_net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match tile_clock_* $name] && ![string match fabric_clock_feed* $name]} {
+      lappend loads [get_pins "[string map {\\ ""} $name]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set root [get_cells -of_objects [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]]
+  insert_buffer -buffer_cell $::tile_clock_buffer -load_pins $loads -buffer_name core_clock_delay \
+    -net_name core_clock_delay -location [instance_location $root]
+}
+
 # The tiles' registers should come with the strip's, so that the port budgets, which count from the
 # mean arrival of the registers, read the same for the top alone and for both levels flat. The tile
 # tree's pins aim at the strip's mean arrival at SS less the tiles' own register latency. Buffers at
@@ -55,16 +105,21 @@ proc balance_tile_clocks {estimate} {
   set target [expr {[mean_clock_arrival core_clk slow] - $::tile_register_latency}]
   set pins [tile_clock_pins]
   set latest [tcl::mathfunc::max {*}[lmap pin $pins {slow_arrival $pin}]]
-  for {set round 0} {$round < $::tile_clock_rounds} {incr round} {
+  # The core's tree has no sink far off and comes out shorter than the tiles' tree, which has to span
+  # the strip, plus their own latency: then the core's tree waits at its root.
+  for {set round 0} {$round < $::core_clock_rounds} {incr round} {
     set delays [get_cells -quiet tile_clock_delay*]
     if {$latest > $target + $half_step && [llength $delays]} {
       remove_clock_buffer [lindex $delays 0]
+    } elseif {$latest > $target + $half_step} {
+      add_core_delay
     } elseif {$latest < $target - $half_step} {
       add_clock_delay [get_cells tile_clock_root*] tile_clock_delay
     } else {
       break
     }
     eval $estimate
+    set target [expr {[mean_clock_arrival core_clk slow] - $::tile_register_latency}]
     set latest [tcl::mathfunc::max {*}[lmap pin $pins {slow_arrival $pin}]]
   }
 
@@ -84,8 +139,8 @@ proc balance_tile_clocks {estimate} {
     eval $estimate
   }
 
-  puts [format "tile clock tree aims at %.1f ps at SS, %d root and %d tile delay buffers" $target \
-    [llength [get_cells -quiet tile_clock_delay*]] [llength [get_cells -quiet tile_clock_trim*]]]
+  puts [format "tile clock tree aims at %.1f ps at SS, %d core, %d root and %d tile delay buffers" $target \
+    [llength [core_delays]] [llength [get_cells -quiet tile_clock_delay*]] [llength [get_cells -quiet tile_clock_trim*]]]
   foreach pin $pins {
     puts [format "  %s %.1f" [get_full_name $pin] [slow_arrival $pin]]
   }
@@ -119,9 +174,26 @@ proc plan_tile_clocks {} {
       set root_change $most
     }
   }
+  # Tiles later than the aim with no root buffer left to take out make the core's tree wait longer,
+  # and tiles earlier than it with core delays in place make the core's tree wait less. Each core
+  # buffer moves the aim of every tile by one step.
   set root_delays [get_cells -quiet tile_clock_delay*]
+  set core_change 0
+  if {$root_change < -[llength $root_delays]} {
+    set core_change [expr {-$root_change - [llength $root_delays]}]
+  } elseif {$root_change > 0} {
+    set core_change [expr {-min($root_change, [llength [core_delays]])}]
+  }
+  set root_change [expr {$root_change + $core_change}]
+  set needs [lmap need $needs {expr {$need + $core_change}}]
   set root_change [expr {max($root_change, -[llength $root_delays])}]
-  puts [format "tile clock tree on the routes aims at %.1f ps at SS: root %+d buffers" $target $root_change]
+  puts [format "tile clock tree on the routes aims at %.1f ps at SS: core %+d, root %+d buffers" $target $core_change $root_change]
+  for {set count 0} {$count < -$core_change} {incr count} {
+    remove_clock_buffer [lindex [core_delays] 0]
+  }
+  for {set count 0} {$count < $core_change} {incr count} {
+    add_core_delay
+  }
 
   for {set count 0} {$count < -$root_change} {incr count} {
     remove_clock_buffer [lindex $root_delays $count]
@@ -183,30 +255,47 @@ proc plan_fabric_feed {} {
       lappend trials $net
     }
   }
+  # The tree builder hangs the multiplexer straight below the root, so the core's delay buffers at the
+  # root are tried too: on the eleventh layout the fabric's aim lay among them, 45 ps ahead of the leaf.
   set net $current
   while {1} {
     set output [$net getFirstOutput]
-    if {$output eq "NULL" || ![string match clk* [[$output getInst] getName]]} {
+    if {$output eq "NULL" || (![string match clk* [[$output getInst] getName]]
+                              && ![string match core_clock_delay* [[$output getInst] getName]])} {
       break
     }
     lappend trials $net
     set net [[[$output getInst] findITerm A] getNet]
   }
 
+  # The tree's levels lie 30 to 40 ps apart, so the feed takes a net no later than the aim and delay
+  # buffers ahead of the feed buffer make up the rest, one step each.
   set best ""
   foreach net [lsort -unique $trials] {
     set output [$net getFirstOutput]
-    set miss [expr {abs([slow_arrival [get_pins [string map {\\ ""} [[$output getInst] getName]]/Y]] - $wanted)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net]
+    set arrival [slow_arrival [get_pins [string map {\\ ""} [[$output getInst] getName]]/Y]]
+    set trims [expr {max(0, round(($wanted - $arrival) / $::tile_clock_step))}]
+    if {$trims > $::tile_clock_rounds} {
+      continue
+    }
+    set miss [expr {abs($arrival + $trims * $::tile_clock_step - $wanted)}]
+    if {$best eq "" || $miss < [lindex $best 0] - 0.5
+        || ($miss < [lindex $best 0] + 0.5 && $trims < [lindex $best 2])} {
+      set best [list $miss $net $trims]
     }
   }
-  puts [format "fabric branch %.1f ps late in capture at SS; feed moved from %s to %s, %.1f ps from the wanted %.1f ps" \
-    $late [$current getName] [[lindex $best 1] getName] [lindex $best 0] $wanted]
+  if {$best eq ""} {
+    error "no clock net for the fabric's feed within $::tile_clock_rounds buffers of $wanted ps"
+  }
+  puts [format "fabric branch %.1f ps late in capture at SS; feed moved from %s to %s with %d delay buffers, %.1f ps from the wanted %.1f ps" \
+    $late [$current getName] [[lindex $best 1] getName] [lindex $best 2] [lindex $best 0] $wanted]
   if {[lindex $best 1] ne $current} {
     $feed_pin disconnect
     $feed_pin connect [lindex $best 1]
     $feed setLocation {*}[[[[lindex $best 1] getFirstOutput] getInst] getLocation]
+  }
+  for {set count 0} {$count < [lindex $best 2]} {incr count} {
+    add_clock_delay [get_cells [string map {\\ ""} [$feed getName]]] fabric_clock_trim
   }
 }
 
