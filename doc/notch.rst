@@ -405,15 +405,18 @@ synthesis alone, before placement.
 Verification
 ------------
 
-``tests/notch/run_notch.py`` builds a stimulus of about 14,000 cycles (a
+``tests/notch/run_notch.py`` builds a stimulus of about 16,700 cycles (a
 tone with noise, valid gaps at the front-end's rate, flushes, input stops,
 seeds, superseded retunes, releases, tracking at the largest step and at
-random gains, and a reset in mid-traffic). It runs the model, writes the
+random gains, tracking switched off for one to three cycles in every step of
+a lookup, and a reset in mid-traffic). It runs the model, writes the
 inputs and expected outputs to a vector file, and runs
 ``tests/notch/tb_notch.sv`` in Verilator and in the four-state simulator.
 The testbench compares every output bit in every cycle and repeats the
-tracking-latency assertion from outside the design. It also checks two
-internal rules that no output shows. No Booth digit of a stage register sets
+tracking-latency assertion from outside the design. It also compares the next
+set with the model's in every cycle, because an aborted lookup that writes
+into it is rewritten before any stage loads it, and it checks two internal
+rules that no output shows. No Booth digit of a stage register sets
 both its "one" and its "two" bit, because the multipliers take "one" first and
 would hide it. The sequencer's launch frequency changes only in the edge of a
 start and then equals the request, because the lookup reads it only after the

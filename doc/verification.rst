@@ -176,6 +176,19 @@ address in elements 3 and 4, an allocator state bit, a sequencer start). *First 
 of the top*, section Survivors, explains why each cannot show at the ports or
 needs a faulty SRAM.
 
+Survivors of the tile
+~~~~~~~~~~~~~~~~~~~~~
+
+The latest tile run left mutant 11 of the full draw and mutants 95 and 99 of
+the control draw. Mutant 11 sets bit 6 of ``square_low`` in the radius
+squaring and can't change any result, because the other terms of the rounding
+sum are zero in bits 0 to 7, so no carry leaves those bits. Mutants 95 and 99
+let an aborted lookup go on. The notch bench now switches tracking off for one
+to three cycles with a value in every step of a lookup. Mutant 95 then loads a
+mixed set and fails on the outputs. Mutant 99 writes one entry of the next set,
+which every later lookup rewrites before a stage loads it, so it fails only on
+the bench's comparison of the next set with the model.
+
 Checks on the netlists
 ----------------------
 

@@ -75,6 +75,7 @@ class NotchSection:
         self._updates = {}
         self.take = False
         self.track_load = False
+        self.abort = False
         self.zero = [ComplexMultiplyAdd(12, True) for _ in range(2)]
         self.first = [ComplexMultiplyAdd(14, False) for _ in range(2)]
         self.second = [ComplexMultiplyAdd(14, False) for _ in range(2)]
@@ -210,6 +211,7 @@ class NotchSection:
         self._commit()
         self.take = take
         self.track_load = track_load
+        self.abort = abort
         return out
 
     def _commit(self):
@@ -229,6 +231,7 @@ class NotchSection:
         self.square_low = 0
         self.take = False
         self.track_load = False
+        self.abort = False
 
     def _lookup(self, launch, abort, freq, enable):
         issue_valid = launch or (self.issuing and not abort)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Unit benches against the survivors of the top's mutant check, each on a mutated copy of the RTL."""
+"""Unit benches against the survivors of the tile's and the top's mutant checks, each on a mutated copy of the RTL."""
 
 import argparse
 import concurrent.futures
@@ -25,6 +25,7 @@ BENCHES = {
 # Where the check mutated one instance, the copy changes the module, so every instance carries it.
 MUTANTS = [
     {
+        "level": "top",
         "number": 4,
         "draw": "all",
         "change": "u_monitor.u_capture.we_q[0] stuck at 1",
@@ -35,6 +36,7 @@ MUTANTS = [
         "expect": r"capture pair \d+ out of sequence|capture write without a valid sample",
     },
     {
+        "level": "top",
         "number": 6,
         "draw": "all",
         "change": "tile 0's copy of wdata bit 18 stuck at 1 on its hold input",
@@ -46,6 +48,7 @@ MUTANTS = [
         "expect": r"request fields of tile bus 0 changed without a grant",
     },
     {
+        "level": "top",
         "number": 10,
         "draw": "all",
         "change": "bit 5 of next_a_im[3] stuck at 0 in the 'two' digit's !bits[2*i]",
@@ -64,6 +67,7 @@ MUTANTS = [
         "expect": r"pole_im copy \d digit \d holds both one and two",
     },
     {
+        "level": "top",
         "number": 90,
         "draw": "control",
         "change": "drain[1] inverted on the hold input of 'drain == 3'd5 ? drain : drain + 3'd1'",
@@ -74,6 +78,7 @@ MUTANTS = [
         "expect": r"mbist_idle is \d, expected \d after \d+ cycles of mbist_req",
     },
     {
+        "level": "top",
         "number": 95,
         "draw": "control",
         "change": "'element[2] || element[3]' stuck at 0 for bit 1 of the element's first address",
@@ -84,6 +89,7 @@ MUTANTS = [
         "expect": r"capture bank 0 decoder fault status",
     },
     {
+        "level": "top",
         "number": 100,
         "draw": "control",
         "change": "state[READ_REGS] stuck at 1 as the case item's condition, for notch_count",
@@ -97,6 +103,7 @@ MUTANTS = [
         "expect": r"notch_count changed outside a round's register reads",
     },
     {
+        "level": "top",
         "number": 101,
         "draw": "control",
         "change": "start inverted as the condition that loads launch_freq",
@@ -107,6 +114,28 @@ MUTANTS = [
         "extra_new": "    end else begin\n      launch_freq <= request_freq;\n      case (state)\n",
         "bench": "notch",
         "expect": r"launch_freq (changed without a start|is [0-9a-f]+ after a start)",
+    },
+    {
+        "level": "tile",
+        "number": 95,
+        "draw": "control",
+        "change": "'!abort' stuck at 1, in the logic of table_valid",
+        "file": "rtl/tile/nbic_notch_lookup.sv",
+        "old": "      table_valid <= address_valid && !abort;\n",
+        "new": "      table_valid <= address_valid && 1'b1;\n",
+        "bench": "notch",
+        "expect": r"cycles \d+, mismatches [1-9]\d*, tracking loads checked \d+",
+    },
+    {
+        "level": "tile",
+        "number": 99,
+        "draw": "control",
+        "change": "'!abort' stuck at 1 in 'scaled_valid && !abort', in the logic of a_write",
+        "file": "rtl/tile/nbic_notch_lookup.sv",
+        "old": "  assign a_write = scaled_valid && !abort;\n",
+        "new": "  assign a_write = scaled_valid && 1'b1;\n",
+        "bench": "notch",
+        "expect": r"cycle \d+: next set [0-9a-f]+, expected [0-9a-f]+",
     },
 ]
 
@@ -142,7 +171,7 @@ def reference_run(work, bench):
 
 
 def mutant_run(work, mutant):
-    folder = work / f"mutant_{mutant['number']}"
+    folder = work / f"mutant_{mutant['level']}_{mutant['number']}"
     make_copy(folder)
     source = folder / mutant["file"]
     replace_once(source, mutant["old"], mutant["new"])
@@ -157,10 +186,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "tests" / "mutants")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--only", type=int, action="append", help="mutant number, repeatable")
+    parser.add_argument("--only", action="append", help="mutant as LEVEL:NUMBER or NUMBER, repeatable")
     args = parser.parse_args()
 
-    mutants = [m for m in MUTANTS if not args.only or m["number"] in args.only]
+    mutants = [m for m in MUTANTS
+               if not args.only or str(m["number"]) in args.only or f"{m['level']}:{m['number']}" in args.only]
     benches = sorted({m["bench"] for m in mutants})
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -178,7 +208,7 @@ def main():
     for mutant, failed, message, log in outcomes:
         caught = failed and message is not None
         verdict = "caught" if caught else "SURVIVED" if not failed else "FAILED ELSEWHERE"
-        print(f"mutant {mutant['number']:3d} ({mutant['draw']}, {mutant['bench']}): {verdict}")
+        print(f"{mutant['level']} mutant {mutant['number']:3d} ({mutant['draw']}, {mutant['bench']}): {verdict}")
         print(f"  {mutant['file']}: {mutant['change']}")
         if message:
             print(f"  bench: {message}")

@@ -57,6 +57,7 @@ class Stimulus:
         self.clamped = 0
         self.switches = 0
         self.track_loads = 0
+        self.aborted_steps = [0] * 5
 
     def sample(self):
         self.phase += 2 * math.pi * self.tone / 65536
@@ -76,7 +77,12 @@ class Stimulus:
             din_valid, din = 0, self.random.getrandbits(48)
         inputs = dict(self.controls, rst_n=rst_n, sample_en=int(sample_en), din=din, din_valid=din_valid)
         inputs.update(controls)
+        next_set = [self.model.next_c] + list(self.model.next_a)
+        in_flight = [self.model.address_valid, self.model.table_valid, self.model.unit_valid,
+                     self.model.product_valid, self.model.scale_valid]
         outputs = self.model.step(inputs)
+        if self.model.abort:
+            self.aborted_steps = [count + valid for count, valid in zip(self.aborted_steps, in_flight)]
         if self.model.error >> inputs["mu"] > STEP_MAX or self.model.error >> inputs["mu"] < -STEP_MAX:
             self.clamped += int(self.model.stage_valid[4])
         self.switches += outputs["switch_out"]
@@ -87,6 +93,8 @@ class Stimulus:
         expected = (outputs["dout"] | outputs["dout_valid"] << 48 | outputs["busy"] << 49
                     | outputs["switch_out"] << 50 | outputs["freq_now"] << 51)
         word |= expected << 128 | int(self.checked) << 254
+        for k, (re, im) in enumerate(next_set):
+            word |= ((re & 0xFFFF) | (im & 0xFFFF) << 16) << (256 + 32 * k)
         self.lines.append(word)
         if not rst_n:
             self.checked = True
@@ -101,7 +109,7 @@ class Stimulus:
 
     def write(self, path):
         self.lines[-1] |= 1 << 255
-        path.write_text("".join(f"{word:064x}\n" for word in self.lines))
+        path.write_text("".join(f"{word:0128x}\n" for word in self.lines))
 
 
 def build_stimulus(seed):
@@ -135,6 +143,12 @@ def build_stimulus(seed):
     stimulus.controls.update(mu=3)
     stimulus.tone += 120
     stimulus.run(2500)
+
+    # Tracking off for one to three cycles, which drops the open round and
+    # aborts its lookup at any step, and a new round opens right after
+    for _ in range(160):
+        stimulus.run(pick.randint(4, 30))
+        stimulus.run(pick.randint(1, 3), track_enable=0)
 
     # Loads at random cycles, tracking switched on and off
     for _ in range(12):
@@ -204,7 +218,8 @@ def main():
     print(f"{len(stimulus.lines)} cycles, {stimulus.switches} switches, {stimulus.track_loads} tracking loads, "
           f"{stimulus.clamped} clamped steps, final frequency word {stimulus.model.integrator >> 8:#06x} "
           f"against tone {stimulus.tone:#06x}")
-    if stimulus.clamped == 0 or stimulus.switches == 0 or stimulus.track_loads == 0:
+    print(f"lookups aborted with a value in each step: {' '.join(map(str, stimulus.aborted_steps))}")
+    if stimulus.clamped == 0 or stimulus.switches == 0 or stimulus.track_loads == 0 or 0 in stimulus.aborted_steps:
         print("stimulus misses a case")
         return 1
 
@@ -212,10 +227,11 @@ def main():
     failed = 0
     for kind in kinds:
         passed, text = simulate(kind, work, vectors)
-        summary = [line for line in text.splitlines() if "NOTCH UNIT" in line or "mismatches" in line
-                   or "rror" in line][:12]
+        lines = text.splitlines()
+        totals = [line for line in lines if "NOTCH UNIT" in line or "mismatches" in line]
+        details = [line for line in lines if line not in totals and (line.startswith("cycle ") or "rror" in line)]
         print(f"{kind}: {'pass' if passed else 'FAIL'}")
-        for line in summary:
+        for line in details[:8] + totals:
             print(f"  {line}")
         failed += not passed
     print(f"{len(kinds) - failed} passed, {failed} failed")

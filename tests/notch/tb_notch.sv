@@ -131,8 +131,20 @@ module tb;
     end
   end
 
-  // Vectors: inputs [89:0], expected outputs [194:128], compare [254], last [255]
-  logic [255:0] vectors [MAX_CYCLES];
+  // Next coefficient set
+  // An aborted lookup must leave the next set alone. A stray write is rewritten
+  // before any stage loads it, so the outputs never show it.
+  logic [159:0] next_set;
+  int set_errors = 0;
+
+  assign next_set = {dut.u_coeff.next_a_im[3], dut.u_coeff.next_a_re[3], dut.u_coeff.next_a_im[2],
+                     dut.u_coeff.next_a_re[2], dut.u_coeff.next_a_im[1], dut.u_coeff.next_a_re[1],
+                     dut.u_coeff.next_a_im[0], dut.u_coeff.next_a_re[0], dut.u_coeff.next_c_im,
+                     dut.u_coeff.next_c_re};
+
+  // Vectors: inputs [89:0], expected outputs [194:128], compare [254], last [255],
+  // expected next set [415:256] as {a^8, a^4, a^2, a, c}
+  logic [511:0] vectors [MAX_CYCLES];
   string path;
   int errors = 0;
   int cycle;
@@ -163,13 +175,20 @@ module tb;
                    switch_out, freq_now, vectors[cycle][194:128]);
         end
       end
+      if (vectors[cycle][254] && next_set !== vectors[cycle][415:256]) begin
+        set_errors++;
+        if (set_errors <= 10) begin
+          $display("cycle %0d: next set %h, expected %h", cycle, next_set, vectors[cycle][415:256]);
+        end
+      end
       if (vectors[cycle][255]) begin
         break;
       end
     end
     $display("cycles %0d, mismatches %0d, tracking loads checked %0d", cycles_run, errors, track_updates);
-    $display("digit faults %0d, launch frequency faults %0d", digit_faults, launch_faults);
-    if (errors == 0 && track_updates > 0 && digit_faults == 0 && launch_faults == 0) begin
+    $display("digit faults %0d, launch frequency faults %0d, next set mismatches %0d", digit_faults, launch_faults,
+             set_errors);
+    if (errors == 0 && track_updates > 0 && digit_faults == 0 && launch_faults == 0 && set_errors == 0) begin
       $display("NOTCH UNIT PASS");
     end else begin
       $error("NOTCH UNIT FAIL");
