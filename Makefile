@@ -252,7 +252,7 @@ $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call ou
 	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_tile,$(corner),$(handoff_modes.nbic_tile),nbic_tile_$(corner_name.$(corner)).lib,test controls free; no derates or uncertainty))
 	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_top,$(corner),$(model_modes),nbic_top_$(corner_name.$(corner)).lib,setup and hold arcs with the 5% derates inside and 10% on the SRAMs; delay arcs take the derates of the chip))
 	$(foreach level,$(LEVELS),$(call manifest_row,verilog,$(level),,,$(level).v,))
-	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),$(call manifest_row,spef,$(level),$(corner),,$(level)_$(corner).spef,sign-off's extraction)))
+	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),$(call manifest_row,spef,$(level),$(corner),,$(level)_$(corner).spef,extracted by sign-off)))
 	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),$(call manifest_row,sdc,$(level),,$(mode),$(level)_$(mode).sdc,)))
 	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),$(model_modes),nbic_top_model_$(corner_name.$(corner)).sdc,budgets at the ports of the model of this corner))
 	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),func,nbic_top_func_$(corner_name.$(corner)).sdc,budgets counted from the register nearest this corner's mean arrival))
