@@ -13,17 +13,17 @@ nbic_tile,synth_cells,47788
 nbic_tile,timed_endpoints,34917
 nbic_tile,wire_length_um,186635
 nbic_top,bench_samples_per_cycle,16
-nbic_top,cell_area_um2,9273.05
+nbic_top,cell_area_um2,9170.6
 nbic_top,core_area_um2,161808
 nbic_top,die_area_um2,164229
 nbic_top,excepted_endpoints,2442
 nbic_top,exceptions,26
-nbic_top,hold_slack_ns,0.009745
+nbic_top,hold_slack_ns,0.009934
 nbic_top,max_delays_ns,0.741
 nbic_top,multicycles,7
 nbic_top,period_ns,0.741
-nbic_top,power_mw,308.178
+nbic_top,power_mw,307.951
 nbic_top,setup_slack_ns,0
 nbic_top,synth_cells,44272
 nbic_top,timed_endpoints,139091
-nbic_top,wire_length_um,652202
+nbic_top,wire_length_um,649732
