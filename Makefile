@@ -255,7 +255,7 @@ $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call ou
 	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),$(call manifest_row,spef,$(level),$(corner),,$(level)_$(corner).spef,extracted by sign-off)))
 	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),$(call manifest_row,sdc,$(level),,$(mode),$(level)_$(mode).sdc,)))
 	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),$(model_modes),nbic_top_model_$(corner_name.$(corner)).sdc,budgets at the ports of the model of this corner))
-	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),func,nbic_top_func_$(corner_name.$(corner)).sdc,budgets counted from the register nearest this corner's mean arrival))
+	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),func,nbic_top_func_$(corner_name.$(corner)).sdc,budgets counted from the register nearest the mean arrival at this corner))
 	mv $@.new $@
 
 views: $(handoff)/manifest.csv
