@@ -134,12 +134,16 @@ The tree builder takes the strip's registers, lockup latches and the test clock 
 
 Left to the tree builder with the tiles as sinks, the tile pins lay 242 to 314 ps apart at SS after routing, and the registers of both levels spread over 130 ps. The symmetric tree arrives within 2 ps at the clock tree stage, but its routes still moved the pins 36 to 68 ps apart. No estimate before the routes foretold that, so the timing ECO balances the tile tree again on the extracted routes (below).
 
-In shift and capture the fabric tree hangs behind the test clock multiplexer on ``core_clk``. The tree builder clocks the multiplexer's input like a register, so the whole fabric branch came 40 to 63 ps after the mean of the core's port registers, over the port skew limit, and a lockup latch from a fabric flop to a core flop, which opens on the fabric's falling edge, had too little of its half cycle left for a long hop. Once the tree is built, the multiplexer's ``core_clk`` input is fed through a buffer of its own from the tree net whose arrival, with the fabric tree's delay behind the multiplexer (about 281 ps at SS), comes nearest the core's mean arrival. The nets near the multiplexer and those on its way to the root are tried, and the buffer sits beside the chosen net's driver, so that the long wire to the multiplexer does not load that net.
+In shift and capture the fabric tree hangs behind the test clock multiplexer on ``core_clk``. The placer puts the multiplexer beside the ``ahb_clk`` pin on the west edge, about 290 um from the fabric's registers in the middle of the strip, so that the fabric's branch took 330 ps at SS once routed, and its ``core_clk`` feed had to come from the root, 320 um east of it. Before the tree is built, the multiplexer and the registers behind it that lie away from the fabric (the fabric's reset synchronizer by the bus pins) therefore move to the fabric registers' median. Scan lockup latches stay where the chains put them.
+
+The tree builder clocks the multiplexer's input like a register and balanced the core's registers against the long branch behind it: with the multiplexer on the west edge the core's tree was 441 to 465 ps at the clock tree stage, and with it beside the fabric 230 to 250 ps, shorter than the tiles' tree (about 230 ps to the pins) plus their own 157 ps. The balance of the tiles' tree therefore makes the core's tree wait: delay buffers at the root of the core's tree, on the root buffer's net beside the tiles' tree, move every core register later by one step each (ten at the clock tree stage).
+
+After that balance, the multiplexer's ``core_clk`` input is fed through a buffer of its own from the tree net whose arrival, with the fabric's branch behind the multiplexer (about 160 ps at SS), comes nearest the core's mean arrival. The nets near the multiplexer and those on its way to the root, the core's delay buffers among them, are tried, and the buffer sits beside the chosen net's driver, so that the long wire to the multiplexer does not load that net.
 
 Timing ECO
 ----------
 
-The top gets one more stage between routing and fill. First it balances the tile tree on the extracted routes. From each tile pin's arrival at SS and the aim (the strip's mean less the tiles' latency), it plans every change at once, since each edit needs a new detailed route: the root takes as many delay buffers as it can without any tile then needing fewer than none of its own, and each tile takes the rest as buffers ahead of its leaf, or loses those it has. A buffer is about 13 ps at SS. The changes are placed, routed and extracted again.
+The top gets one more stage between routing and fill. First it balances the tile tree on the extracted routes. From each tile pin's arrival at SS and the aim (the strip's mean less the tiles' latency), it plans every change at once, since each edit needs a new detailed route: the root takes as many delay buffers as it can without any tile then needing fewer than none of its own, and each tile takes the rest as buffers ahead of its leaf, or loses those it has. A buffer is about 13 ps at SS. Where the tiles come late with no delay buffer left at their root, the core's tree waits one more buffer at its root, and where they come early with core delay buffers in place, it waits one less. The fabric's feed is planned on the same routes: it takes the tree net, the core's delay buffers included, that is no later than the fabric's aim, and delay buffers of one step ahead of the feed buffer make up the rest. The changes are placed, routed and extracted again, and the constraints are read again, since the port budgets count from the mean arrival that the core's delay buffers move.
 
 The stage then reads setup and hold by the libraries' tables, as sign-off does, takes out hold delay cells on ends within 10 ps of setup where the hold slack at the worst corner covers them with 10 ps to spare, routes the changes, and then repairs setup and hold on the routes with 10 ps of margin each. The margins cover the few picoseconds by which sign-off read some port and scan paths worse than the router.
 

@@ -134,8 +134,8 @@ bit as before (the DEF compared equal), and its seventh whole run (commit
 figures, so ``runs/signoff.csv`` is unchanged. The excerpt is in
 ``signoff/nbic_tile-seventh.txt``.
 
-Eighth to tenth whole runs, from clean checkouts
--------------------------------------------------
+Eighth to eleventh whole runs, from clean checkouts
+---------------------------------------------------
 
 The top's clock work and the twiddle tables change nothing in the tile's RTL or
 scripts, but the stage reports now read hold from the libraries' tables, so
@@ -149,6 +149,13 @@ runs and 30 of 30 in the tenth. The tile's router now reads hold at FF on the
 routed tile at +4.8 ps, where it read -3.3 ps before with its estimate of
 sign-off (below, and ``tools/README.rst``). The excerpt of the
 tenth run is in ``signoff/nbic_tile-tenth.txt``.
+
+The eleventh run, at commit ``5ce336f`` from a clean checkout, rebuilt the
+tile's final DEF bit for bit as in the seventh to tenth runs and ended
+``SIGNOFF PASS`` with the same figures. Its mutant draw over all modules caught
+29 of 30 (survivor 11, bit 6 of the radius stage's square stuck at 1) and its
+control draw 18 of 20, the same two as before. Its excerpt is in
+``signoff/nbic_tile-eleventh.txt``.
 
 The router's hold reading
 ~~~~~~~~~~~~~~~~~~~~~~~~~

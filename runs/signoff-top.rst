@@ -361,3 +361,42 @@ Verdict                     SIGNOFF PASS     SIGNOFF FAIL
 The excerpt is in ``signoff/nbic_top-tenth.txt`` and the figures are in
 ``runs/signoff.csv``. The project's checks on the tenth run's layouts are in
 ``checks.rst``, and flat timing now passes (``flat-timing.rst``).
+
+Eleventh run: the fabric's clock beside the fabric
+--------------------------------------------------
+
+The cause of the tenth run's miss lay in where the placer had put the test
+clock multiplexer: beside the ``ahb_clk`` pin on the west edge, at
+(61.1, 46.4) um, while the 135 fabric registers behind it lie between x = 348
+and 364 um. The fabric's branch therefore crossed 290 um of the strip, and its
+core_clk feed had to come from the root. The clock tree stage now moves the
+multiplexer, and the fabric's reset synchronizer, to the fabric registers'
+median (357.1, 52.4) um before the tree is built. Four layouts were built in
+one folder on the way, each judged at the ECO stage on the extracted routes:
+
+======================================  ====================================  ======================================
+Change                                  What the ECO stage read               What it showed
+======================================  ====================================  ======================================
+multiplexer, synchronizer and a scan    core tree 230 to 250 ps at the tree   the tree builder had balanced the
+lockup latch moved                      stage (441 to 465 before); tiles'     core's registers against the far
+                                        tree 238 ps at its pins               multiplexer's 281 ps branch; without
+                                                                              it the core's tree is shorter than
+                                                                              the tiles' tree plus their 157 ps
+the core's tree waits behind delay      capture setup -35.3 ps: the lockup    a lockup latch belongs where the
+buffers at its root, placed by the      latch's output now 250 um from        chain put it
+tile balance (11 buffers)               tile 7's bus stage
+lockup latches stay                     fabric 130 ps early: the feed was     the feed is chosen after the balance
+                                        chosen on the root net before the
+                                        core's delay buffers went in
+feed chosen after the balance           fabric 43.8 ps late on the routes;    the ECO's search stopped at the
+                                        the ECO found no earlier net          delay buffers; it now tries them and
+                                                                              adds delay buffers of one step
+feed on the routes among the delay      fabric registers 383.6 to 390.0 ps
+buffers, with five trims                against a core mean of 385.5 ps at
+                                        SS; setup +22.8 ps, hold +10.0 ps
+                                        at the finish stage
+======================================  ====================================  ======================================
+
+A whole sign-off run of that last layout passed port skew in capture at every
+corner; its only failed item was the pending row that no longer matched, and
+the run was stopped there, since the clean run below judges the same layout.
