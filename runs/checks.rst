@@ -127,3 +127,28 @@ Flat timing passes for the first time (``flat-timing.rst``). The top's own
 chains are now 3,244 or 3,245 flops, since the twiddle tables lost six
 registers. ``check-views`` is not part of ``make checks`` and did not run on
 these layouts.
+
+Checks on the eleventh runs' layouts
+------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran ``make -k checks`` after the
+tile's and the top's eleventh sign-off runs, from a clean checkout of commit
+``5ce336f`` with ``build/`` empty. Every check passed::
+
+  CHECK slvt PASS nbic_tile 23.4% of 53291, nbic_top 23.4% of 56722 (limit 28%)
+  CHECK holdbuf PASS nbic_tile 0.80% (sram 0.00 boundary 0.10 scan 0.10 other 0.60), nbic_top 2.42% (sram 0.01 boundary 1.65 scan 0.28 other 0.48) of cell area (limit 7%)
+  CHECK util PASS 69.2% (target 68% +- 2)
+  CHECK channels PASS widest 11.880 um, narrowest 11.880 um (limit 12 um, tile 106.920 x 106.920 um)
+  CHECK flat PASS SS setup 18.8/0.0 hold 24.7/0.0 insertion 411.1 skew 86.1; FF setup 176.5/0.0 hold 9.7/0.0 insertion 279.6 skew 68.6 (ps, WNS/TNS; limits insertion 650, skew 120)
+  CHECK scan PASS 36 chains shifted 6506 cycles, every bit out as shifted in (longest 3245); 0 structural problems
+  CHECK bist PASS finish 7 SRAMs done and passed 3.7 us after the start
+  CHECK xprop PASS rtl 1766 samples, none unknown; netlist 1766 samples, none unknown
+  CHECK capture PASS finish 4 capture edges with the bus held at least 4 core cycles, outputs strobed 2.964 ns after capture (hreadyout 1 hresp 0)
+  CHECK capture_early_change PASS finish failed as it must: 1 capture protocol violations in 4 capture edges and 1 strobes
+  CHECK capture_early_strobe PASS finish failed as it must: 1 capture protocol violations in 4 capture edges and 1 strobes
+
+The top's new clock (the test clock multiplexer beside the fabric, the core's
+tree waiting at its root, ``signoff-top.rst``, eleventh run) took the flat
+insertion at SS from 449.7 to 411.1 ps and the skew from 90.2 to 86.1 ps, and
+the flat setup at SS from +6.3 to +18.8 ps. ``make views`` then ran on the same
+build at commit ``cf3b1fe`` and read every view back (``views.rst``).

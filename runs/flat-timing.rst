@@ -76,19 +76,24 @@ Before and after
 
 ``make check-flat`` on the sign-off parasitics of both levels:
 
-==========================  =================  =================
-Figure                      Sixth run          Final run
-==========================  =================  =================
-Insertion, SS               479.8 ps           449.7 ps
-Skew, SS                    129.8 ps           90.2 ps
-Setup, SS (worst path)      -9.4 ps            +6.3 ps
-Hold, SS                    +16.8 ps           +24.0 ps
-Insertion, FF               345.9 ps           315.6 ps
-Skew, FF                    110.4 ps           63.7 ps
-Setup, FF                   +174.0 ps          +167.2 ps
-Hold, FF (worst path)       +9.7 ps            +9.7 ps
-Verdict                     FAIL               PASS
-==========================  =================  =================
+==========================  =================  =================  =================
+Figure                      Sixth run          Tenth run          Eleventh run
+==========================  =================  =================  =================
+Insertion, SS               479.8 ps           449.7 ps           411.1 ps
+Skew, SS                    129.8 ps           90.2 ps            86.1 ps
+Setup, SS (worst path)      -9.4 ps            +6.3 ps            +18.8 ps
+Hold, SS                    +16.8 ps           +24.0 ps           +24.7 ps
+Insertion, FF               345.9 ps           315.6 ps           279.6 ps
+Skew, FF                    110.4 ps           63.7 ps            68.6 ps
+Setup, FF                   +174.0 ps          +167.2 ps          +176.5 ps
+Hold, FF (worst path)       +9.7 ps            +9.7 ps            +9.7 ps
+Verdict                     FAIL               PASS               PASS
+==========================  =================  =================  =================
+
+The eleventh run (commit ``5ce336f``, from a clean checkout) has the top's new
+clock: the test clock multiplexer beside the fabric and the core's tree
+waiting behind delay buffers at its root for the tiles' tree
+(``signoff-top.rst``, eleventh run). The rest of this section reads the tenth.
 
 The final run is the tenth sign-off run of the top (commit ``fba1dc5``) with
 the tile's tenth. Its worst setup path at SS is ``scan_in[12]`` into tile 3's

@@ -41,14 +41,14 @@ the M9 straps under each 16 um bump, 90 points on VDD and 81 on VSS. The
 worst points are the SRAMs, whose 5 mW each was read at one point of their M4
 supply pins, and the cells in the middle of the strip reach 3.0%:
 
-==================================  ========
-Point                               VDD drop
-==================================  ========
-``u_delay_line.u_ram`` (443, 42)    4.43%
+===================================  ========
+Point                                VDD drop
+===================================  ========
+``u_delay_line.u_ram`` (443, 42)     4.43%
 ``g_bin[0].u_bank.u_ram`` (391, 34)  3.17%
-cells around (384, 15)              3.04%
-cells at the east end               0.01%
-==================================  ========
+cells around (384, 15)               3.04%
+cells at the east end                0.01%
+===================================  ========
 
 The grid has not been changed for this yet, so the item stays open.
 
@@ -302,8 +302,8 @@ registers, which is 452.8 ps in the flat run, where it sees the tiles' own
 registers, and 430.3 ps in sign-off. Insertion is 479.8 ps at SS and 345.9 ps
 at FF, and hold +16.8 and +9.7 ps. Both stand in ``signoff/pending``.
 
-Seventh to tenth runs, from clean checkouts
--------------------------------------------
+Seventh to eleventh runs, from clean checkouts
+----------------------------------------------
 
 The closure work (``flat-timing.rst``) changed the top's clock trees and
 timing ECO, and the twiddle tables changed its RTL (``twiddle-rom.rst``). Each
@@ -312,16 +312,17 @@ checkout with ``build/`` empty, except the tenth, whose top was rebuilt from
 its floorplan on in the ninth run's build folder after a change to the timing
 ECO (the stage stamps cover every top script, so every top stage ran again).
 
-=====  ==========  =====================================================  ==========================================
-Run    Commit      Top verdict                                            Answer
-=====  ==========  =====================================================  ==========================================
-7th    ``6f35e02``  FAIL: port skew in capture, 63 ps at SS (tiles' own   multiplexer feed by measured arrival
-                   tree at CTS, fabric behind the multiplexer late)
-8th    ``0972dd2``  FAIL: setup -5.1 ps at SS, ``scan_in[11]`` into tile  the ECO's trim takes hold repair's
-                   2 through eight hold buffers (175 ps of hold spare)    plain buffers too
-9th    ``0996f34``  FAIL: port skew in capture, 81.8 ps at SS             feed moved on the routes in the ECO
-10th   ``fba1dc5``  FAIL: port skew in capture, 72.1 ps at SS             open (``signoff/pending``)
-=====  ==========  =====================================================  ==========================================
+=====  ===========  =====================================================  ==========================================
+Run    Commit       Top verdict                                            Answer
+=====  ===========  =====================================================  ==========================================
+7th    ``6f35e02``  FAIL: port skew in capture, 63 ps at SS (tiles' own    multiplexer feed by measured arrival
+                    tree at CTS, fabric behind the multiplexer late)
+8th    ``0972dd2``  FAIL: setup -5.1 ps at SS, ``scan_in[11]`` into tile   the ECO's trim takes hold repair's
+                    2 through eight hold buffers (175 ps of hold spare)    plain buffers too
+9th    ``0996f34``  FAIL: port skew in capture, 81.8 ps at SS              feed moved on the routes in the ECO
+10th   ``fba1dc5``  FAIL: port skew in capture, 72.1 ps at SS              the multiplexer moves to the fabric
+11th   ``5ce336f``  PASS                                                   (eleventh run, below)
+=====  ===========  =====================================================  ==========================================
 
 Every other check passed in each run. The eighth run's port skew passed with
 the same feed at the clock tree stage as the ninth run's. The ninth run's ECO
@@ -397,6 +398,34 @@ buffers, with five trims                against a core mean of 385.5 ps at
                                         at the finish stage
 ======================================  ====================================  ======================================
 
-A whole sign-off run of that last layout passed port skew in capture at every
-corner; its only failed item was the pending row that no longer matched, and
-the run was stopped there, since the clean run below judges the same layout.
+A whole sign-off run of that last layout, in the same folder, passed port skew
+in capture at every corner; up to the clock check its only failed item was the
+pending row for that miss, which no longer matched anything. We stopped that
+run before its DRC, LVS, IR and RTL-proof checks, took the row out, and signed
+off the same layout from a clean checkout.
+
+The eleventh run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``5ce336f`` with ``build/`` empty. It rebuilt the top's
+final DEF byte for byte as in that folder, and both levels ended
+``SIGNOFF PASS``; so did every one of the project's checks (``checks.rst``).
+
+==========================  ===============  ===============
+Figure                      Tenth run        Eleventh run
+==========================  ===============  ===============
+Setup at SS                 +0.0 ps          +0.0 ps (capture: ``u_ahb_slave.hrdata[19]``
+                            (capture),       into ``scan_lockup_3_1``, a latch that borrows),
+                            +13.6 ps (func)  +26.9 ps (func)
+Hold at FF                  +9.7 ps          +9.9 ps
+Port skew, capture at SS    72.1 ps          21.0 ps (37.05 allowed)
+Port skew, capture at FF    79.1 ps          20.3 ps
+Mean arrival, core_clk SS   416.4 ps         383.3 ps
+Clock slew at TT            47.4 ps          45.9 ps
+IR drop VDD, VSS            1.80%, 1.92%     1.66%, 1.84%
+Power on the workload       308.2 mW         308.0 mW
+Branches, lines             99.4%, 99.2%     99.4%, 99.2%
+Mutants, control mutants    90.0%, 80.0%     90.0%, 80.0%
+Verdict                     SIGNOFF FAIL     SIGNOFF PASS
+==========================  ===============  ===============
+
+The excerpt is in ``signoff/nbic_top-eleventh.txt`` and the figures are in
+``runs/signoff.csv``.

@@ -9,6 +9,77 @@ sixth top sign-off runs, both SIGNOFF PASS. The content stamps of every layout
 stage were unchanged, so no stage ran again. The whole target takes about two
 minutes, and no session needs more than 10 s.
 
+On the eleventh runs' layouts, with sign-off's parasitics
+---------------------------------------------------------
+
+``make views`` ran on the build of the eleventh sign-off runs, both SIGNOFF
+PASS, right after ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout
+(views at commit ``cf3b1fe``, which differs from the runs' ``5ce336f`` only in
+tests, records and the manifest step's notes). Every view was built and read
+back::
+
+  CHECK views PASS nbic_tile abstract 187 pins; nbic_top abstract 982 pins; nbic_tile sdc 3 modes;
+  nbic_top sdc 5 modes; nbic_top model at SS and FF, worst port group -5.4 ps from sign-off (tolerance 15 ps)
+
+Two things changed since the tenth runs' views, where the top's model missed
+the AHB ports by up to 28.6 ps:
+
+* The top's model, and the SPEF views, now take sign-off's own parasitics of
+  each corner (``nbic_tile_SS.spef`` and so on, copied from the sign-off run),
+  where they took the flow's extraction, which reads the west edge's AHB and
+  JTAG port nets with up to 16% more capacitance. On the tenth runs' layouts
+  that alone brought every AHB and JTAG group within 10 ps of sign-off, so the
+  JTAG ports lose their wider 50 ps tolerance and 15 ps holds for all.
+  ``make views`` therefore comes after ``make signoff``; without sign-off's
+  parasitics its prerequisites are missing and it stops.
+* Sign-off's timing records keep one path for each endpoint, so a port's
+  figure there is the worst only of the endpoints whose worst path starts at
+  it. ``hready`` read 27.0 ps worse in the model than in those records, because
+  its worst path ends at ``u_ahb_slave.hrdata[26]``, whose own worst path starts
+  at ``haddr[12]``. The check now also times the flat top with the same
+  parasitics and the corner's plain constraints (new views
+  ``nbic_top_func_{slow,typical,fast}.sdc``, whose budgets count from the
+  register nearest that corner's mean arrival, as sign-off chooses it). A group
+  that the model reads worse than sign-off's records by more than the tolerance
+  passes only where the flat run agrees with the model within the tolerance
+  and its worst endpoint's recorded path starts at another port; the line
+  names both.
+
+On the eleventh runs' layouts every compared group came within 5.4 ps of
+sign-off, except ``haddr``, whose worst path ends at ``u_ahb_slave.phase[1]``,
+whose recorded path starts at ``hsize[2]``:
+
+=========  ======  ===================  ================  ===================================
+Ports      Corner  Worst model/s-o      Model minus s-o   Note
+=========  ======  ===================  ================  ===================================
+din        SS      48.8 / 46.5 ps       +1.9 to +2.4 ps
+dout       SS      100.0 / 99.9 ps      -0.8 to +0.2 ps
+scan       SS      36.0 / 33.7 ps       -0.5 to +2.8 ps
+AHB        SS      269.3 / 265.4 ps     -5.4 to +4.0 ps   ``haddr`` 270.8 against 518.5, flat
+                                                          268.2 at ``phase[1]``
+JTAG       SS      478.2 / 478.3 ps     -1.4 to +2.9 ps
+din        FF      13.7 / 13.8 ps       -0.2 to +1.0 ps
+dout       FF      61.1 / 60.0 ps       -0.5 to +1.1 ps
+scan       FF      10.5 / 10.5 ps       -0.3 to +0.9 ps
+AHB        FF      238.6 / 238.5 ps     -1.2 to +1.9 ps   ``haddr`` 743.6 against 887.2, flat
+                                                          742.6 at ``phase[1]``
+JTAG       FF      227.3 / 226.3 ps     -0.9 to +1.2 ps
+=========  ======  ===================  ================  ===================================
+
+The check was seen to fail on the tenth runs' views in the same build with the
+tolerance set to 1 ps (``CHECK views FAIL nbic_top model: SS din0 max off by
++3.8; ...``), and it failed on those views, before the flat run was added, on
+``hready`` (``SS hready max off by -27.0; FF hready max off by -20.1``).
+
+Still not checked: port groups that sign-off's records name as no endpoint's
+worst start (``hready``, ``hsel``, ``htrans``, the hold of the AHB inputs and
+of ``tdi`` and ``tms``) are not compared, though the flat run times them. In
+our timer the flat top reads the ``dout`` and ``scan_out`` slacks 35 ps (FF)
+to 53 ps (SS) below sign-off's and the model's with either constraint set,
+while its input slacks agree within 1 ps; the cause is not known, and the
+check takes only input endpoints from the flat run. The sections below record
+the views of earlier layouts.
+
 What is built
 -------------
 
@@ -24,7 +95,8 @@ Liberty    ``nbic_tile_{slow,typical,fast}.lib``            copies of the views 
 Liberty    ``nbic_top_{slow,typical,fast}.lib``             one session a corner, with the tile's view of
                                                             that corner
 Verilog    ``nbic_tile.v``, ``nbic_top.v``                  the final databases
-SPEF       ``nbic_tile.spef``, ``nbic_top.spef``            the flow's extraction with the kit's rules
+SPEF       ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,            sign-off's extraction of each corner (the
+           ``LEVEL_FF.spef``                                flow's own until the eleventh runs)
 SDC        ``LEVEL_MODE.sdc`` for every mode                each mode's constraints read on the final layout
                                                             and written plainly
 SDC        ``nbic_top_model_{slow,typical,fast}.sdc``       budgets at the ports of each corner's top model
