@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``nbic_top`` is a hard block of 950.40 x 172.80 um in ASAP7 (top sign-off,
-sixth run). It holds eight copies of the hardened tile ``nbic_tile``
+eleventh run). It holds eight copies of the hardened tile ``nbic_tile``
 (106.92 um square) in one row along its north edge, and the seven SRAMs and the
 shared logic in a strip along the south. Samples enter on the south edge and
 leave on the north edge straight above their tile, and the bus and the test
@@ -11,21 +11,23 @@ on M9 from bumps over its whole outline. This page gives the chip team what
 the block needs from the chip and what the chip can rely on. The ports and
 registers themselves are specified in *Interface*.
 
-The tile is signed off: its seventh to tenth whole sign-off runs ended
-SIGNOFF PASS on the same layout. The top's sixth run passed, and its tenth,
-on the layout with the clock trees described in *Floorplan, power grid and
-scan* (section Clock trees of the top), fails one item, port skew in capture
-(see Known weaknesses). Figures below name their run. Those of the sixth run
-describe the earlier top layout, and the tenth run's are in *Whole sign-off
-of the top* (section Seventh to tenth runs, from clean checkouts) and *Flat
-timing over both levels*.
+Both levels are signed off. The eleventh whole sign-off runs of the tile and
+the top, built from a clean checkout of commit ``5ce336f`` with an empty build
+folder, both ended SIGNOFF PASS, and every check of our own that followed them
+passed, flat timing among them. The top's layout has the clock trees described
+in *Floorplan, power grid and scan* (section Clock trees of the top), and
+*Whole sign-off of the top* (section Eleventh run: the fabric's clock beside
+the fabric) gives the change that brought it there. The tile's final layout is
+bit for bit the one of its seventh to tenth runs, and its eleventh run gave
+the same figures. Tile figures that only the seventh run's record holds keep
+that run's name. Every figure below names its run.
 
 Pin map
 -------
 
 Every pin lies on the die edge, on M5 at the south and north edges and on M4
 at the west edge. The east edge has no pins. The coordinates below are the pin
-centres of the final layout (top sign-off, sixth run), in um from the lower
+centres of the final layout (top sign-off, eleventh run), in um from the lower
 left corner, and the top's LEF in the hand-off views gives them exactly.
 
 Tile ``K`` sits at x = 5.616 + 118.80 K, y = 60.48, unrotated, so the channels
@@ -40,7 +42,7 @@ between tiles are 11.88 um wide.
      - ``doutK``, ``doutK_valid`` (north)
      - ``scan_out``, ``scan_in`` bits 4K+3 .. 4K (south)
    * - 0
-     - 43.596 .. 48.204
+     - 43.692 .. 48.300
      - 23.820 .. 28.428
      - 50.604 .. 56.844
    * - 1
@@ -48,15 +50,15 @@ between tiles are 11.88 um wide.
      - 142.572 .. 147.180
      - 169.356 .. 175.692
    * - 2
-     - 270.156 .. 274.764
+     - 266.700 .. 271.308
      - 261.420 .. 266.028
      - 288.204 .. 294.444
    * - 3
-     - 368.460 .. 373.068
+     - 368.556 .. 373.164
      - 380.172 .. 384.780
      - 406.956 .. 413.292
    * - 4
-     - 514.572 .. 519.180
+     - 516.972 .. 521.580
      - 499.020 .. 503.628
      - 525.804 .. 532.044
    * - 5
@@ -68,7 +70,7 @@ between tiles are 11.88 um wide.
      - 736.620 .. 741.228
      - 763.404 .. 769.644
    * - 7
-     - 843.852 .. 848.460
+     - 843.660 .. 848.268
      - 855.372 .. 859.980
      - 882.156 .. 888.492
 
@@ -87,18 +89,18 @@ layout keeps them in those spans but can move them inside.
    * - ``core_clk``
      - south
      - x = 475.212, the centre of the edge
-   * - ``test_mode``, ``scan_en``, ``core_rst_n``
+   * - ``test_mode``, ``core_rst_n``, ``scan_en``
      - south
-     - x = 476.268, 478.380 and 480.204, within 12 um east of the clock
+     - x = 476.268, 476.364 and 479.916, within 12 um east of the clock
    * - AHB-Lite, ``ahb_clk``, ``ahb_rst_n``
      - west
-     - y = 1.5 .. 58.3, beside the strip (``ahb_clk`` at 44.652)
+     - y = 1.5 .. 58.3, beside the strip (``ahb_clk`` at 45.420)
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - west
-     - y = 43.884 .. 46.764 (``tck`` at 44.076)
+     - y = 39.564 .. 41.388 (``tck`` at 39.852)
    * - ``scan_in[35:32]``, ``scan_out[35:32]``
      - west
-     - y = 1.164 .. 1.452 and 57.324 .. 57.612
+     - y = 1.164 .. 1.452 and 56.940 .. 57.324
    * - VDD, VSS
      - top face
      - M9 straps under the bumps (see Power)
@@ -125,33 +127,34 @@ over all registers of both levels at 120 ps.
      - SS
      - TT
      - FF
-   * - mean at the top's port registers (top sign-off, sixth run)
-     - 401.8 ps
-     - 319.3 ps
-     - 275.6 ps
-   * - latest register of both levels (flat check, sixth run)
-     - 479.8 ps
+   * - mean at the top's port registers (top sign-off, eleventh run)
+     - 383.3 ps
+     - 294.3 ps
+     - 247.1 ps
+   * - latest register of both levels (flat check, eleventh run)
+     - 411.1 ps
      -
-     - 345.9 ps
-   * - earliest clock pin of both levels, an SRAM (flat check, sixth run)
-     - 350.0 ps
+     - 279.6 ps
+   * - earliest clock pin of both levels, an SRAM (flat check, eleventh run)
+     - 325.0 ps
      -
-     - 235.5 ps
+     - 210.9 ps
    * - mean at the tile's port registers, from its clock pin (tile sign-off,
        seventh run)
      - 166.8 ps
      - 125.4 ps
      - 103.6 ps
 
-On the sixth run's layout the worst insertion was 479.8 ps at SS and the skew
-over both levels 129.8 ps, over the 120 ps limit. With the tiles' own tree
-aimed at the strip's mean, the tenth run's layout reads 449.7 ps of
-insertion and 90.2 ps of skew at SS, and 315.6 and 63.7 ps at
-FF (flat check, tenth run). The flat check times only SS and FF, so TT has no
-flat figure. ``ahb_clk`` arrives at its port registers at
-257.2, 207.3 and 180.9 ps and ``tck`` at 258.6, 209.1 and 183.2 ps (SS, TT,
-FF, means at their port registers, top sign-off, sixth run). The worst clock pin slew at TT is 53.0 ps at the
-top and 42.2 ps in the tile, within 60 ps.
+Over both levels the worst insertion is 411.1 ps at SS and 279.6 ps at FF,
+within the 650 ps cap, and the skew 86.1 ps at SS and 68.6 ps at FF, within
+120 ps (flat check, eleventh run). The same check reads setup +18.8 ps and
+hold +24.7 ps at SS, and setup +176.5 ps and hold +9.7 ps at FF. It times
+function mode at SS and FF only, so TT has no flat figure. ``ahb_clk``
+arrives at its port registers at 290.3, 235.4 and 206.4 ps and ``tck`` at
+289.9, 227.9 and 192.7 ps (SS, TT, FF, means at their port registers, top
+sign-off, eleventh run). The worst clock pin slew at TT is 45.9 ps at the top
+(top sign-off, eleventh run) and 42.2 ps in the tile (tile sign-off, seventh
+run), within 60 ps.
 
 Port budgets
 ------------
@@ -209,9 +212,9 @@ each path, the front-end's and the correlator's among them, to that arrival.
      - static in every mode
 
 Inputs are timed with a BUFx4_ASAP7_75t_L driver and outputs with a 10 fF
-load. The port registers of each clock lie within 25.5 ps of their mean in
-every mode (capture at FF the worst, top sign-off, sixth run), against
-37.05 ps.
+load. The port registers of each clock lie within 20.96 ps of their mean in
+every mode (``core_clk`` in shift and capture at SS the worst, top sign-off,
+eleventh run), against 37.05 ps.
 
 Resets
 ------
@@ -287,12 +290,13 @@ VSS), so the package and the chip's own bump network are not included.
      - 0.259% (1.81 mV)
      - tile sign-off, seventh run, at 25.18 mW
    * - top (2.0% allowed)
-     - 1.627% (11.4 mV)
-     - 1.763% (12.3 mV)
-     - top sign-off, sixth run, at 307.7 mW, at the delay line's register file
-       (450.0, 42.0)
+     - 1.657% (11.6 mV)
+     - 1.840% (12.9 mV)
+     - top sign-off, eleventh run, at 307.95 mW. VDD at a leaf buffer of the
+       core's clock tree (383.994, 28.35), VSS at the clock buffer of an SRAM
+       (456.948, 57.24).
 
-Adding the two worst figures gives 1.96% on VDD and 2.02% on VSS, within 2.4%,
+Adding the two worst figures gives 1.99% on VDD and 2.10% on VSS, within 2.4%,
 although the worst points of the two levels lie in different places. The power
 is that of the bench's workload run at TT and 0.70 V, with each tile counted at
 the 25.18 mW of its own run.
@@ -307,7 +311,7 @@ that rests on them is an estimate:
 
 * timing of every path to or from an SRAM, which is derated by 10% instead of
   5% and which sign-off marks as an estimate,
-* the top's power (307.7 mW) and its IR drop, whose worst point is an SRAM,
+* the top's power (307.95 mW) and its IR drop,
 * DRC and LVS of the top, which take the SRAMs as black boxes with their LEF
   pins, so the chip's GDS must bring the real macros,
 * every simulation, which uses the project's behavioural models of the three
@@ -322,11 +326,12 @@ Test access
 
 The block has 36 scan chains, with ``scan_in`` and ``scan_out`` bit ``n``
 at the ends of chain ``n``. Chains 4K to 4K+3 run inside tile K and hold 1,444
-flops each. Chains 32 to 35 run through the strip and hold 3,246, 3,246, 3,246
-and 3,247 flops (final layout, checks of the sixth run). Every flop is on a
-chain except those of the TAP and the two reset synchronizers, and a lockup
-latch sits wherever a chain crosses from one clock branch to another. One load
-and unload takes 3,247 shift cycles, 32.5 us at the 10 ns shift period.
+flops each. Chains 32 to 35 run through the strip and hold 3,244, 3,245,
+3,245 and 3,245 flops (final layout, scan check of the eleventh run). Every
+flop is on a chain except those of the TAP and the two reset synchronizers,
+and a lockup latch sits wherever a chain crosses from one clock branch to
+another, eight in each tile and two in the strip. One load and unload takes
+3,245 shift cycles, 32.45 us at the 10 ns shift period.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +366,7 @@ MBIST_STATUS (0x9, 77 bits) and BYPASS, on a 4-bit instruction register.
 sequence as scans. A run takes about 2,580 core cycles (1.91 us) from the
 start, and the BIST check on the final netlist read all seven SRAMs done and
 passed 3.7 us after the start, polling with an IR and a 77-bit DR scan at a
-time (checks of the sixth run).
+time (BIST check, eleventh run).
 
 Notch count
 -----------
@@ -388,7 +393,17 @@ Hand-off views
 * plain SDC for each level and mode.
 
 A manifest in the same folder names each view and the source it was built
-from, so an integrator can tell which layout and run a view belongs to.
+from, so an integrator can tell which layout and run a view belongs to. The
+SPEF views and the top's timing models come from the parasitics that sign-off
+extracted at each corner.
+
+The views of the eleventh runs' layouts (``make views`` at commit ``cf3b1fe``)
+pass their read-back. Both abstracts match their GDS labels (187 and 982) and
+their three timing models, the plain SDC of every mode reads without warnings,
+and the top's timing model stays within 5.4 ps of sign-off at SS and FF for
+every port group, against 15 ps. For ``haddr``, whose worst endpoint sign-off
+records with a path from ``hsize``, the read-back takes the figure from a flat
+run on the same parasitics.
 
 Figures to refresh
 ------------------
@@ -407,78 +422,95 @@ folder) holds the sign-off figures under the names given here.
      - Report figure
    * - die of the top
      - 950.40 x 172.80 um
-     - top sign-off, sixth run
+     - top sign-off, eleventh run
      - ``die_width_um``, ``die_height_um``
    * - pin coordinates
      - the tables above
-     - top sign-off, sixth run (final DEF)
+     - top sign-off, eleventh run (final DEF)
      -
    * - ``core_clk`` mean arrival, SS, TT, FF
-     - 401.8, 319.3, 275.6 ps
-     - top sign-off, sixth run
+     - 383.3, 294.3, 247.1 ps
+     - top sign-off, eleventh run
      - ``clock_arrival_core_clk_func_*``
+   * - ``ahb_clk`` mean arrival, SS, TT, FF
+     - 290.3, 235.4, 206.4 ps
+     - top sign-off, eleventh run
+     - ``clock_arrival_ahb_clk_func_*``
+   * - ``tck`` mean arrival, SS, TT, FF
+     - 289.9, 227.9, 192.7 ps
+     - top sign-off, eleventh run
+     - ``clock_arrival_tck_func_*``
    * - tile insertion, SS, TT, FF
      - 166.8, 125.4, 103.6 ps
      - tile sign-off, seventh run
      - ``clock_arrival_core_clk_func_*``
    * - flat insertion and skew, SS
-     - 479.8 ps, 129.8 ps
-     - flat check, sixth run
+     - 411.1 ps, 86.1 ps
+     - flat check, eleventh run
      -
    * - flat insertion and skew, FF
-     - 345.9 ps, 110.4 ps
-     - flat check, sixth run
+     - 279.6 ps, 68.6 ps
+     - flat check, eleventh run
+     -
+   * - flat setup and hold, SS and FF
+     - +18.8 and +24.7 ps, +176.5 and +9.7 ps
+     - flat check, eleventh run
      -
    * - clock pin slew at TT, top and tile
-     - 53.0 ps, 42.2 ps
-     - top sixth, tile seventh run
+     - 45.9 ps, 42.2 ps
+     - top eleventh, tile seventh run
      - ``clock_slew_ps``
    * - port register skew, worst
-     - 25.5 ps
-     - top sign-off, sixth run
+     - 20.96 ps
+     - top sign-off, eleventh run
      - ``port_skew_ns``
    * - IR drop, tile, VDD and VSS
      - 0.334%, 0.259%
      - tile sign-off, seventh run
      - ``ir_drop_pct`` (worst rail)
    * - IR drop, top, VDD and VSS
-     - 1.627%, 1.763%
-     - top sign-off, sixth run
+     - 1.657%, 1.840%
+     - top sign-off, eleventh run
      - ``ir_drop_pct`` (worst rail)
    * - power on the workload, tile and top
-     - 25.18 mW, 307.7 mW
-     - tile seventh, top sixth run
+     - 25.18 mW, 307.95 mW
+     - tile and top sign-off, eleventh run
      - ``power_mw``
    * - scan chain lengths
-     - 1,444 and up to 3,247
-     - scan check, sixth run
+     - 1,444 and 3,244 to 3,245
+     - scan check, eleventh run
      -
    * - BIST through the TAP
      - 7 of 7 pass, 3.7 us
-     - BIST check, sixth run
+     - BIST check, eleventh run
      -
-   * - setup at SS, hold at FF, top
-     - +5.7 ps, +8.9 ps
-     - top sign-off, sixth run
-     - ``setup_slack_ns``, ``hold_slack_ns``
+   * - setup at SS, top
+     - +0.0 ps (capture), +26.9 ps (function mode)
+     - top sign-off, eleventh run
+     - ``setup_slack_ns``, ``setup_slack_func_SS_ns``
+   * - hold at FF, top
+     - +9.9 ps
+     - top sign-off, eleventh run
+     - ``hold_slack_ns``
    * - cells after synthesis, tile and top
-     - 47,788 and 44,843
-     - tile seventh, top sixth run
+     - 47,788 and 44,272
+     - tile and top sign-off, eleventh run
      - ``synth_cells``
+   * - cells as placed, tile and top
+     - 53,291 and 56,722
+     - SLVT check, eleventh run
+     - ``placed_cells``
 
 Known weaknesses
 ----------------
 
-These are known and not yet answered. The first stands in the list of open
-items of the sign-off configuration.
+These are known and not yet answered.
 
-* In capture the fabric registers behind the test clock multiplexer come 72 ps
-  after the port registers' mean at SS, against 37.05 ps (top sign-off, tenth
-  run). The chip's test program sees them later than the core's registers, so
-  the fabric-to-core lockup hop and the AHB capture budgets carry that offset.
-  It stands in the list of open items.
-* The top's worst setup, +5.7 ps in capture, is a fabric lockup latch's 230 um
-  hop to a tile bus stage, which gets only what is left of half a cycle.
+* The top's worst setup, 0.0 ps in capture at SS (top sign-off, eleventh run),
+  is the path from ``u_ahb_slave.hrdata[19]`` to the fabric's scan lockup latch
+  ``scan_lockup_3_1``. The data reaches the latch as it opens, so the latch
+  borrows and sign-off reads 0.0 ps there. Any later arrival is time borrowed
+  from the path out of the latch.
 * The four-cycle multicycle on the AHB ports in capture rests on the tester
   holding the bus. The capture check shows the protocol for one capture
   sequence in simulation, not for every tester program.

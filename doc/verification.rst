@@ -11,24 +11,154 @@ measure: BIST through the TAP, the scan shift, unknown outputs after reset and
 the tester's protocol in capture. The unit benches in ``tests/`` check each
 unit against its model.
 
-Every figure below names the run that made it. The tables give the tile's
-seventh whole sign-off run (commit ``a85f795``) and the top's sixth (commit
-``450b270``), on the RTL before the twiddle tables changed. The tenth runs of
-both levels (commits ``0996f34`` and ``fba1dc5``, on the RTL of commit
-``0fb3b32``) repeated every simulation: all 9 bench runs of the tile and all
-10 of the top passed on the RTL, and on the synthesized and final netlists
-from four start states (gatesim 18 of 18 and 20 of 20 items), at 16.0 samples
-per cycle. The top's coverage rose to 99.2% of lines and 99.4% of branches,
-since the twiddle tables lost their unreachable arms, and its mutants stayed at
-27 of 30 and 16 of 20 (the same seven survivors). The tile's mutants caught 30
-of 30 and 18 of 20. Our checks on the tenth runs' layouts all passed
-(*Project checks on the first netlists*, section Checks on the tenth runs' layouts).
+Every figure below names the run that made it. The latest are the eleventh
+whole sign-off runs of both levels, which ``make signoff SIGNOFF_ARGS=--record``
+ran from a clean checkout of commit ``5ce336f`` with an empty build folder, on
+the RTL of commit ``0fb3b32``. Both ended SIGNOFF PASS, and every check of
+ours that the same command ran after them passed. The hand-off views were then
+built and read back by ``make views`` at commit ``cf3b1fe`` on the same build.
+The tile's final layout came out bit for bit as in its seventh to tenth runs.
+Earlier runs that failed are listed at the end of this page.
 
 Netlist simulations run on the kit's cell models without timing annotation, so
 they show connections, polarities and function, while sign-off times the same
 paths in every mode. The SRAMs are simulated with the project's behavioural
 models at every level (see *Narrowband interference canceller*, section
 Memories).
+
+Results of the latest runs
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 32 22
+
+   * - Run
+     - Level
+     - Netlist
+     - Result
+     - Run and commit
+   * - every run of the top-level testbench
+     - tile
+     - RTL
+     - 9 of 9 pass
+     - tile sign-off, eleventh run, ``5ce336f``
+   * - every run of the top-level testbench
+     - top
+     - RTL
+     - 10 of 10 pass
+     - top sign-off, eleventh run, ``5ce336f``
+   * - workload, samples per cycle
+     - tile, top
+     - RTL
+     - 16.0 at both levels (least and most 16.0)
+     - tile and top sign-off, eleventh run, ``5ce336f``
+   * - every run, from seeds 1, 2, 3 and all ones
+     - tile
+     - synthesized
+     - 9 of 9 pass
+     - tile sign-off, eleventh run, ``5ce336f``
+   * - every run, from seeds 1, 2, 3 and all ones
+     - tile
+     - final
+     - 9 of 9 pass
+     - tile sign-off, eleventh run, ``5ce336f``
+   * - every run, from seeds 1, 2, 3 and all ones
+     - top
+     - synthesized
+     - 10 of 10 pass
+     - top sign-off, eleventh run, ``5ce336f``
+   * - every run, from seeds 1, 2, 3 and all ones
+     - top
+     - final
+     - 10 of 10 pass
+     - top sign-off, eleventh run, ``5ce336f``
+   * - coverage (90% needed)
+     - tile
+     - RTL
+     - lines 100% (1,144 of 1,144), branches 100% (739 of 739)
+     - tile sign-off, eleventh run, ``5ce336f``
+   * - coverage (90% needed)
+     - top
+     - RTL
+     - lines 99.18% (3,640 of 3,670), branches 99.36% (2,492 of 2,508)
+     - top sign-off, eleventh run, ``5ce336f``
+   * - mutants, all modules (85% needed) and control (70% needed)
+     - tile
+     - RTL
+     - 29 of 30 (96.7%) and 18 of 20 (90.0%)
+     - tile sign-off, eleventh run, ``5ce336f``
+   * - mutants, all modules (85% needed) and control (70% needed)
+     - top
+     - RTL
+     - 27 of 30 (90.0%) and 16 of 20 (80.0%)
+     - top sign-off, eleventh run, ``5ce336f``
+   * - check-bist, BIST through the TAP
+     - tile, top
+     - final
+     - pass. All 7 SRAMs done and passed 3.7 us after the start, every group
+       reading done 1, pass 1, fail 0, address 0.
+     - checks after the eleventh runs, ``5ce336f``
+   * - check-scan, shift through all 36 chains
+     - tile, top
+     - final
+     - pass. 36 chains shifted 6,506 cycles with every bit out as shifted in,
+       and 0 structural problems.
+     - checks after the eleventh runs, ``5ce336f``
+   * - check-xprop, four-state reset run
+     - tile, top
+     - RTL
+     - pass. 1,766 samples, none unknown.
+     - checks after the eleventh runs, ``5ce336f``
+   * - check-xprop, four-state reset run
+     - tile, top
+     - synthesized
+     - pass. 1,766 samples, none unknown.
+     - checks after the eleventh runs, ``5ce336f``
+   * - check-capture, capture protocol
+     - tile, top
+     - final
+     - pass. 4 capture edges with the bus held at least 4 core cycles, outputs
+       strobed 2.964 ns after the capture (``hreadyout`` 1, ``hresp`` 0).
+     - checks after the eleventh runs, ``5ce336f``
+   * - check-capture, bad input: ``hsel`` changed between launch and capture
+     - tile, top
+     - final
+     - fails on the checker as it must (the AHB inputs changed 0 core cycles
+       before a capture edge, 4 needed)
+     - checks after the eleventh runs, ``5ce336f``
+   * - check-capture, bad input: strobe a period early
+     - tile, top
+     - final
+     - fails on the checker as it must (outputs strobed 2,223 ps after the
+       capture edge, 2,964 ps needed)
+     - checks after the eleventh runs, ``5ce336f``
+   * - check-flat, flat timing in function mode
+     - tile, top
+     - final
+     - pass. SS setup +18.8 ps, hold +24.7 ps, insertion 411.1 ps, skew
+       86.1 ps. FF setup +176.5 ps, hold +9.7 ps, insertion 279.6 ps, skew
+       68.6 ps.
+     - checks after the eleventh runs, ``5ce336f``
+   * - check-views, read-back of the hand-off views
+     - tile, top
+     - final
+     - pass. Abstracts match 187 and 982 GDS labels, plain SDC of 3 and 5
+       modes read without warnings, the top's model within 5.4 ps of sign-off
+       at SS and FF (15 ps allowed).
+     - ``make views`` on the eleventh runs' build, ``cf3b1fe``
+   * - unit benches (``make unit``)
+     - units
+     - RTL
+     - pass. The notch bench 16,660 cycles, 0 mismatches and 0 next-set
+       mismatches.
+     - CI run of ``71c80de`` on the RTL of ``0fb3b32``, notch bench again at
+       ``6e241fa``
+   * - ``make check-mutants``
+     - tile, top
+     - RTL
+     - 0 of 9 survivors not caught
+     - ``6e241fa``
 
 Top-level testbench
 -------------------
@@ -108,139 +238,104 @@ top's TAP and resets.
        ``test_mode``, which must let the first pair in two core cycles sooner
      - pass (top only)
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 24 30
-
-   * - Runs
-     - Netlist
-     - Tile sign-off, seventh run
-     - Top sign-off, sixth run
-   * - every run above
-     - RTL
-     - 9 of 9 pass
-     - 10 of 10 pass
-   * - every run, from seeds 1, 2, 3 and all ones
-     - synthesized
-     - 9 of 9 pass
-     - 10 of 10 pass
-   * - every run, from seeds 1, 2, 3 and all ones
-     - final
-     - 9 of 9 pass
-     - 10 of 10 pass
-   * - workload, samples per cycle
-     - RTL
-     - 16.0
-     - 16.0
-
 Coverage and mutants
 --------------------
 
 Coverage is taken over every run of the bench on the RTL. Mutants are drawn by
 sign-off, 30 over all modules and 20 in control logic, and each is run through
-the bench.
+the bench. The figures of the eleventh runs are in the table above.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
+The top's branch figure passed by a small margin in its sixth run (90.4% of
+branches, 92.8% of lines). Of the arms it missed, 258 were the twiddle table's
+case arms for the 129 exponents that the transform can never address, which
+are gone from the RTL since commit ``0fb3b32``, and 10 are allocator arms that
+need a second notch section, which ``NOTCHES`` = 1 leaves out. In the eleventh
+run 16 of 2,508 arms stay unreached, 11 of them in the allocator. The causes
+of every missed arm are in *Branch coverage of the top bench*.
 
-   * - Figure
-     - Tile sign-off, seventh run
-     - Top sign-off, sixth run
-   * - Lines (90% needed)
-     - 100% (1,144 of 1,144)
-     - 92.8% (3,714 of 4,002)
-   * - Branches (90% needed)
-     - 100% (739 of 739)
-     - 90.4% (2,570 of 2,844)
-   * - Mutants caught, all modules (85% needed)
-     - 100% (30 of 30, 5 more proved equivalent)
-     - 90.0% (27 of 30)
-   * - Mutants caught, control (70% needed)
-     - 90.0% (18 of 20, 3 more proved equivalent)
-     - 80.0% (16 of 20)
-
-In the sixth run the top's branch figure passed by a small margin. Of the arms
-it missed, 258 were the twiddle table's case arms for the 129 exponents that
-the transform can never address, which are now gone from the RTL, and 10 are
-allocator arms that need a second notch section, which ``NOTCHES`` = 1 leaves
-out. The causes of every missed arm are in
-*Branch coverage of the top bench*.
-
-The tile's two surviving control mutants force ``!abort`` to 1 in the notch's
-table lookup (``nbic_notch_lookup.sv`` lines 83 and 283). The top's survivors
-are mutants 4, 6 and 10 of the full draw (a capture write enable, a bit of the
+The top's survivors in the eleventh run are the same seven as in the tenth:
+mutants 4, 6 and 10 of the full draw (a capture write enable, a bit of the
 arbiter's write data copy, a digit of the pole coefficient) and 90, 95, 100 and
 101 of the control draw (the monitor's drain count, a March engine's start
-address in elements 3 and 4, an allocator state bit, a sequencer start). *First mutant run
-of the top*, section Survivors, explains why each cannot show at the ports or
-needs a faulty SRAM.
+address in elements 3 and 4, an allocator state bit, a sequencer start).
+*First mutant run of the top*, section Survivors, explains why each cannot
+show at the ports or needs a faulty SRAM.
 
 Survivors of the tile
 ~~~~~~~~~~~~~~~~~~~~~
 
-The latest tile run left mutant 11 of the full draw and mutants 95 and 99 of
-the control draw. Mutant 11 sets bit 6 of ``square_low`` in the radius
+The tile's eleventh run left mutant 11 of the full draw and mutants 95 and 99
+of the control draw. Mutant 11 sets bit 6 of ``square_low`` in the radius
 squaring and can't change any result, because the other terms of the rounding
-sum are zero in bits 0 to 7, so no carry leaves those bits. Mutants 95 and 99
-let an aborted lookup go on. The notch bench now switches tracking off for one
-to three cycles with a value in every step of a lookup. Mutant 95 then loads a
+sum are zero in bits 0 to 7, so no carry leaves those bits. No bench can catch
+it, so it is listed here with that reason and not in ``make check-mutants``.
+
+Mutants 95 and 99 force ``!abort`` to 1 in the notch's table lookup, in the
+valid bit of the table step and in the write of the next coefficient set, so
+an aborted lookup goes on. The notch bench switches tracking off for one to
+three cycles with a value in every step of a lookup. Mutant 95 then loads a
 mixed set and fails on the outputs. Mutant 99 writes one entry of the next set,
-which every later lookup rewrites before a stage loads it, so it fails only on
-the bench's comparison of the next set with the model.
+which every later lookup rewrites before a stage loads it. No output of the
+notch or the tile can see it, so only the bench's comparison of the next set
+with the model catches it.
 
 Checks on the netlists
 ----------------------
 
-``make checks`` ran on the final layouts of the tile's seventh and the top's
-sixth run. Each check was also seen to fail on a bad input (see *Project checks on the
-first netlists*).
+``make signoff`` runs ``make -k checks`` after the sign-off runs of both
+levels, and the results above are those that followed the eleventh runs, on
+their final layouts. The views check (check-views) runs at the end of
+``make views``. Each check was also seen to fail on a bad input (see *Project
+checks on the first netlists*, section Each check on a bad input, and
+*Hand-off views of the signed-off layouts*, section A bad input makes the
+check fail). The two bad-input runs of check-capture are part of the check
+itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 16 30
+   :widths: 16 60 24
 
    * - Check
      - What it checks
      - Netlist
-     - Result
    * - check-bist
      - March C- on all seven SRAMs, started and read through the TAP at TCK
        20 ns and ``core_clk`` 741 ps, with the resets at their minimum lengths
        (steps 1 to 5 of *Interface*, section MBIST sequence)
      - final, both levels
-     - pass. All 7 SRAMs done and passed 3.7 us after the start, every group
-       reading done 1, pass 1, fail 0, address 0.
    * - check-scan
      - trace of all 36 chains (lockup latches at every change of clock branch,
        no chain ending on a synchronizer's first stage, balance within 5% at
        each level), then a shift through all of them with ``test_mode`` and
        ``scan_en`` high
      - final, both levels
-     - fail at first (the trace stopped at a kit clock inverter that repair had
-       put on a scan wire), then pass with the trace of commit ``98d9a27``.
-       36 chains shifted 6,510 cycles with every bit out as shifted in, and 0
-       structural problems.
    * - check-xprop
      - four-state run from an unknown start with every reset at its minimum
        length and no samples, one AHB read and one IDCODE scan.
        ``dout_valid``, ``hreadyout``, ``hresp`` and ``tdo`` are checked at every
        core cycle after reset.
      - RTL and synthesized
-     - pass. 1,766 core cycles each, none unknown.
    * - check-capture
      - a capture sequence with the checker ``nbic_capture_protocol`` beside the
        top: the AHB inputs held four core cycles before each capture edge, and
-       the outputs strobed four periods after it
+       the outputs strobed four periods after it. Two runs with a bad input
+       must fail on the checker.
      - final, both levels
-     - pass. 4 capture edges with the bus held at least 4 core cycles, outputs
-       strobed 2.964 ns after the capture. Both bad-input runs (``hsel`` changed
-       between launch and capture, strobe a period early) fail on the checker,
-       as they must.
+   * - check-flat
+     - setup and hold over both levels at once, with sign-off's parasitics of
+       each level at SS and FF, and the insertion delay and skew of
+       ``core_clk`` over every clock pin of both levels
+     - final, both levels
+   * - check-views
+     - the hand-off views read back: each abstract against its GDS labels and
+       timing models, the plain SDC of every mode, and the top's timing model
+       against sign-off at SS and FF for every port group
+     - views of the final layouts
 
-The chains are four of 1,444 flops in each copy of the tile and 3,246, 3,246,
-3,246 and 3,247 in the top's own four, so the shift takes 6,510 cycles. At the
-10 ns shift period that is 65.1 us for one load and unload.
+The chains are four of 1,444 flops in each copy of the tile and 3,244, 3,245,
+3,245 and 3,245 in the top's own four, with eight lockup latches in each tile
+and two in the top's own chains. The shift takes 6,506 cycles, which at the 10 ns shift
+period is 65.06 us for one load and unload.
 
 The four-state run reads the synthesized netlists, not the final ones, since
 the check names them. The final netlists were run from four start states
@@ -252,9 +347,11 @@ Unit benches
 
 The unit benches check each unit against its bit-accurate model. ``make unit``
 runs them all, in Verilator and in the four-state simulator where noted, and
-``make check-mutants`` runs the benches that answer the top's mutant
-survivors. Both are part of ``make test`` and passed on the final RTL (RTL of
-commit ``0fb3b32``, run in the CI run of commit ``71c80de``).
+``make check-mutants`` runs the benches that answer the mutant survivors of
+both levels. Both are part of ``make test`` and passed on the final RTL (RTL of
+commit ``0fb3b32``, run in the CI run of commit ``71c80de``). The notch bench
+and ``make check-mutants`` passed again at commit ``6e241fa``, once the notch
+bench had its aborted lookups and its comparison of the next set.
 
 .. list-table::
    :header-rows: 1
@@ -269,12 +366,14 @@ commit ``0fb3b32``, run in the CI run of commit ``71c80de``).
        cycle model, and the top's sample distribution
      - pass, all seven scenarios and the sample distribution
    * - notch section
-     - 13,859 cycles of tone and noise with valid gaps, flushes, seeds,
-       superseded retunes, releases, tracking and a reset, every output bit
-       against the model, and the tracking latency from outside. No Booth
-       digit of a stage register sets both "one" and "two", and the launch
-       frequency changes only when a request starts.
-     - pass in both simulators, 0 mismatches
+     - 16,660 cycles of tone and noise with valid gaps, flushes, seeds,
+       superseded retunes, releases, tracking, tracking switched off for one
+       to three cycles in every step of a lookup, and a reset. Every output
+       bit and the next coefficient set against the model in every cycle, and
+       the tracking latency from outside. No Booth digit of a stage register
+       sets both "one" and "two", and the launch frequency changes only when a
+       request starts.
+     - pass in both simulators, 0 mismatches and 0 next-set mismatches
    * - monitor
      - accumulate, tone, reselect, hold and MBIST scenarios, every completed
        accumulation against the model, every capture write in sequence, and
@@ -308,10 +407,13 @@ specification has the reset assert on the second clock edge since commit
 ``a1d4ae9``, so the benches were brought up to date with the RTL and the
 specification (commit ``a894d83``), not the other way round.
 
-``make check-mutants`` applies each of the seven survivors to a copy of the
-RTL and requires its bench to fail with the new check's own message, while
-every such bench passes on the RTL. It reports 0 of 7 not caught. The copy
-changes the whole module, so for mutants 6, 10, 95 and 101, which sign-off drew
+``make check-mutants`` applies each survivor that it lists to a copy of the
+RTL and requires its bench to fail with that check's own message, while every
+such bench passes on the RTL. It lists nine, the top's seven and the tile's
+control mutants 95 and 99, and reports 0 of 9 not caught. The tile's 95 and
+the top's 95 run in separate copies. The tile's mutant 11 is left out, since
+it can't change any result (see Survivors of the tile). The copy changes the
+whole module, so for the top's mutants 6, 10, 95 and 101, which sign-off drew
 in one instance, every instance carries the change. The mutants run in
 Verilator only.
 
@@ -343,3 +445,18 @@ Earlier runs that failed
        assertion at time zero
      - guard cleared by an initial block (commit ``4955daa``), all 20 runs
        passing from then on
+   * - check-scan, on the top's sixth run's layout
+     - the trace stopped at a kit clock inverter that repair had put on a scan
+       wire
+     - trace of commit ``98d9a27``, passing from then on
+   * - top sign-off, seventh to tenth runs
+     - every simulation passed, but the verdict failed on port skew in capture
+       at SS (63, 81.8 and 72.1 ps in the seventh, ninth and tenth runs,
+       37.05 ps allowed) and on setup at SS (-5.1 ps) in the eighth
+     - test clock multiplexer moved beside the fabric registers, SIGNOFF PASS
+       in the eleventh run
+   * - check-views, on the tenth runs' layouts
+     - the top's timing model up to 28.6 ps off sign-off on the AHB ports at
+       SS, 15 ps allowed
+     - model and SPEF views from sign-off's parasitics of each corner, passing
+       on the eleventh runs' layouts
