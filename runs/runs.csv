@@ -53,3 +53,5 @@ eco-top-hold-cells-and-margins,eco,10.4,0,10.0,0,0,9525.3
 synthesis-top-twiddle-tables,synthesis,-34.2,-97.1,,,,10728.4
 cts-top-own-tile-tree,cts,11.0,0,5.6,,,9275.2
 eco-top-tile-tree-balanced-on-routes,eco,14.8,0,10.1,,0,9481.2
+cts-top-fabric-clock-beside-fabric,cts,2.7,0.0,6.0,,,9235.3
+eco-top-fabric-feed-among-core-delays,eco,-0.0,0.0,10.1,,0,9378.7

@@ -179,3 +179,14 @@ off the early path, so the router's reading was the one in error. The other
 Hold repair had already read hold the plain way, which is why it left the end
 alone. The stage reports now read hold the same way, and the pending row is
 gone.
+
+Release run
+-----------
+
+After the eleventh runs, ``make views`` built and read back every view in the
+same checkout, now at commit ``cf3b1fe`` (tests, records and the manifest
+step's notes changed since ``5ce336f``; no stage ran again), and
+``signoff run signoff/nbic_tile.toml --release`` judged the tile against the
+release bars: ``SIGNOFF PASS`` with 28 checks passed, the record among them
+(its 15 figures equal ``runs/signoff.csv``). Its excerpt is in
+``signoff/nbic_tile-release.txt``.

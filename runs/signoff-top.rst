@@ -429,3 +429,14 @@ Verdict                     SIGNOFF FAIL     SIGNOFF PASS
 
 The excerpt is in ``signoff/nbic_top-eleventh.txt`` and the figures are in
 ``runs/signoff.csv``.
+
+Release run
+-----------
+
+After the eleventh runs, ``make views`` built and read back every view in the
+same checkout, now at commit ``cf3b1fe`` (tests, records and the manifest
+step's notes changed since ``5ce336f``; no stage ran again), and
+``signoff run signoff/nbic_top.toml --release`` judged the top against the
+release bars: ``SIGNOFF PASS`` with 30 checks passed, the record among them
+(its 17 figures equal ``runs/signoff.csv``). Its excerpt is in
+``signoff/nbic_top-release.txt``. This is release 1.0.

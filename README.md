@@ -2,7 +2,7 @@
 
 **Release 1.0, commit `cf3b1fe`:** both levels signed off (SIGNOFF PASS in
 every mode from a clean checkout), every hand-off view built and read back,
-and both release runs RELEASE_VERDICT; nothing is open in `signoff/pending`.
+and both release runs SIGNOFF PASS; nothing is open in `signoff/pending`.
 The section Release 1.0 below gives the figures of that run.
 
 This block removes Wi-Fi carriers in the 6 GHz band from the eight receive
@@ -28,7 +28,7 @@ passing, flat timing over both levels included (commit `5ce336f`, which
 `cf3b1fe` follows with test, record and manifest changes only). `make views`
 then built every hand-off view from that build and read each back, and
 `signoff run signoff/nbic_tile.toml --release` and `signoff run
-signoff/nbic_top.toml --release` on the same checkout ended RELEASE_VERDICT.
+signoff/nbic_top.toml --release` on the same checkout both ended SIGNOFF PASS.
 `signoff/pending` is empty. NOTCHES is 1, chosen by the trial synthesis
 (`runs/synthesis.rst`), so each chain cancels one interferer. The records are
 `runs/signoff-tile.rst` and `runs/signoff-top.rst` (eleventh runs, and the
