@@ -57,11 +57,14 @@ with excerpts in `runs/signoff/`.
 | Branch coverage | 90% | 100% | 99.4% (lines 99.2%) | signoff-tile, signoff-top (eleventh runs) |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 90.0% | 90.0%, 80.0% | signoff-tile, signoff-top (eleventh runs); survivors in `doc/verification.rst` |
 | Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | goals check (eleventh runs) |
-| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass | signoff-tile, signoff-top (eleventh runs); the project's own proofs run in `make test` |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass | signoff-tile, signoff-top (eleventh runs); the project's own proofs, all ten EQUIVALENT in a CI run of commit `6ae5833`, are in `tools/prove-verdicts.txt` |
 | Hand-off views read back | every view | abstract, labels, 3 models, plain SDC | abstract, labels, 3 models within 5.4 ps of sign-off, plain SDC | `make views` (`runs/views.rst`) |
 | Cells after synthesis | about 320,000 in all (plan) | 47,788 | 44,272 of its own, about 426,000 in all | sign-off size check (eleventh runs) |
 
-The tile's layout is bit for bit that of its seventh to tenth runs. The top's
+A run of `.ci/run` on a clean clone of commit `6ae5833` (the same design, flow
+and checks as `cf3b1fe`) passed in 61 minutes and rebuilt the top's final DEF
+byte for byte equal to the released one. The tile's layout is bit for bit that
+of its seventh to tenth runs. The top's
 changed in its clock: the test clock multiplexer now sits beside the fabric's
 registers, and the core's tree waits behind delay buffers at its root for the
 tiles' tree, which took port skew in capture from 72.1 ps (the tenth run's
