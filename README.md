@@ -88,8 +88,9 @@ margin at the top rests on the delay line's register file sitting midway
 between bump columns with a grid of its own. The DRC deck runs on a sample of
 windows: 346 of the top's 1,728 in each draw. The views' read-back compares
 only the port groups that sign-off's records name as some endpoint's worst
-start, and our flat timing of the top reads its outputs 35 to 53 ps below
-sign-off for a cause not yet found (`runs/views.rst`).
+start, and the read-back's own flat run of the top alone reads the top's
+outputs 35 to 53 ps below sign-off for a cause not yet found, so only its input
+endpoints are used (`runs/views.rst`).
 
 ## RTL freeze
 
