@@ -522,3 +522,14 @@ These are known and not yet answered.
 * Three mutants of the full draw and four control mutants survive the top's
   bench, because no port can see them. A unit bench catches each of them
   (*First mutant run of the top*).
+* The tile's control mutants 95 and 99 survive its bench. The notch's unit
+  bench catches both, 99 only by comparing the next coefficient set with the
+  model, since no output of the notch or the tile can see it. The tile's
+  mutant 11 of the full draw can't change any result (*Simulation results*,
+  section Survivors of the tile).
+* The DRC deck runs on a sample of windows: 346 of the top's 1,728 in each
+  draw, with four further draws at each level on record (*Further DRC draws*).
+* The read-back of the top's timing model compares only the port groups that
+  sign-off's records name as some endpoint's worst start, and its own flat run
+  of the top reads the outputs 35 to 53 ps below sign-off for a cause not yet
+  found (*Hand-off views of the signed-off layouts*).
