@@ -298,6 +298,7 @@ def check_model(args, views, rows):
 
     summaries = []
     worst_difference = 0.0
+    flat_compared = 0
     for corner in args.corners:
         models = [row for row in select(rows, 'liberty', args.top) if row['corner'] == corner]
         if not models:
@@ -369,13 +370,38 @@ def check_model(args, views, rows):
                 worst_difference = difference
             if not within:
                 summaries.append('%s %s %s off by %+.1f' % (corner, group, side, difference))
+
+        # Input groups that sign-off's records name as no endpoint's worst start are held to the flat
+        # run, whose input slacks agree with sign-off's where both exist. Outputs are not: the flat run
+        # reads them lower than sign-off for a cause not yet found.
+        inputs = {port for (port, _) in flat_ends}
+        flat_groups = {}
+        for (port, side), value in flat.items():
+            if port in inputs:
+                key = (group_of(port), side)
+                flat_groups[key] = min(value, flat_groups.get(key, value))
+        for (group, side), pair in sorted(groups.items()):
+            if 'signoff' in pair or (group, side) not in flat_groups:
+                continue
+            if args.skip_ports and re.fullmatch(args.skip_ports, group):
+                continue
+            model_value, flat_value = pair['model'][0], flat_groups[(group, side)]
+            difference = model_value - flat_value
+            tolerance = tolerance_of(args, group)
+            within = abs(difference) <= tolerance
+            flat_compared += 1
+            print('%s %-12s %-5s model %8.1f flat %8.1f difference %+6.1f  tolerance %.0f  (no sign-off record)%s' % (
+                corner, group, 'setup' if side == 'max' else 'hold', model_value, flat_value, difference,
+                tolerance, '' if within else '  OVER'))
+            if not within:
+                summaries.append('%s %s %s off the flat run by %+.1f' % (corner, group, side, difference))
         if compared == 0:
             raise CannotRun('%s: no port group has figures from both the model and sign-off' % corner)
     if summaries:
         raise Failed('%s model: %s' % (args.top, '; '.join(summaries)))
-    return '%s model at %s, worst port group %+.1f ps from sign-off (tolerance %.0f ps%s)' % (
+    return '%s model at %s, worst port group %+.1f ps from sign-off (tolerance %.0f ps%s), %d more held to the flat run' % (
         args.top, ' and '.join(args.corners), worst_difference, args.tolerance,
-        ''.join(', ' + item for item in args.wider))
+        ''.join(', ' + item for item in args.wider), flat_compared)
 
 
 def main():

@@ -71,14 +71,23 @@ tolerance set to 1 ps (``CHECK views FAIL nbic_top model: SS din0 max off by
 +3.8; ...``), and it failed on those views, before the flat run was added, on
 ``hready`` (``SS hready max off by -27.0; FF hready max off by -20.1``).
 
-Still not checked: port groups that sign-off's records name as no endpoint's
-worst start (``hready``, ``hsel``, ``htrans``, the hold of the AHB inputs and
-of ``tdi`` and ``tms``) are not compared, though the flat run times them. In
-our timer the flat top reads the ``dout`` and ``scan_out`` slacks 35 ps (FF)
-to 53 ps (SS) below sign-off's and the model's with either constraint set,
-while its input slacks agree within 1 ps; the cause is not known, and the
-check takes only input endpoints from the flat run. The sections below record
-the views of earlier layouts.
+Input groups that sign-off's records name as no endpoint's worst start
+(``hready``, ``hsel``, ``htrans``, and the hold of the other AHB inputs and of
+``tdi`` and ``tms``) are now held to the flat run within the same tolerance.
+Run again with that addition on the same views and the release run's timing
+records (the check reads only), it passed with 24 more groups, each within
+2.9 ps of the flat run::
+
+  CHECK views PASS ... nbic_top model at SS and FF, worst port group -5.4 ps from sign-off
+  (tolerance 15 ps), 24 more held to the flat run
+
+With a tolerance of 2 ps it fails on them (``SS hsel max off the flat run by
++2.5; ...``). Output groups are not held to the flat run: in our timer the flat
+top reads the ``dout`` and ``scan_out`` slacks 35 ps (FF) to 53 ps (SS) below
+sign-off's and the model's with either constraint set, while its input slacks
+agree within 3 ps; the cause is not known. An output group with no sign-off
+record would therefore go uncompared, and there is none on these layouts. The
+sections below record the views of earlier layouts.
 
 What is built
 -------------
