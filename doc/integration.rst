@@ -529,7 +529,8 @@ These are known and not yet answered.
   section Survivors of the tile).
 * The DRC deck runs on a sample of windows: 346 of the top's 1,728 in each
   draw, with four further draws at each level on record (*Further DRC draws*).
-* The read-back of the top's timing model compares only the port groups that
-  sign-off's records name as some endpoint's worst start, and its own flat run
-  of the top reads the outputs 35 to 53 ps below sign-off for a cause not yet
-  found (*Hand-off views of the signed-off layouts*).
+* The read-back of the top's timing model holds its output groups to
+  sign-off's records alone, since its own flat run of the top reads the outputs
+  35 to 53 ps below sign-off for a cause not yet found. Input groups with no
+  sign-off record are held to that flat run (*Hand-off views of the signed-off
+  layouts*).

@@ -86,11 +86,10 @@ simulation of one capture sequence, not for every tester program. The top's
 worst setup is a fabric scan lockup latch that borrows in capture. The IR
 margin at the top rests on the delay line's register file sitting midway
 between bump columns with a grid of its own. The DRC deck runs on a sample of
-windows: 346 of the top's 1,728 in each draw. The views' read-back compares
-only the port groups that sign-off's records name as some endpoint's worst
-start, and the read-back's own flat run of the top alone reads the top's
-outputs 35 to 53 ps below sign-off for a cause not yet found, so only its input
-endpoints are used (`runs/views.rst`).
+windows: 346 of the top's 1,728 in each draw. The views' read-back holds the top model's output groups to sign-off's
+records alone, since its own flat run of the top reads the outputs 35 to 53 ps
+below sign-off for a cause not yet found; inputs with no sign-off record are
+held to that flat run (`runs/views.rst`).
 
 ## RTL freeze
 
