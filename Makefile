@@ -9,7 +9,7 @@ LEVELS := nbic_tile nbic_top
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 .PHONY: all test ci lint bench unit check-mutants synth flow early floorplan-check prove signoff views clean FORCE
 .PHONY: $(foreach level,tile top,synth-$(level) flow-$(level) early-$(level) prove-$(level) bench-$(level))
 
@@ -74,11 +74,12 @@ stage_scripts.nbic_tile := $(filter-out $(after_stages),$(sort $(wildcard flow/t
 stage_scripts.nbic_top := $(filter-out $(after_stages),$(sort $(wildcard flow/top/*.tcl flow/*.tcl))) flow/gds_merge.py
 
 # $(1) level, $(2) stage, $(3) the stage before it
+# The top's floorplan reads the tile's views, so their content joins its stamp.
 define stage_rules
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).stamp FORCE
-	$$(call stamp,$$< $$(stage_scripts.$(1)) $$(sdc.$(1)) tools/stage.tcl tools/tools.mk,$$(words.$(1)))
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).stamp $(stage_views.$(1)-$(2)) FORCE
+	$$(call stamp,$$< $$(stage_scripts.$(1)) $$(sdc.$(1)) tools/stage.tcl tools/tools.mk $(stage_views.$(1)-$(2)),$$(words.$(1)))
 
-$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).stamp $(call output,$(1),$(3)) $(if $(filter nbic_top-floorplan,$(1)-$(2)),$(tile_views))
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).stamp $(call output,$(1),$(3))
 	$$(call place_route,$(1),$(BUILD)/$(1),$(flow.$(1))/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 
 $(2)-$(short.$(1)): $(BUILD)/$(1)/$(2).def
@@ -87,10 +88,18 @@ endef
 
 # Abstract and timing views of the tile's last stage, which the top is laid out with.
 # Each corner is written in a session of its own, since with several loaded every view takes the slow corner's clock arcs.
+# They are written again when the content of their scripts and constraints changes, as the stages are,
+# or when the layout is written again.
 view_dir := $(BUILD)/nbic_tile/views
 tile_views := $(view_dir)/nbic_tile.lef $(foreach corner,slow typical fast,$(view_dir)/nbic_tile_$(corner).lib)
+tile_view_inputs := flow/tile/views.tcl flow/tile/settings.tcl flow/common.tcl constraints/nbic_tile_view.sdc \
+	constraints/nbic_tile.sdc tools/stage.tcl tools/tools.mk
+stage_views.nbic_top-floorplan := $(tile_views)
 
-$(tile_views) &: $(call output,nbic_tile,$(last.nbic_tile)) flow/tile/views.tcl constraints/nbic_tile_view.sdc constraints/nbic_tile.sdc
+$(view_dir)/views.stamp: $(call output,nbic_tile,$(last.nbic_tile)) FORCE
+	$(call stamp,$(BUILD)/nbic_tile/$(last.nbic_tile).stamp $(tile_view_inputs),)
+
+$(tile_views) &: $(view_dir)/views.stamp $(call output,nbic_tile,$(last.nbic_tile))
 	CORNER=SS $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_slow.log)
 	CORNER=TT $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_typical.log)
 	CORNER=FF $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_fast.log)
@@ -230,8 +239,19 @@ signoff_spef := $(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),$(
 # capture are timed on the netlist with their own constraints.
 model_modes := func mbist tap
 
-$(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish) \
-		$(handoff_scripts) $(sdc.nbic_tile) $(sdc.nbic_top) $(signoff_spef)
+# The views are written again when a layout or the tile's views are written again, or when the content
+# of the scripts, the constraints or sign-off's parasitics changes, which a stamp holds. A fresh
+# checkout beside a kept build therefore finds them current, whatever the dates of its files.
+handoff_stamp := $(BUILD)/handoff.stamp
+handoff_inputs := $(BUILD)/nbic_tile/finish.stamp $(BUILD)/nbic_top/finish.stamp $(view_dir)/views.stamp \
+	$(handoff_scripts) flow/common.tcl flow/tile/settings.tcl flow/top/settings.tcl \
+	$(sdc.nbic_tile) $(sdc.nbic_top) tools/stage.tcl tools/tools.mk Makefile $(signoff_spef)
+
+$(handoff_stamp): $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish) FORCE
+	$(call stamp,$(handoff_inputs),)
+
+$(handoff)/manifest.csv: $(handoff_stamp) $(tile_views) $(call output,nbic_tile,finish) $(call output,nbic_top,finish) \
+		| $(signoff_spef)
 	rm -rf $(handoff)
 	mkdir -p $(handoff)
 	cp $(BUILD)/nbic_tile/finish.gds $(handoff)/nbic_tile.gds
@@ -240,8 +260,9 @@ $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call ou
 	for corner in slow typical fast; do cp $(view_dir)/nbic_tile_$$corner.lib $(handoff)/; done
 	$(foreach level,$(LEVELS),$(call handoff_session,$(level),physical,physical)$(newline))
 	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),VIEW_MODE=$(mode) $(call handoff_session,$(level),sdc,sdc_$(mode))$(newline)))
-	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func VIEW_SDC=$(BUILD)/nbic_top/handoff_func_$(corner_name.$(corner)).sdc $(call handoff_session,nbic_top,sdc,sdc_func_$(corner))$(newline))
-	$(foreach corner,$(handoff_corners),cp $(BUILD)/nbic_top/handoff_func_$(corner_name.$(corner)).sdc $(handoff)/nbic_top_func_$(corner_name.$(corner)).sdc$(newline))
+	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func VIEW_SDC=$(BUILD)/nbic_top/handoff_func_$(corner_name.$(corner)).sdc \
+		VIEW_SPEF=$(SIGNOFF_OUT)/nbic_top/parasitics/$(corner).spef VIEW_NUMERIC_SDC=$(handoff)/nbic_top_func_$(corner_name.$(corner)).sdc \
+		$(call handoff_session,nbic_top,sdc,sdc_func_$(corner))$(newline))
 	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),cp $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef $(handoff)/$(level)_$(corner).spef$(newline)))
 	$(foreach corner,$(handoff_corners),CORNER=$(corner) VIEW_MODE=func VIEW_SPEF=$(handoff)/nbic_top_$(corner).spef $(call handoff_session,nbic_top,model,model_$(corner))$(newline))
 	echo 'view,level,corner,modes,stage,commit,file,note' > $@.new
@@ -253,9 +274,9 @@ $(handoff)/manifest.csv: $(tile_views) $(call output,nbic_tile,finish) $(call ou
 	$(foreach corner,$(handoff_corners),$(call manifest_row,liberty,nbic_top,$(corner),$(model_modes),nbic_top_$(corner_name.$(corner)).lib,setup and hold arcs with the 5% derates inside and 10% on the SRAMs; delay arcs take the derates of the chip))
 	$(foreach level,$(LEVELS),$(call manifest_row,verilog,$(level),,,$(level).v,))
 	$(foreach level,$(LEVELS),$(foreach corner,$(handoff_corners),$(call manifest_row,spef,$(level),$(corner),,$(level)_$(corner).spef,extracted by sign-off)))
-	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),$(call manifest_row,sdc,$(level),,$(mode),$(level)_$(mode).sdc,)))
+	$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes.$(level)),$(call manifest_row,sdc,$(level),,$(mode),$(level)_$(mode).sdc,budgets count from the clock pin of the register nearest the mean arrival at SS (-reference_pin))))
 	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),$(model_modes),nbic_top_model_$(corner_name.$(corner)).sdc,budgets at the ports of the model of this corner))
-	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),func,nbic_top_func_$(corner_name.$(corner)).sdc,budgets counted from the register nearest the mean arrival at this corner))
+	$(foreach corner,$(handoff_corners),$(call manifest_row,sdc,nbic_top,$(corner),func,nbic_top_func_$(corner_name.$(corner)).sdc,budgets as numbers from the clock edge: the arrival that sign-off reads at the register nearest the mean at this corner))
 	mv $@.new $@
 
 views: $(handoff)/manifest.csv

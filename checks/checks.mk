@@ -28,10 +28,10 @@ SKEW_MAX_PS := 120
 CHAIN_BALANCE_PCT := 5
 
 .PHONY: checks check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
-	check-capture check-views
+	check-capture check-views check-flat-cut
 
 checks: check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
-	check-capture
+	check-capture check-flat-cut
 
 check-slvt:
 	@$(PYTHON) checks/vt_share.py --limit $(SLVT_MAX_PCT) \
@@ -50,15 +50,26 @@ check-channels:
 	@$(PYTHON) checks/channels.py --tiles 8 --limit $(CHANNEL_MAX_UM) \
 		$(call check_def,nbic_top) $(call check_def,nbic_tile)
 
-# Flat timing reads the netlists and parasitics of the sign-off runs of both levels.
+# Flat timing reads the netlists and parasitics of the sign-off runs of both levels, in every mode.
+FLAT_MODES := func capture shift mbist tap
+FLAT_JOBS ?= 5
+flat_run = $(PYTHON) checks/flat_timing.py --timer "$(FLAT_TIMER)" --lib-dir $(KIT_LIBS) \
+	--corners SS FF --tiles 8 --insertion $(INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) --jobs $(FLAT_JOBS) \
+	--top-spef '$(SIGNOFF_OUT)/nbic_top/parasitics/{corner}.spef' \
+	--tile-spef '$(SIGNOFF_OUT)/nbic_tile/parasitics/{corner}.spef' \
+	$(SIGNOFF_OUT)/nbic_top/layout/final.v $(SIGNOFF_OUT)/nbic_tile/layout/final.v
+
 check-flat:
-	@$(PYTHON) checks/flat_timing.py --timer "$(FLAT_TIMER)" --lib-dir $(KIT_LIBS) \
-		--sdc constraints/nbic_top_func.sdc --corners SS FF --tiles 8 \
-		--insertion $(INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) \
-		--top-spef '$(SIGNOFF_OUT)/nbic_top/parasitics/{corner}.spef' \
-		--tile-spef '$(SIGNOFF_OUT)/nbic_tile/parasitics/{corner}.spef' \
-		--work $(CHECK_WORK)/flat \
-		$(SIGNOFF_OUT)/nbic_top/layout/final.v $(SIGNOFF_OUT)/nbic_tile/layout/final.v
+	@$(flat_run) --modes $(FLAT_MODES) --sdc 'constraints/nbic_top_{mode}.sdc' --work $(CHECK_WORK)/flat
+
+# A bad input: the shift constraints with the shift period cut from 10 ns to 200 ps must fail on setup.
+flat_cut := $(CHECK_WORK)/flat_cut
+check-flat-cut:
+	@mkdir -p $(flat_cut)
+	@sed 's/"shift" ? 10000 : 741/"shift" ? 200 : 741/' constraints/nbic_top.sdc > $(flat_cut)/nbic_top.sdc
+	@grep -q '"shift" ? 200 : 741' $(flat_cut)/nbic_top.sdc || { echo 'CHECK flat-bad FAIL: the period was not cut'; exit 1; }
+	@sed 's|constraints/nbic_top.sdc|$(flat_cut)/nbic_top.sdc|' constraints/nbic_top_shift.sdc > $(flat_cut)/nbic_top_shift.sdc
+	@$(flat_run) --modes shift --sdc '$(flat_cut)/nbic_top_{mode}.sdc' --work $(flat_cut) --must-fail 'shift SS setup'
 
 # The TAP's flops and the reset synchronizers run the test and stay off the chains.
 check-scan:

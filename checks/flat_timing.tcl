@@ -81,6 +81,16 @@ puts [format "figure hold_tns_ps %.1f" [total_negative_slack -min]]
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
+# A lockup latch that borrows reads zero, and its output path carries the time borrowed
+set latch_outputs [all_registers -level_sensitive -output_pins]
+if {[llength $latch_outputs] > 0} {
+  set path [lindex [find_timing_paths -from $latch_outputs -path_delay max] 0]
+  if {$path ne ""} {
+    puts [format "latch_path %.1f %s %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # Clock latency at every register of both levels
 # Read with the derates off, which is the midpoint of the early and late arrivals, so that the skew
 # leaves out the derate of the shared tree.

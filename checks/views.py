@@ -298,6 +298,7 @@ def check_model(args, views, rows):
 
     summaries = []
     worst_difference = 0.0
+    worst_flat = 0.0
     flat_compared = 0
     for corner in args.corners:
         models = [row for row in select(rows, 'liberty', args.top) if row['corner'] == corner]
@@ -371,17 +372,16 @@ def check_model(args, views, rows):
             if not within:
                 summaries.append('%s %s %s off by %+.1f' % (corner, group, side, difference))
 
-        # Input groups that sign-off's records name as no endpoint's worst start are held to the flat
-        # run, whose input slacks agree with sign-off's where both exist. Outputs are not: the flat run
-        # reads them lower than sign-off for a cause not yet found.
-        inputs = {port for (port, _) in flat_ends}
+        # Every port group that the flat run reads, inputs and outputs, is held to it as well. The corner's
+        # plain constraints hold each budget as the number that sign-off reads, so the flat run and
+        # sign-off count from the same arrival in any timer; an input group that sign-off's records
+        # name as no endpoint's worst start has the flat run alone.
         flat_groups = {}
         for (port, side), value in flat.items():
-            if port in inputs:
-                key = (group_of(port), side)
-                flat_groups[key] = min(value, flat_groups.get(key, value))
+            key = (group_of(port), side)
+            flat_groups[key] = min(value, flat_groups.get(key, value))
         for (group, side), pair in sorted(groups.items()):
-            if 'signoff' in pair or (group, side) not in flat_groups:
+            if 'model' not in pair or (group, side) not in flat_groups:
                 continue
             if args.skip_ports and re.fullmatch(args.skip_ports, group):
                 continue
@@ -390,17 +390,23 @@ def check_model(args, views, rows):
             tolerance = tolerance_of(args, group)
             within = abs(difference) <= tolerance
             flat_compared += 1
-            print('%s %-12s %-5s model %8.1f flat %8.1f difference %+6.1f  tolerance %.0f  (no sign-off record)%s' % (
+            if tolerance == args.tolerance and abs(difference) > abs(worst_flat):
+                worst_flat = difference
+            print('%s %-12s %-5s model %8.1f flat %8.1f difference %+6.1f  tolerance %.0f%s%s' % (
                 corner, group, 'setup' if side == 'max' else 'hold', model_value, flat_value, difference,
-                tolerance, '' if within else '  OVER'))
+                tolerance, '' if 'signoff' in pair else '  (no sign-off record)', '' if within else '  OVER'))
             if not within:
                 summaries.append('%s %s %s off the flat run by %+.1f' % (corner, group, side, difference))
+        output_groups = {group_of(line.split()[2]) for line in lines if line.startswith('slack output ')}
+        if not any(group in output_groups for (group, _) in flat_groups):
+            raise CannotRun('%s: the flat run read no output group' % corner)
         if compared == 0:
             raise CannotRun('%s: no port group has figures from both the model and sign-off' % corner)
     if summaries:
         raise Failed('%s model: %s' % (args.top, '; '.join(summaries)))
-    return '%s model at %s, worst port group %+.1f ps from sign-off (tolerance %.0f ps%s), %d more held to the flat run' % (
-        args.top, ' and '.join(args.corners), worst_difference, args.tolerance,
+    return ('%s model at %s, worst port group %+.1f ps from sign-off and %+.1f ps from the flat run (tolerance %.0f ps%s), '
+            '%d groups held to the flat run, outputs among them') % (
+        args.top, ' and '.join(args.corners), worst_difference, worst_flat, args.tolerance,
         ''.join(', ' + item for item in args.wider), flat_compared)
 
 

@@ -95,6 +95,8 @@ if {$task eq "flat"} {
   puts "views: reading $::env(VIEWS_SDC)"
   read_sdc $::env(VIEWS_SDC)
   puts "views: read"
+  # Loads set after the parasitics are timed only once they are read again.
+  read_spef $::env(VIEWS_SPEF)
   set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
   foreach port [all_inputs] {
     if {[get_full_name $port] in $clock_ports} {

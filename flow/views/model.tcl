@@ -35,7 +35,6 @@ write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$vie
 # their driving cells, since the model's clock arcs start at its own pin.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set budgets [open $view_dir/${design}_model_$view_corner.sdc w]
-set delay {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) -reference_pin \[get_pins \{([^\}]*)\}\](.*)$}
 foreach line $lines {
   if {[regexp {^set_timing_derate -cell_delay } $line]} {
     continue
@@ -43,16 +42,6 @@ foreach line $lines {
   if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
     continue
   }
-  if {![regexp $delay $line -> direction value clock options pin ports]} {
-    puts $budgets $line
-    continue
-  }
-  set edge [expr {[string match "*-clock_fall*" $options] ? "fall" : "rise"}]
-  set edge_time [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] [expr {$edge eq "fall"}]]]
-  set late [string match "*-max*" $options]
-  set arrival [get_property [get_pins $pin] arrival_[expr {$late ? "max" : "min"}]_$edge]
-  set latency [expr {$arrival - $edge_time}]
-  set value [expr {$direction eq "input" ? $value + $latency : $value - $latency}]
-  puts $budgets [format "set_%s_delay %.4f -clock \[get_clocks {%s}\]%s%s" $direction $value $clock $options $ports]
+  puts $budgets [budget_as_number $line]
 }
 close $budgets
