@@ -211,6 +211,19 @@ each path, the front-end's and the correlator's among them, to that arrival.
      - 0
      - static in every mode
 
+The constraints name that arrival by the clock pin of the register nearest the
+mean (``-reference_pin``). Timers read an output budget against such a pin in
+two ways. Sign-off's timer takes the pin's late arrival for setup and its early
+arrival for hold, on the data's own side. A timer that takes the pin as a
+capture clock, early for setup and late for hold, reads every output slack
+lower by the derate spread on the reference's latency, about 51 ps at SS and
+31 ps at FF on this layout. Input budgets are read alike by both. The plain SDC
+of each corner (``nbic_top_func_{slow,typical,fast}.sdc``) therefore holds the
+budgets as numbers counted from the clock's edge, as sign-off reads them, and
+reads the same in any timer. Our own flat check keeps the conservative reading,
+in which the outputs still pass (worst +78.7 ps of setup at SS and +29.8 ps of
+hold at FF).
+
 Inputs are timed with a BUFx4_ASAP7_75t_L driver and outputs with a 10 fF
 load. The port registers of each clock lie within 20.96 ps of their mean in
 every mode (``core_clk`` in shift and capture at SS the worst, top sign-off,
@@ -390,7 +403,8 @@ Hand-off views
 * Liberty timing models at SS, TT and FF,
 * Verilog netlists,
 * SPEF parasitics,
-* plain SDC for each level and mode.
+* plain SDC for each level and mode, and the top's func constraints of each
+  corner with the budgets as numbers.
 
 A manifest in the same folder names each view and the source it was built
 from, so an integrator can tell which layout and run a view belongs to. The
@@ -529,8 +543,8 @@ These are known and not yet answered.
   section Survivors of the tile).
 * The DRC deck runs on a sample of windows: 346 of the top's 1,728 in each
   draw, with four further draws at each level on record (*Further DRC draws*).
-* The read-back of the top's timing model holds its output groups to
-  sign-off's records alone, since its own flat run of the top reads the outputs
-  35 to 53 ps below sign-off for a cause not yet found. Input groups with no
-  sign-off record are held to that flat run (*Hand-off views of the signed-off
-  layouts*).
+* Sign-off's timer reads the output budgets against their reference pin on the
+  data's side, which is optimistic by the derate spread on the reference's
+  clock path (51 ps at SS, 31 ps at FF). The outputs pass with the conservative
+  reading too, in the flat check (*Hand-off views of the signed-off layouts*,
+  section Output budgets in two timers).

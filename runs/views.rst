@@ -9,6 +9,112 @@ sixth top sign-off runs, both SIGNOFF PASS. The content stamps of every layout
 stage were unchanged, so no stage ran again. The whole target takes about two
 minutes, and no session needs more than 10 s.
 
+Output budgets in two timers
+----------------------------
+
+Release 1.0's read-back left one question open: in our own timer the flat top,
+timed with the plain constraints of the corner and sign-off's parasitics, read
+the ``dout`` and ``scan_out`` slacks 35 ps (FF) to 53 ps (SS) below sign-off's
+and the model's, while its input slacks agreed within 3 ps. We timed one path
+of each kind in both timers on the same netlist, parasitics and constraints:
+sign-off's timer (OpenSTA, run as ``sta``) and our flat timer
+(``tools/README.rst`` names it). Both read the release's
+``nbic_top_func_slow.sdc``, where each output budget counts from the clock pin
+of ``g_tile[4].u_bus_stage.ctl_wdata[28]$_DFFE_PP_`` by ``-reference_pin``.
+At SS, in ps:
+
+=====================================  ================  ================  ================  ================
+Port                                   ``dout0[3]``      ``dout0[3]``      ``scan_out[5]``   ``scan_out[5]``
+Timer                                  sign-off's        flat              sign-off's        flat
+=====================================  ================  ================  ================  ================
+Data arrival at the port, setup        602.3             602.4             598.9             599.0
+Reference pin's clock, setup check     1151.6            1096.8            1151.6            1096.8
+Clock reconvergence pessimism, setup   0.0               +4.3              0.0               +4.3
+Output budget (-max)                   -330.0            -330.0            -370.0            -370.0
+Setup slack                            197.3             146.8             160.7             110.2
+Reference pin's clock, hold check      355.8             410.6             355.8             410.6
+Hold slack                             123.6             73.2              129.4             78.9
+=====================================  ================  ================  ================  ================
+
+Sign-off's own records of the two ports read 197.4 and 123.4 ps, and 160.7 and
+129.4 ps. Everything up to the port agrees within 0.1 ps: the launch through
+the tile's model, the port buffer, its 10 fF load, the driving cell and the
+wire. The difference lies all in the reference register's clock path. Sign-off's
+timer looks the reference pin's arrival up on the same side as the data, so a
+setup check counts from the pin's late arrival (410.6 ps of latency, with the
+1.05 derate) and a hold check from its early arrival (355.8 ps, with 0.95), and
+it gives no reconvergence credit. Our flat timer takes the reference pin as a
+capture clock, as at any register: early arrival for setup, late for hold, with
+credit for the part of the tree that the launch and the reference share (4.3 ps
+at the root buffer). The two readings differ by the derate spread on the
+reference's 410 ps of latency, about 55 ps at SS and 31 ps at FF.
+
+At a register's own clock pin, sign-off's timer takes the capture side early
+for setup as well. For an output delay with ``-reference_pin``, its source looks
+the pin up on the data's side (``VisitPathEnds::visitOutputDelayEnd`` in
+OpenSTA). We count that as the timer's error: every output budget that counts
+from a pin is read optimistic by the derate spread. Input budgets count from the
+launch side, which both timers read alike. Sign-off's output slacks therefore
+carry that optimism. ``make check-flat`` times the outputs the conservative way,
+and they pass there too, with +78.7 ps of setup at SS (``dout6_valid``) and
++29.8 ps of hold at FF (``dout5[36]``) on the worst outputs.
+
+The hand-off now states the budgets so that no timer has to choose. The
+constraints of each corner (``nbic_top_func_{slow,typical,fast}.sdc``) hold
+every port budget as a number counted from the clock's edge. The reference
+register's late arrival at that corner is added to an input's ``-max`` budget
+and taken from an output's, and its early arrival goes into the ``-min``
+budgets the same way, all read with sign-off's parasitics of the corner. These
+are the arrivals that sign-off reads, so both timers read sign-off's figures
+from these files. The mode constraints (``nbic_top_func.sdc`` and the others)
+keep ``-reference_pin`` as sign-off's SDC has it, and the manifest says so. The
+top's model has taken its budgets this way from the start, which is why it
+always agreed with sign-off.
+
+We read the views back on the released layouts (views built at commit
+``f61bd91`` in a copy of the release build). The model, sign-off and the flat
+run agree within 5.4 ps on every port group at SS and FF, and the output groups
+are now held to the flat run as the inputs are::
+
+  CHECK views PASS nbic_tile abstract 187 pins; nbic_top abstract 982 pins; nbic_tile sdc 3 modes;
+  nbic_top sdc 5 modes; nbic_top model at SS and FF, worst port group -5.4 ps from sign-off and
+  +3.1 ps from the flat run (tolerance 15 ps), 188 groups held to the flat run, outputs among them
+
+===========  ======  ==========================  ==========================
+Ports        Corner  Model minus sign-off        Model minus flat run
+===========  ======  ==========================  ==========================
+dout         SS      +0.2 to +1.0 ps             -0.6 to -0.1 ps
+scan_out     SS      +0.5 and +0.8 ps            -0.4 and -0.2 ps
+din          SS      +1.2 ps                     +2.2 ps
+scan_in      SS      +1.2 and +2.0 ps            +2.2 and +3.1 ps
+AHB          SS      -5.4 to +4.0 ps             -1.6 to +2.2 ps
+JTAG         SS      -1.1 to +2.9 ps             -1.1 to +2.2 ps
+all groups   FF      within 1.9 ps               within 1.1 ps
+===========  ======  ==========================  ==========================
+
+With release 1.0's constraints of the corner put back into a copy of the views
+(budgets counted from the reference pin), the check fails on every output group
+by the derate spread::
+
+  CHECK views FAIL nbic_top model: SS dout0 max off the flat run by +51.0; SS dout0 min off the
+  flat run by +51.2; ... (SS scan_out max off the flat run by +42.6, FF scan_out min by +22.4)
+
+Views that follow content
+-------------------------
+
+A fresh checkout has every file dated at the checkout. With rules by date, make
+found the tile's view scripts and constraints newer than a kept build's views,
+wrote the tile's views again and then laid out the top again, so release 1.0's
+records set those dates back by hand. Now the tile's views carry a content
+stamp of their scripts, their constraints and the tile's last stage, as the
+layout stages do, and the top's floorplan stamp holds the content of the tile's
+views, so the top is laid out again only when the views change. The hand-off
+views carry a stamp of the scripts, the constraints and sign-off's parasitics,
+and they are written again when that stamp, a layout or the tile's views
+change. Every target is declared not intermediate. While every target was only
+secondary, make remade the tile's synthesized netlist behind an unchanged stamp
+once the stamps were reached ahead of the layouts.
+
 On the eleventh runs' layouts, with sign-off's parasitics
 ---------------------------------------------------------
 
@@ -245,16 +351,10 @@ Not checked
 - The plain SDC's reference registers are chosen at SS. At FF, sign-off
   chooses another one, whose latency differs by about 11 ps.
 - The plain SDC on the netlist and SPEF was read back but not timed against
-  sign-off. In our timer, the flat layout with these constraints reads the
-  ``dout`` slacks 47 to 49 ps below sign-off's at SS with either SPEF, where
-  the ``din`` slacks agree within 6 ps. The cause is not known yet.
+  sign-off (answered for release 1.0.1 in the section Output budgets in two
+  timers).
 - The views' SPEF and the GDS are not compared with sign-off's beyond the port
   nets above, and the GDS is not checked again for DRC or LVS.
-- A fresh checkout beside a copied build has ``flow/tile/views.tcl`` and the
-  tile's view constraints newer than the tile's views, so make would write the
-  tile's views again and then lay out the top again. We set their dates back
-  with ``touch -r build/nbic_tile/finish.def`` on those three files before
-  running ``make views``.
 
 On the tenth runs' layouts
 --------------------------
