@@ -14,7 +14,9 @@ registers themselves are specified in *Interface*.
 Both levels are signed off. The eleventh whole sign-off runs of the tile and
 the top, built from a clean checkout of commit ``5ce336f`` with an empty build
 folder, both ended SIGNOFF PASS, and every check of our own that followed them
-passed, flat timing among them. The top's layout has the clock trees described
+passed, flat timing among them. For release 1.0.1 the twelfth runs rebuilt the
+same layouts from a clean checkout of commit ``f61bd91``, byte for byte, and
+passed again, with flat timing now in every mode. The top's layout has the clock trees described
 in *Floorplan, power grid and scan* (section Clock trees of the top), and
 *Whole sign-off of the top* (section Eleventh run: the fabric's clock beside
 the fabric) gives the change that brought it there. The tile's final layout is
@@ -411,11 +413,12 @@ from, so an integrator can tell which layout and run a view belongs to. The
 SPEF views and the top's timing models come from the parasitics that sign-off
 extracted at each corner.
 
-The views of the eleventh runs' layouts (``make views`` at commit ``cf3b1fe``)
-pass their read-back. Both abstracts match their GDS labels (187 and 982) and
+The views of release 1.0.1 (``make views`` at commit ``d92093e`` beside the
+twelfth runs' build, the same layouts as release 1.0) pass their read-back. Both abstracts match their GDS labels (187 and 982) and
 their three timing models, the plain SDC of every mode reads without warnings,
-and the top's timing model stays within 5.4 ps of sign-off at SS and FF for
-every port group, against 15 ps. For ``haddr``, whose worst endpoint sign-off
+and the top's timing model stays within 5.4 ps of sign-off and 3.1 ps of the
+flat top timed with the corner's plain constraints, at SS and FF for every port
+group, outputs included, against 15 ps. For ``haddr``, whose worst endpoint sign-off
 records with a path from ``hsize``, the read-back takes the figure from a flat
 run on the same parasitics.
 
@@ -520,11 +523,12 @@ Known weaknesses
 
 These are known and not yet answered.
 
-* The top's worst setup, 0.0 ps in capture at SS (top sign-off, eleventh run),
-  is the path from ``u_ahb_slave.hrdata[19]`` to the fabric's scan lockup latch
-  ``scan_lockup_3_1``. The data reaches the latch as it opens, so the latch
-  borrows and sign-off reads 0.0 ps there. Any later arrival is time borrowed
-  from the path out of the latch.
+* Sign-off records the top's setup at SS as 0.0 ps, in capture, on the path
+  from ``u_ahb_slave.hrdata[19]`` to the fabric's scan lockup latch
+  ``scan_lockup_3_1``. The data reaches the latch 6.9 ps after it opens, so the
+  latch borrows that time and hands it to its path into tile 7's chain, which
+  keeps +50.6 ps. The worst path between registers has +26.9 ps (top sign-off,
+  twelfth run).
 * The four-cycle multicycle on the AHB ports in capture rests on the tester
   holding the bus. The capture check shows the protocol for one capture
   sequence in simulation, not for every tester program.

@@ -133,20 +133,30 @@ Results of the latest runs
      - fails on the checker as it must (outputs strobed 2,223 ps after the
        capture edge, 2,964 ps needed)
      - checks after the eleventh runs, ``5ce336f``
-   * - check-flat, flat timing in function mode
+   * - check-flat, flat timing in every mode
      - tile, top
      - final
-     - pass. SS setup +18.8 ps, hold +24.7 ps, insertion 411.1 ps, skew
-       86.1 ps. FF setup +176.5 ps, hold +9.7 ps, insertion 279.6 ps, skew
-       68.6 ps.
-     - checks after the eleventh runs, ``5ce336f``
+     - pass in func, capture, shift, mbist and tap. Setup at SS +18.8 ps
+       (func, mbist, tap), +0.0 ps (capture, a lockup latch that borrows
+       18.2 ps, with +37.7 ps on the paths out of the latches) and +135.4 ps
+       (shift). Hold at FF +9.7 ps in every mode. Insertion 411.1 ps and skew
+       86.1 ps at SS, 279.6 ps and 68.6 ps at FF.
+     - checks after the twelfth runs, ``f61bd91``
+   * - check-flat-cut, bad input: shift period cut to 200 ps
+     - tile, top
+     - final
+     - fails on shift setup as it must (-2047.7 ps at SS)
+     - checks after the twelfth runs, ``f61bd91``
    * - check-views, read-back of the hand-off views
      - tile, top
      - final
      - pass. Abstracts match 187 and 982 GDS labels, plain SDC of 3 and 5
        modes read without warnings, the top's model within 5.4 ps of sign-off
-       at SS and FF (15 ps allowed).
-     - ``make views`` on the eleventh runs' build, ``cf3b1fe``
+       and 3.1 ps of the flat run at SS and FF on every port group, outputs
+       included (15 ps allowed). Release 1.0's corner constraints, with
+       budgets from a reference pin, fail by 51 ps on the outputs.
+     - ``make views`` in a fresh checkout beside the twelfth runs' build,
+       ``d92093e``
    * - unit benches (``make unit``)
      - units
      - RTL
@@ -322,14 +332,16 @@ itself.
        must fail on the checker.
      - final, both levels
    * - check-flat
-     - setup and hold over both levels at once, with sign-off's parasitics of
-       each level at SS and FF, and the insertion delay and skew of
-       ``core_clk`` over every clock pin of both levels
+     - setup and hold over both levels at once in every mode, with sign-off's
+       parasitics of each level at SS and FF, and the insertion delay and skew
+       of ``core_clk`` over every clock pin of both levels. ``check-flat-cut``
+       must fail on shift constraints with the period cut to 200 ps.
      - final, both levels
    * - check-views
      - the hand-off views read back: each abstract against its GDS labels and
        timing models, the plain SDC of every mode, and the top's timing model
-       against sign-off at SS and FF for every port group
+       against sign-off and against the flat top with the corner's plain
+       constraints, at SS and FF for every port group
      - views of the final layouts
 
 The chains are four of 1,444 flops in each copy of the tile and 3,244, 3,245,

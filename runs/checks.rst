@@ -152,3 +152,33 @@ tree waiting at its root, ``signoff-top.rst``, eleventh run) took the flat
 insertion at SS from 449.7 to 411.1 ps and the skew from 90.2 to 86.1 ps, and
 the flat setup at SS from +6.3 to +18.8 ps. ``make views`` then ran on the same
 build at commit ``cf3b1fe`` and read every view back (``views.rst``).
+
+Checks of release 1.0.1
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran ``make -k checks`` after the twelfth
+sign-off runs, from a clean checkout of commit ``f61bd91`` with ``build/``
+empty. The layouts came out byte for byte as in release 1.0, and every check
+passed. Flat timing now covers every mode (``flat-timing.rst``, section Every
+mode), and its bad input, the shift constraints with the period cut to 200 ps,
+runs with the checks::
+
+  CHECK slvt PASS nbic_tile 23.4% of 53291, nbic_top 23.4% of 56722 (limit 28%)
+  CHECK holdbuf PASS nbic_tile 0.80% (...), nbic_top 2.42% (sram 0.01 boundary 1.65 scan 0.28 other 0.48) of cell area (limit 7%)
+  CHECK util PASS 69.2% (target 68% +- 2)
+  CHECK channels PASS widest 11.880 um, narrowest 11.880 um (limit 12 um, tile 106.920 x 106.920 um)
+  CHECK flat PASS func SS setup 18.8/0.0 hold 24.7/0.0 insertion 411.1 skew 86.1; func FF setup 176.5/0.0 hold 9.7/0.0 ...;
+    capture SS setup -0.0/0.0 hold 24.7/0.0 ...; capture FF setup 117.5/0.0 hold 9.7/0.0 ...; shift SS setup 135.4/0.0 ...;
+    shift FF setup 321.6/0.0 ...; mbist and tap as func (ps, WNS/TNS; limits insertion 650, skew 120)
+  CHECK scan PASS 36 chains shifted 6506 cycles, every bit out as shifted in (longest 3245); 0 structural problems
+  CHECK bist PASS finish 7 SRAMs done and passed 3.7 us after the start
+  CHECK xprop PASS rtl 1766 samples, none unknown; netlist 1766 samples, none unknown
+  CHECK capture PASS finish 4 capture edges with the bus held at least 4 core cycles, outputs strobed 2.964 ns after capture (...)
+  CHECK capture_early_change PASS finish failed as it must: 1 capture protocol violations in 4 capture edges and 1 strobes
+  CHECK capture_early_strobe PASS finish failed as it must: 1 capture protocol violations in 4 capture edges and 1 strobes
+  CHECK flat FAIL shift SS setup -2047.7/-17900941.6 ...; shift FF setup -1556.9/-5537143.7 ...
+  CHECK flat-bad PASS: the check failed on shift SS setup -2047.7
+
+The capture check prints ``-0.0`` at SS for the borrowing lockup latch, whose
+slack is exactly zero. ``make views`` then ran in a fresh checkout beside the
+same build and read every view back (``views.rst``).

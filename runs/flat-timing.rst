@@ -131,9 +131,64 @@ run (from our dump of the arrivals, derates off) against 415.6 ps in the
 tenth sign-off run, so the input budgets read within about 2 ps of each other
 in both runs.
 
+Every mode
+----------
+
+Since release 1.0.1 ``make check-flat`` times every mode's constraints (func,
+capture, shift, mbist and tap) at SS and FF, ten sessions of the flat netlist
+of both levels with sign-off's parasitics of each level, and holds setup and
+hold at both corners to zero or above, and the insertion delay and skew of
+``core_clk`` over every register and SRAM clock pin of both levels to 650 ps
+and 120 ps. In shift and capture the fabric's registers are on ``core_clk``
+behind the test clock multiplexer, so they count in the skew there. The scan
+chains cross from the strip into every tile through lockup latches, and
+capture runs at speed across the tile boundary, so these are the modes where
+the tile's model could have hidden a miss from the top's sign-off.
+
+After the twelfth sign-off runs (commit ``f61bd91``, clean checkout) every mode
+passed. Excerpt in ``signoff/flat-twelfth.txt``:
+
+=======  ============  ===========================================  ==========  ================================================
+Mode     Setup, SS     Worst setup path                             Hold, FF    Worst hold path
+=======  ============  ===========================================  ==========  ================================================
+func     +18.8 ps      ``scan_in[2]`` into tile 0's meter count     +9.7 ps     tile 2, ``u_regs.ctl_rdata[30]`` to ``[31]``
+capture  +0.0 ps       ``u_ahb_slave.hrdata[19]`` into the lockup   +9.7 ps     the same
+                       latch ``scan_lockup_3_1``, which borrows
+                       18.2 ps
+shift    +135.4 ps     ``trst_n`` into ``u_tap.dr_shift[39]``       +9.7 ps     the same
+                       (its 741 ps bound)
+mbist    +18.8 ps      as func                                      +9.7 ps     the same
+tap      +18.8 ps      as func                                      +9.7 ps     the same
+=======  ============  ===========================================  ==========  ================================================
+
+Insertion and skew are 411.1 ps and 86.1 ps at SS and 279.6 ps and 68.6 ps at
+FF in every mode. Hold at SS is +24.7 ps in every mode and setup at FF at
+least +117.5 ps (capture). Mbist and tap have func's clocks, budgets and case
+analysis, so they read the same. Shift runs the core clock at 10 ns, and its
+worst setup is the asynchronous ``trst_n`` with its 741 ps bound; its worst
+hold is a functional path of the fft, whose data pins keep their checks with
+``scan_en`` high, as sign-off times them too.
+
+In capture at SS the lockup latch ``scan_lockup_3_1`` takes its data 18.2 ps
+after it opens (sign-off reads 6.9 ps, with more reconvergence credit), so it
+reads +0.0 ps and passes the time on. The check also lists the worst path out
+of any latch: +37.7 ps at SS in capture (``scan_lockup_3_0`` into
+``u_ahb_slave.hrdata[3]``), and +134.5 ps at FF. ``signoff-top.rst`` gives
+sign-off's own figures of that chain.
+
+The check was seen to fail on a bad input: ``make check-flat-cut`` times the
+shift constraints with the shift period cut from 10 ns to 200 ps, and the check
+fails on setup as it must, which the target requires::
+
+  CHECK flat FAIL shift SS setup -2047.7/-17900941.6 hold 24.7/0.0 insertion 411.1 skew 86.1; shift FF ...
+    miss: shift SS setup -2047.7
+    miss: shift FF setup -1556.9
+  CHECK flat-bad PASS: the check failed on shift SS setup -2047.7
+
 Not checked
 -----------
 
-The flat run times func at SS and FF only, not capture, shift, mbist or tap,
-and not TT. Its reference is chosen by the same helper as sign-off's, in the
-flat session.
+The flat run times every mode at SS and FF, not at TT. Its reference is chosen
+by the same helper as sign-off's, in the flat session. It reads output budgets
+against their reference pin as a capture clock, which is the conservative
+reading (``views.rst``, section Output budgets in two timers).

@@ -190,3 +190,19 @@ step's notes changed since ``5ce336f``; no stage ran again), and
 release bars: ``SIGNOFF PASS`` with 28 checks passed, the record among them
 (its 15 figures equal ``runs/signoff.csv``). Its excerpt is in
 ``signoff/nbic_tile-release.txt``.
+
+Twelfth run and release 1.0.1
+-----------------------------
+
+The twelfth run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``f61bd91`` with ``build/`` empty. The tile's final DEF came
+out byte for byte as in its seventh to eleventh runs, and the run ended
+``SIGNOFF PASS`` with 27 checks passed and the same 15 recorded figures as
+before, so ``runs/signoff.csv`` did not change (excerpt in
+``signoff/nbic_tile-twelfth.txt``). ``make views`` then ran in a fresh checkout
+of commit ``d92093e`` beside that build, without laying out anything again, and
+``signoff run signoff/nbic_tile.toml --release`` in the same checkout ended
+``SIGNOFF PASS`` with 28 checks passed, the record among them (excerpt in
+``signoff/nbic_tile-release101.txt``). That run read 0.334% of IR drop, 6.6 ps
+of port skew, 14.3 ps of clock skew, 100% of branches and lines, and 96.7% and
+90.0% of mutants, as release 1.0 did. This is release 1.0.1.

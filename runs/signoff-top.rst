@@ -440,3 +440,61 @@ step's notes changed since ``5ce336f``; no stage ran again), and
 release bars: ``SIGNOFF PASS`` with 30 checks passed, the record among them
 (its 17 figures equal ``runs/signoff.csv``). Its excerpt is in
 ``signoff/nbic_top-release.txt``. This is release 1.0.
+
+Twelfth run (release 1.0.1)
+---------------------------
+
+The twelfth run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``f61bd91`` with ``build/`` empty. That commit changes the
+project's checks and the hand-off views, not the flow, and the top's final DEF
+came out byte for byte as in release 1.0. The run ended ``SIGNOFF PASS`` with
+29 checks passed, and its 15 recorded figures equal those already in
+``runs/signoff.csv``, so that file did not change. The excerpt is in
+``signoff/nbic_top-twelfth.txt``.
+
+The margin in capture
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off records the top's setup slack as 0.0 ps, from capture at SS, where the
+fabric's scan lockup latch ``scan_lockup_3_1`` borrows. A latch that borrows
+always reads zero, so that figure says nothing about the margin. From the
+run's capture report at SS (``timing/capture/SS/setup.rpt``)::
+
+  Endpoint: scan_lockup_3_1 (negative level-sensitive latch clocked by core_clk)
+                                        0.7883   data arrival time
+                              0.0069    0.7883   time borrowed from endpoint
+  max time borrow                         0.3125
+  actual time borrow                      0.0069
+
+The data leaves ``u_ahb_slave.hrdata[19]`` at 412 ps and takes 376 ps to the
+latch, through a buffer and four inverters that repair put on the long wire to
+it. The latch stands at the end of the fabric's chain, beside tile 7's bus
+stage, where the chain continues. It opens on the falling edge 6.9 ps before
+the data arrives, so it borrows 6.9 ps of the 312.5 ps that it may borrow and
+hands them to the path out of it:
+
+====================================================  ===========  ===========
+Path, capture at SS                                   Slack        Note
+====================================================  ===========  ===========
+``hrdata[19]`` into ``scan_lockup_3_1``               0.0 ps       borrows 6.9 ps
+``scan_lockup_3_1`` into tile 7's ``ctl_wdata[27]``   +50.6 ps     takes the 6.9 ps
+``scan_lockup_3_0`` into ``u_ahb_slave.hrdata[3]``    +41.7 ps     the other latch
+worst path between registers                          +26.9 ps     polyphase, as in func
+====================================================  ===========  ===========
+
+So the top's real setup margin at SS is +26.9 ps in every mode, at
+``u_monitor.u_polyphase.low_re[0][1][17]``, and the borrowing chain keeps
++50.6 ps after the borrow. Neither is thin, and the README's table gives these
+figures beside sign-off's 0.0. The flat run reads the same latch borrowing
+18.2 ps, and the paths out of both latches at +37.7 ps or more
+(``flat-timing.rst``, section Every mode).
+
+Release run (1.0.1)
+~~~~~~~~~~~~~~~~~~~
+
+After the twelfth runs, ``make views`` built and read back every view in a
+fresh checkout of commit ``d92093e`` beside the same build, with no layout
+stage run again (``views.rst``), and ``signoff run signoff/nbic_top.toml
+--release`` in that checkout ended ``SIGNOFF PASS`` with 30 checks passed, the
+record among them (its 17 figures equal ``runs/signoff.csv``). Its excerpt is in
+``signoff/nbic_top-release101.txt``. This is release 1.0.1.

@@ -1,9 +1,11 @@
 # Narrowband interference canceller
 
-**Release 1.0, commit `cf3b1fe`:** both levels signed off (SIGNOFF PASS in
-every mode from a clean checkout), every hand-off view built and read back,
-and both release runs SIGNOFF PASS; nothing is open in `signoff/pending`.
-The section Release 1.0 below gives the figures of that run.
+**Release 1.0.1, commit `d92093e`:** both levels signed off (SIGNOFF
+PASS in every mode from a clean checkout), every project check passing with
+flat timing over both levels in every mode, every hand-off view built and read
+back with the output groups held to a flat run, and both release runs SIGNOFF
+PASS; nothing is open in `signoff/pending`. The section Release 1.0.1 below
+gives what changed since 1.0 and the figures of that run.
 
 This block removes Wi-Fi carriers in the 6 GHz band from the eight receive
 chains of a UWB ranging and sensing SoC before the samples reach the ranging
@@ -18,59 +20,91 @@ the shared logic and seven SRAMs.
 
 ![Routed top level](runs/finish-nbic_top.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `cf3b1fe`. Both levels are **signed off**: from a clean
-checkout with `build/` empty, `make signoff SIGNOFF_ARGS=--record` rebuilt
-both levels to GDS, and the tile's and the top's eleventh whole sign-off runs
-ended SIGNOFF PASS in every mode, with every one of the project's own checks
-passing, flat timing over both levels included (commit `5ce336f`, which
-`cf3b1fe` follows with test, record and manifest changes only). `make views`
-then built every hand-off view from that build and read each back, and
-`signoff run signoff/nbic_tile.toml --release` and `signoff run
-signoff/nbic_top.toml --release` on the same checkout both ended SIGNOFF PASS.
-`signoff/pending` is empty. NOTCHES is 1, chosen by the trial synthesis
-(`runs/synthesis.rst`), so each chain cancels one interferer. The records are
-`runs/signoff-tile.rst` and `runs/signoff-top.rst` (eleventh runs, and the
-release runs), `runs/checks.rst`, `runs/flat-timing.rst` and `runs/views.rst`,
-with excerpts in `runs/signoff/`.
+Release 1.0.1 is commit `d92093e`. Both levels are **signed off**: from a
+clean checkout of commit `f61bd91` with `build/` empty, `make signoff
+SIGNOFF_ARGS=--record` rebuilt both levels to GDS, byte for byte the layouts of
+release 1.0, and the tile's and the top's twelfth whole sign-off runs ended
+SIGNOFF PASS in every mode, with every one of the project's own checks passing.
+`make views` then built every hand-off view in a fresh checkout beside that
+build, with no layout stage run again, and read each back, and `signoff run
+signoff/nbic_tile.toml --release` and `signoff run signoff/nbic_top.toml
+--release` in the same checkout both ended SIGNOFF PASS. `d92093e`
+follows `f61bd91` with records and notes only. The testbench and its vectors
+(`tb/`, and the bench's files in `tests/cases/`) are among the locked files,
+and `signoff lock` finds all 21 equal to the project's own. `signoff/pending`
+is empty. NOTCHES is 1, chosen by the trial synthesis (`runs/synthesis.rst`),
+so each chain cancels one interferer.
+
+What changed since release 1.0, none of it in the layout:
+
+* `make check-flat` times every mode (func, capture, shift, mbist and tap) over
+  both levels, setup and hold at SS and FF, with the same limits as before, and
+  every mode passes. `make check-flat-cut` shows it failing on shift
+  constraints with the period cut to 200 ps (`runs/flat-timing.rst`).
+* The flat run of the top had read the outputs 35 to 53 ps below sign-off. The
+  two timers read an output budget against a `-reference_pin` differently:
+  sign-off's timer takes the pin's late arrival for setup, on the data's side,
+  where a capture clock would take its early one, which is optimistic by the
+  derate spread on the reference's latency. The corner's plain constraints now
+  hold every budget as the number that sign-off reads, so the plain SDC, the
+  top's model and sign-off agree within 5.4 ps on every port group at SS and
+  FF, outputs included, and the read-back holds the output groups to the flat
+  run (`runs/views.rst`, section Output budgets in two timers).
+* The views' rules follow content, not file dates, so a fresh checkout beside a
+  kept build writes no view and runs no layout stage again
+  (`runs/views.rst`, section Views that follow content).
+* The top's setup margin in capture is given in full: the lockup latch that
+  reads 0.0 ps borrows 6.9 ps and hands it to a path with +50.6 ps, and the
+  worst path between registers has +26.9 ps (`runs/signoff-top.rst`, twelfth
+  run).
+
+The records are `runs/signoff-tile.rst` and `runs/signoff-top.rst` (twelfth
+runs and release runs), `runs/checks.rst`, `runs/flat-timing.rst` and
+`runs/views.rst`, with excerpts in `runs/signoff/`. Every figure below comes
+from the twelfth runs and the checks and views that followed them.
 
 | Target | Limit | Tile | Top | Runs |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +3.7 ps (every mode) | +0.0 ps in capture (a fabric scan lockup latch, which borrows), +26.9 ps in func | signoff-tile, signoff-top (eleventh runs) |
-| Hold at FF | 0 ps | +6.9 ps (every mode) | +9.9 ps (every mode) | signoff-tile, signoff-top (eleventh runs) |
-| Clock insertion from the port | 650 ps over both levels | 167 ps inside the tile | 411.1 ps at SS, 279.6 ps at FF, to every register of both levels (flat) | check-flat (eleventh run) |
-| Clock skew | 120 ps over both levels | 14.3 ps | 86.1 ps at SS, 68.6 ps at FF over both levels (flat) | check-flat (eleventh run) |
-| Flat setup and hold over both levels | 0 ps | | setup +18.8 ps at SS, hold +9.7 ps at FF | check-flat (eleventh run) |
-| Port skew at port registers | 37.05 ps | 3.0 to 6.6 ps | 21.0 ps at most, in func and capture at SS | signoff-top (eleventh run) |
-| SLVT share of cells | 28% | 23.4% | 23.4% | check-slvt (eleventh run) |
-| Hold buffers, split by R12 | under 7% of cell area | 0.80% | 2.42% (SRAM 0.01%, boundary 1.65%, scan 0.28%, other 0.48%) | check-holdbuf (eleventh run) |
-| Tile utilization | 68% | 69.2% | | check-util (eleventh run) |
-| Channels between tiles | 12 um | | 11.88 um | check-channels (eleventh run) |
-| Scan chains within 5% of the mean | 5% | 4 chains of 1,444 | 4 own chains of up to 3,245; all 36 shift on the final netlist | check-scan (eleventh run) |
-| BIST through the TAP on the final netlist | pass | | all 7 SRAMs pass in 3.7 us | check-bist (eleventh run) |
-| No control output unknown after reset | pass | 1,766 samples, none unknown on the RTL and the netlist | | check-xprop (eleventh run) |
-| Tester protocol of the capture multicycle | pass | | held and strobed as required; both bad-input runs fail | check-capture (eleventh run) |
-| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | 1.66% on VDD, 1.84% on VSS at 308.0 mW | signoff-tile, signoff-top (eleventh runs) |
-| Throughput of the eight chains | 16 samples a cycle | 16 (bench, RTL) | | sign-off bench (eleventh runs) |
-| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | signoff-tile, signoff-top (eleventh runs), DRC draws (`runs/drc-windows.rst`) |
-| Branch coverage | 90% | 100% | 99.4% (lines 99.2%) | signoff-tile, signoff-top (eleventh runs) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 90.0% | 90.0%, 80.0% | signoff-tile, signoff-top (eleventh runs); survivors in `doc/verification.rst` |
-| Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | goals check (eleventh runs) |
-| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass | signoff-tile, signoff-top (eleventh runs); the project's own proofs, all ten EQUIVALENT in a CI run of commit `6ae5833`, are in `tools/prove-verdicts.txt` |
-| Hand-off views read back | every view | abstract, labels, 3 models, plain SDC | abstract, labels, 3 models within 5.4 ps of sign-off, plain SDC | `make views` (`runs/views.rst`) |
-| Cells after synthesis | about 320,000 in all (plan) | 47,788 | 44,272 of its own, about 426,000 in all | sign-off size check (eleventh runs) |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +3.7 ps (every mode) | +26.9 ps between registers in every mode; in capture the lockup latch `scan_lockup_3_1` borrows 6.9 ps, so sign-off records 0.0 ps there, and the path out of it keeps +50.6 ps | signoff-tile, signoff-top (twelfth runs) |
+| Hold at FF | 0 ps | +6.9 ps (every mode) | +9.9 ps (every mode) | signoff-tile, signoff-top (twelfth runs) |
+| Clock insertion from the port | 650 ps over both levels | 167 ps inside the tile | 411.1 ps at SS, 279.6 ps at FF, to every register of both levels (flat) | check-flat (twelfth run) |
+| Clock skew | 120 ps over both levels | 14.3 ps | 86.1 ps at SS, 68.6 ps at FF over both levels (flat) | check-flat (twelfth run) |
+| Flat setup and hold over both levels, every mode | 0 ps | | every mode: setup +18.8 ps at SS (+0.0 ps at the borrowing latch in capture, +37.7 ps on the paths out of the latches), hold +9.7 ps at FF | check-flat (twelfth run) |
+| Port skew at port registers | 37.05 ps | 3.0 to 6.6 ps | 21.0 ps at most, in func and capture at SS | signoff-top (twelfth run) |
+| SLVT share of cells | 28% | 23.4% | 23.4% | check-slvt (twelfth run) |
+| Hold buffers, split by R12 | under 7% of cell area | 0.80% | 2.42% (SRAM 0.01%, boundary 1.65%, scan 0.28%, other 0.48%) | check-holdbuf (twelfth run) |
+| Tile utilization | 68% | 69.2% | | check-util (twelfth run) |
+| Channels between tiles | 12 um | | 11.88 um | check-channels (twelfth run) |
+| Scan chains within 5% of the mean | 5% | 4 chains of 1,444 | 4 own chains of up to 3,245; all 36 shift on the final netlist | check-scan (twelfth run) |
+| BIST through the TAP on the final netlist | pass | | all 7 SRAMs pass in 3.7 us | check-bist (twelfth run) |
+| No control output unknown after reset | pass | 1,766 samples, none unknown on the RTL and the netlist | | check-xprop (twelfth run) |
+| Tester protocol of the capture multicycle | pass | | held and strobed as required; both bad-input runs fail | check-capture (twelfth run) |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.334% at 25.2 mW | 1.66% on VDD, 1.84% on VSS at 308.0 mW | signoff-tile, signoff-top (twelfth runs) |
+| Throughput of the eight chains | 16 samples a cycle | 16 (bench, RTL) | | sign-off bench (twelfth runs) |
+| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | signoff-tile, signoff-top (twelfth runs), DRC draws (`runs/drc-windows.rst`) |
+| Branch coverage | 90% | 100% | 99.4% (lines 99.2%) | signoff-tile, signoff-top (twelfth runs) |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 90.0% | 90.0%, 80.0% | signoff-tile, signoff-top (twelfth runs); survivors in `doc/verification.rst` |
+| Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | goals check (twelfth runs) |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass | signoff-tile, signoff-top (twelfth runs); the project's own proofs, all ten EQUIVALENT in a CI run of commit `6ae5833`, whose netlists the twelfth runs rebuilt unchanged, are in `tools/prove-verdicts.txt` |
+| Hand-off views read back | every view | abstract, labels, 3 models, plain SDC | abstract, labels, 3 models within 5.4 ps of sign-off and 3.1 ps of the flat run on every port group, outputs included, plain SDC | `make views` (`runs/views.rst`) |
+| Cells after synthesis | about 320,000 in all (plan) | 47,788 | 44,272 of its own, about 426,000 in all | sign-off size check (twelfth runs) |
 
-A run of `.ci/run` on a clean clone of commit `6ae5833` (the same design, flow
-and checks as `cf3b1fe`) passed in 61 minutes and rebuilt the top's final DEF
-byte for byte equal to the released one. The tile's layout is bit for bit that
-of its seventh to tenth runs. The top's
-changed in its clock: the test clock multiplexer now sits beside the fabric's
-registers, and the core's tree waits behind delay buffers at its root for the
-tiles' tree, which took port skew in capture from 72.1 ps (the tenth run's
-miss) to 21.0 ps (`runs/signoff-top.rst`, eleventh run). The records of the
-earlier closure work are `runs/flat-timing.rst`, `runs/signoff-tile.rst` (the
-router's hold reading, which was its own error), `runs/mutants-top.rst`,
+The tile's IR drop, port and clock skew, coverage and mutant figures were read
+from its release run, which ran on the same layout after the twelfth run and
+took the place of its report; both runs recorded the same 15 figures.
+
+A run of `.ci/run` on a clean clone of commit `6ae5833` (release 1.0's design,
+flow and checks) passed in 61 minutes and rebuilt the top's final DEF byte for
+byte equal to the released one. The tile's layout is bit for bit that of its
+seventh to twelfth runs, and the top's that of its eleventh and twelfth. Release
+1.0 (commit `cf3b1fe`) changed the top's clock: the test clock multiplexer sits
+beside the fabric's registers, and the core's tree waits behind delay buffers
+at its root for the tiles' tree, which took port skew in capture from 72.1 ps
+to 21.0 ps (`runs/signoff-top.rst`, eleventh run). The records of the earlier
+closure work are `runs/flat-timing.rst`, `runs/signoff-tile.rst` (the router's
+hold reading, which was its own error), `runs/mutants-top.rst`,
 `runs/twiddle-rom.rst` and `runs/drc-windows.rst`.
 
 Weaknesses that are known and not yet answered: 10 allocator arms need a
@@ -82,14 +116,19 @@ only by comparing the notch's next coefficient set with the model. The tile's
 survivor 11 of all can't change any result and is listed with its reason
 (`doc/verification.rst`). The AHB ports' four-cycle multicycle in capture mode
 rests on the tester holding the bus, which `make check-capture` checks in
-simulation of one capture sequence, not for every tester program. The top's
-worst setup is a fabric scan lockup latch that borrows in capture. The IR
+simulation of one capture sequence, not for every tester program. The IR
 margin at the top rests on the delay line's register file sitting midway
 between bump columns with a grid of its own. The DRC deck runs on a sample of
-windows: 346 of the top's 1,728 in each draw. The views' read-back holds the top model's output groups to sign-off's
-records alone, since its own flat run of the top reads the outputs 35 to 53 ps
-below sign-off for a cause not yet found; inputs with no sign-off record are
-held to that flat run (`runs/views.rst`).
+windows: 346 of the top's 1,728 in each draw. Sign-off's timer reads an output
+budget against its reference register on the data's side, which is optimistic
+by the derate spread on that register's clock path (51 ps at SS, 31 ps at FF);
+sign-off can't be told otherwise, so `make check-flat`, which reads those
+budgets as a capture clock, stands in for the conservative reading, and the
+outputs pass there (worst +78.7 ps of setup at SS, +29.8 ps of hold at FF,
+`runs/views.rst`). The mode SDC views keep the reference pin, as sign-off's
+constraints do, so a timer of the second kind reads their outputs lower by the
+same spread; the corner's func constraints hold numbers and read alike in
+every timer.
 
 ## RTL freeze
 
@@ -147,8 +186,8 @@ lists, and the `signoff` command, which is the project's sign-off. Outputs go to
 | `make synth` | synthesis of both levels |
 | `make flow` | both levels through the last stage that the flow has |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make views` | after `make signoff`: the hand-off views in `build/views` with a manifest (GDS, LEF and netlist of both levels, SPEF of both levels at SS, TT and FF from sign-off's extraction, Liberty models of both levels at SS, TT and FF, plain SDC of every mode), then their read-back (`make check-views`) |
-| `make checks` | the project's own checks on the final layouts (`checks/`); flat timing reads the outputs of the sign-off runs |
+| `make views` | after `make signoff`: the hand-off views in `build/views` with a manifest (GDS, LEF and netlist of both levels, SPEF of both levels at SS, TT and FF from sign-off's extraction, Liberty models of both levels at SS, TT and FF, plain SDC of every mode, and the top's func constraints of each corner with the budgets as numbers), then their read-back (`make check-views`); views are written again only when a layout or the content of their inputs changes |
+| `make checks` | the project's own checks on the final layouts (`checks/`); flat timing reads the outputs of the sign-off runs and times every mode, and `check-flat-cut` shows it failing on a bad input |
 | `make pictures` | the layout pictures in `runs/` |
 
 CI runs `.ci/run`, which calls `make test`. The sign-off command is the
