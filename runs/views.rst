@@ -115,6 +115,15 @@ change. Every target is declared not intermediate. While every target was only
 secondary, make remade the tile's synthesized netlist behind an unchanged stamp
 once the stamps were reached ahead of the layouts.
 
+The twelfth runs' build was made with these rules. We cloned commit ``d92093e``
+afresh beside it, linked ``build/`` to it, and ran ``make views`` there. Make
+computed every stamp, found the layouts and the tile's views current, and ran
+only the hand-off sessions: two physical, eleven SDC (the eight modes of both
+levels and the three corners' func constraints) and three model sessions, in
+65 s with the read-back. No synthesis, layout stage or tile view ran
+(``grep STAGE_SCRIPT`` of the log names ``flow/views/`` alone). A second
+``make views`` in the same checkout ran the read-back and nothing else.
+
 On the eleventh runs' layouts, with sign-off's parasitics
 ---------------------------------------------------------
 
