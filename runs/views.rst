@@ -200,9 +200,9 @@ With a tolerance of 2 ps it fails on them (``SS hsel max off the flat run by
 +2.5; ...``). Output groups are not held to the flat run: in our timer the flat
 top reads the ``dout`` and ``scan_out`` slacks 35 ps (FF) to 53 ps (SS) below
 sign-off's and the model's with either constraint set, while its input slacks
-agree within 3 ps; the cause is not known. An output group with no sign-off
-record would therefore go uncompared, and there is none on these layouts. The
-sections below record the views of earlier layouts.
+agree within 3 ps. The section Output budgets in two timers gives the cause,
+found for release 1.0.1, and the output groups are held to the flat run since
+then. The sections below record the views of earlier layouts.
 
 What is built
 -------------
