@@ -224,6 +224,9 @@ SPEF       ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,            sign-off's extractio
 SDC        ``LEVEL_MODE.sdc`` for every mode                each mode's constraints read on the final layout
                                                             and written plainly
 SDC        ``nbic_top_model_{slow,typical,fast}.sdc``       budgets at the ports of each corner's top model
+SDC        ``nbic_top_func_{slow,typical,fast}.sdc``        func read with sign-off's parasitics of the
+                                                            corner, budgets as numbers from the clock's edge
+                                                            (since release 1.0.1)
 =========  ===============================================  ================================================
 
 ASAP7 has one set of extraction rules, and sign-off's three parasitics files
