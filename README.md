@@ -87,7 +87,7 @@ from the twelfth runs and the checks and views that followed them.
 | Branch coverage | 90% | 100% | 99.4% (lines 99.2%) | signoff-tile, signoff-top (twelfth runs) |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 90.0% | 90.0%, 80.0% | signoff-tile, signoff-top (twelfth runs); survivors in `doc/verification.rst` |
 | Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | goals check (twelfth runs) |
-| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass | signoff-tile, signoff-top (twelfth runs); the project's own proofs, all ten EQUIVALENT in a CI run of commit `6ae5833`, whose netlists the twelfth runs rebuilt unchanged, are in `tools/prove-verdicts.txt` |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass | signoff-tile, signoff-top (twelfth runs); the project's own proofs, all ten EQUIVALENT in a CI run of commit `d92093e`, are in `tools/prove-verdicts.txt` |
 | Hand-off views read back | every view | abstract, labels, 3 models, plain SDC | abstract, labels, 3 models within 5.4 ps of sign-off and 3.1 ps of the flat run on every port group, outputs included, plain SDC | `make views` (`runs/views.rst`) |
 | Cells after synthesis | about 320,000 in all (plan) | 47,788 | 44,272 of its own, about 426,000 in all | sign-off size check (twelfth runs) |
 
@@ -95,9 +95,9 @@ The tile's IR drop, port and clock skew, coverage and mutant figures were read
 from its release run, which ran on the same layout after the twelfth run and
 took the place of its report; both runs recorded the same 15 figures.
 
-A run of `.ci/run` on a clean clone of commit `6ae5833` (release 1.0's design,
-flow and checks) passed in 61 minutes and rebuilt the top's final DEF byte for
-byte equal to the released one. The tile's layout is bit for bit that of its
+A run of `.ci/run` on a clean clone of commit `d92093e` (release 1.0.1) passed
+in 38 minutes, rebuilt both levels' final DEFs byte for byte equal to the
+released ones and proved all ten netlists equivalent to the RTL. The tile's layout is bit for bit that of its
 seventh to twelfth runs, and the top's that of its eleventh and twelfth. Release
 1.0 (commit `cf3b1fe`) changed the top's clock: the test clock multiplexer sits
 beside the fabric's registers, and the core's tree waits behind delay buffers
