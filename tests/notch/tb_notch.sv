@@ -142,6 +142,60 @@ module tb;
                      dut.u_coeff.next_a_im[0], dut.u_coeff.next_a_re[0], dut.u_coeff.next_c_im,
                      dut.u_coeff.next_c_re};
 
+  // Clock gates
+  // Every gate must open in some cycle and stay shut in most of them, so a gate whose
+  // enable is stuck or inverted fails here even where the registers behind it hide it.
+  // Each limit (in percent of the cycles after the first reset) sits well above the gate's
+  // share in this stimulus and below that of its inverted enable.
+  localparam int GATES = 13;
+  localparam string GATE_NAMES [GATES] = '{"coefficient sets", "next set", "tracking capture",
+                                           "tracking pair", "tracking product", "tracking step",
+                                           "lookup issue", "lookup table", "lookup unit", "lookup product",
+                                           "lookup scaled", "radius", "sequencer"};
+  localparam int GATE_LIMITS [GATES] = '{12, 50, 12, 12, 12, 35, 45, 45, 45, 45, 45, 5, 10};
+
+  logic [GATES-1:0] gate_clocks;
+  logic gates_counted = 1'b0;
+  int gate_opens [GATES];
+  int gate_cycles = 0;
+  int gate_faults = 0;
+
+  assign gate_clocks = {dut.u_sequencer.sequencer_clk, dut.u_radius.radius_clk, dut.u_lookup.scaled_clk,
+                        dut.u_lookup.product_clk, dut.u_lookup.unit_clk, dut.u_lookup.table_clk,
+                        dut.u_lookup.issue_clk, dut.u_track.step_clk, dut.u_track.product_clk,
+                        dut.u_track.pair_clk, dut.u_track.capture_clk, dut.u_coeff.next_clk,
+                        dut.u_coeff.stage_clk};
+
+  initial begin
+    for (int g = 0; g < GATES; g++) begin
+      gate_opens[g] = 0;
+    end
+  end
+
+  // A gate's clock is high in the first half of every cycle in which it is open
+  always @(posedge clk) begin
+    #1;
+    if (rst_n !== 1'b1) begin
+      gates_counted = 1'b1;
+    end else if (gates_counted) begin
+      gate_cycles++;
+      for (int g = 0; g < GATES; g++) begin
+        gate_opens[g] += int'(gate_clocks[g] === 1'b1);
+      end
+    end
+  end
+
+  function automatic void check_gates();
+    for (int g = 0; g < GATES; g++) begin
+      $display("gate %-17s open in %0d of %0d cycles", GATE_NAMES[g], gate_opens[g], gate_cycles);
+      if (gate_opens[g] == 0 || gate_opens[g] * 100 > GATE_LIMITS[g] * gate_cycles) begin
+        gate_faults++;
+        $error("%s gate open in %0d of %0d cycles, limit %0d %%", GATE_NAMES[g], gate_opens[g], gate_cycles,
+               GATE_LIMITS[g]);
+      end
+    end
+  endfunction
+
   // Vectors: inputs [89:0], expected outputs [194:128], compare [254], last [255],
   // expected next set [415:256] as {a^8, a^4, a^2, a, c}
   logic [511:0] vectors [MAX_CYCLES];
@@ -185,10 +239,12 @@ module tb;
         break;
       end
     end
+    check_gates();
     $display("cycles %0d, mismatches %0d, tracking loads checked %0d", cycles_run, errors, track_updates);
-    $display("digit faults %0d, launch frequency faults %0d, next set mismatches %0d", digit_faults, launch_faults,
-             set_errors);
-    if (errors == 0 && track_updates > 0 && digit_faults == 0 && launch_faults == 0 && set_errors == 0) begin
+    $display("digit faults %0d, launch frequency faults %0d, next set mismatches %0d, gate faults %0d", digit_faults,
+             launch_faults, set_errors, gate_faults);
+    if (errors == 0 && track_updates > 0 && digit_faults == 0 && launch_faults == 0 && set_errors == 0
+        && gate_faults == 0) begin
       $display("NOTCH UNIT PASS");
     end else begin
       $error("NOTCH UNIT FAIL");
