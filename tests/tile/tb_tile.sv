@@ -56,6 +56,56 @@ module tb_tile;
     ctl_wdata = vector[119:88];
   endtask
 
+  // Register clock gate
+  // The register file's gate may open only in the three cycles after a request, in the
+  // reset and for a load issued to a section, and it must be shut in every other cycle.
+  logic [2:0] request_history = '0;
+  logic [2:0] reset_history = '1;
+  logic register_may_open = 1'b1;
+  int register_opens = 0;
+  int register_faults = 0;
+
+  always @(posedge clk) begin
+    request_history <= {request_history[1:0], ctl_req !== 1'b0};
+    reset_history <= {reset_history[1:0], rst_n !== 1'b1};
+  end
+
+  always @(negedge clk) begin
+    register_may_open = (|request_history) || (|reset_history) || (dut.load_next != '0);
+  end
+
+  always @(posedge clk) begin
+    #1;
+    if (dut.u_regs.register_clk !== 1'b0) begin
+      register_opens++;
+      if (!register_may_open) begin
+        register_faults++;
+        if (register_faults <= 5) $display("register clock gate open with no request, reset or load at %0t", $time);
+      end
+    end
+  end
+
+  // Radius squares
+  // The squares have no reset and hold the products of the operand a cycle before, also in the
+  // cycle after a one-cycle reset, although no output shows them then.
+  logic [15:0] operand_before;
+  logic reset_seen = 1'b0;
+  logic squares_armed = 1'b0;
+  int square_faults = 0;
+
+  always @(negedge clk) begin
+    if (squares_armed && {dut.g_section[0].u_notch.u_radius.square_high, dut.g_section[0].u_notch.u_radius.square_low}
+        !== {24'(operand_before) * 24'(operand_before[15:8]), 24'(operand_before) * 24'(operand_before[7:0])}) begin
+      square_faults++;
+      if (square_faults <= 5) $display("radius squares do not follow the operand %h at %0t", operand_before, $time);
+    end
+    operand_before = dut.g_section[0].u_notch.u_radius.operand;
+    squares_armed = reset_seen;
+    if (dut.g_section[0].u_notch.u_radius.rst_n === 1'b0) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   int errors = 0;
   int checked = 0;
   int outputs = 0;
@@ -109,7 +159,10 @@ module tb_tile;
       apply(vectors[cycle]);
     end
     $display("TILE cycles %0d checked %0d pairs %0d errors %0d", cycles, checked, outputs, errors);
-    if (errors != 0) $fatal(1, "TILE FAIL");
+    $display("register clock gate open in %0d cycles, %0d of them without cause", register_opens, register_faults);
+    if (register_opens == 0) $display("register clock gate never opened");
+    $display("radius square faults %0d", square_faults);
+    if (errors != 0 || register_faults != 0 || register_opens == 0 || square_faults != 0) $fatal(1, "TILE FAIL");
     $display("TILE PASS");
     $finish;
   end
