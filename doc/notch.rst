@@ -42,7 +42,7 @@ port           width dir    use
 clk            1     in     core clock
 rst_n          1     in     synchronous reset, active low, already synchronized
 sample_en      1     in     the tile's sample enable, gates the datapath clock
-scan_en        1     in     test enable of the datapath clock gate
+scan_en        1     in     test enable of every clock gate in the section
 din            48    in     input pair {Q1, I1, Q0, I0}, sample 0 the earlier
 din_valid      1     in     valid bit that travels with the pair
 dout           48    out    output pair, same layout, each value saturated to 12 bits
@@ -280,7 +280,7 @@ passes its input unchanged with the same 12-pair latency.
 Tracking loop
 -------------
 
-The loop runs on the free clock in rounds. A round starts when a new valid
+The loop runs in rounds. A round starts when a new valid
 pair shows on dout while tracking is allowed and no round is open. Tracking
 is allowed when the current set is enabled, ``track_enable`` is high, the
 section is not busy and no load strobe is present. Pairs that arrive during a
@@ -358,6 +358,51 @@ chains of the recursion, at most three on one chain, so the transient is at
 most 0.014 max|x| (-37 dB of the input's peak) and decays by r^8 every four
 cycles.
 
+Clock gates
+-----------
+
+Apart from the datapath, most of the section's registers load in only a few
+cycles of a tracking round, and in reset. They run on thirteen more gates of
+the free clock, each an ``nbic_clock_gate`` with ``scan_en`` as its test
+enable, so every gate is open in scan shift. A gate opens in every cycle in
+which one of its registers may load and while ``rst_n`` is low. Each register
+keeps its own load condition behind the gate, so no register holds a different
+value in any cycle. The flop counts are those of synthesis.
+
+======================== ============================================ ===================================== =====
+gate                     registers                                    open when                             flops
+======================== ============================================ ===================================== =====
+u_coeff.u_stage_gate     stage registers of every stage               a^8 presented, marker loads, reset    960
+u_coeff.u_next_gate      next set                                     c or any a presented, reset           160
+u_track.u_capture_gate   c_held_re, c_held_im, rr, ii, ir, ri          take                                  128
+u_track.u_pair_gate      p_re, p_im                                   stage_valid[0]                        34
+u_track.u_product_gate   product_words_q                              stage_valid[1]                        128
+u_track.u_step_gate      error, step, integrator                      stage_valid[4:2], switch_out, reset   60
+u_lookup.u_issue_gate    issue state, held frequency, table address   launch, issuing, reset                46
+u_lookup.u_table_gate    sine, cosine, slope, table_index             address_valid                         43
+u_lookup.u_unit_gate     c_re, c_im, radius digits, unit_index        table_valid                           83
+u_lookup.u_product_gate  product_re_q, product_im_q, product_index    unit_valid                            130
+u_lookup.u_scaled_gate   a_re, a_im, a_index                          product_valid                         34
+u_radius.u_gate          every register                               start to done, after_reset, reset     124
+u_sequencer.u_gate       every register                               load, busy, reset                     55
+======================== ============================================ ===================================== =====
+
+Two enables are wider than the loads behind them. The tracking load and the
+writes into the next set wait for ``abort``, which comes late in the cycle
+from the sequencer and the tracking loop, and a gate's enable has less of the
+cycle than its registers' inputs because the gate sits higher in the clock
+tree. The stage gate therefore opens whenever the lookup presents a^8
+(``a_ready`` with ``a_index`` 3), and the next-set gate whenever it presents
+any value (``c_ready`` or ``a_ready``). An aborted value costs one open cycle
+and loads nothing.
+
+The radius squares have no reset and follow the operand a cycle later. A
+reset clears the operand, so the radius gate also opens in the cycle after it
+(``after_reset``), which keeps the squares exact after a one-cycle reset.
+
+The tracking loop's round control and the lookup's valid bits change in most
+cycles of a round and drive the enables, so they stay on the free clock.
+
 Size and timing
 ---------------
 
@@ -420,5 +465,10 @@ rules that no output shows. No Booth digit of a stage register sets
 both its "one" and its "two" bit, because the multipliers take "one" first and
 would hide it. The sequencer's launch frequency changes only in the edge of a
 start and then equals the request, because the lookup reads it only after the
-radius powers, by which time any later load has restarted the request. The four-state simulator
+radius powers, by which time any later load has restarted the request. The
+testbench also counts the open cycles of every clock gate after the first
+reset. A gate that never opens, or that is open in more cycles than its limit
+(well above its share in this stimulus and below that of its inverted
+enable), fails the run, because a stuck or inverted enable is otherwise hidden
+by the load conditions behind it. The four-state simulator
 command is taken from ``FOUR_STATE_SIM``, and a run without it fails.

@@ -47,8 +47,25 @@ when no sample arrives.
 About 7.6% of the cycles carry no sample (2,496 MS/s delivered against
 2,700 MS/s of capacity). In those cycles every datapath register holds, so each
 look-ahead recursion still sees exactly the pair that it needs four pairs back.
-The registers, the meters, the tracking loops and the bus port run on the free
-clock, and a bus write in a gap cycle takes effect as in any other cycle.
+The registers, the meters, the tracking loops and the bus port do not depend
+on the sample enable, and a bus write in a gap cycle takes effect as in any
+other cycle. Their rarely loaded registers sit behind gates of their own,
+which open in every cycle in which those registers may load and in reset. The
+section's gates are listed with the notch section.
+
+The register file's gate opens while a request, its answer or its
+acknowledge is in the pipeline, when a load is issued to a section, and in
+reset. It holds the notch registers, the window length, the load hand-off and
+``ctl_rdata``. The read data returns to zero in the cycle after each answer,
+which is why the acknowledge cycle opens the gate too. Each meter's snapshot
+has a gate that opens at the window end.
+
+A few registers change rarely but stay on the free clock. The request register
+and the answer word load the bus fields in every cycle, and the float
+conversion of a depth reading follows the read select in every cycle. A gate
+would need a new load condition for them and change what they hold between
+requests. The running sums and the window count of a meter load in most
+cycles.
 
 A valid bit travels with every pair through the gated stages, and ``dout_valid``
 is taken from it. A pair entering the first section while the input is idle is
@@ -367,7 +384,12 @@ every cycle after reset. It runs each scenario at both values of ``NOTCHES``, in
 Verilator and in the four-state simulator, and prints ``TILE UNIT PASS`` only when
 all of them pass and each has exercised what it is meant to. The four-state
 command comes from ``FOUR_STATE_SIM``, which the tool setup defines, and the run
-fails when it is missing. A second bench, ``tb_sample_dist.sv``, checks the
+fails when it is missing. The testbench also checks two things that no output
+shows. The register file's clock gate must be shut in every cycle that is not
+within three cycles of a request or a reset and has no load issued, and must
+open at least once. The radius squares of the first section must equal the
+products of the operand of the cycle before, also right after a one-cycle
+reset. A second bench, ``tb_sample_dist.sv``, checks the
 input registers, the reset delay and the selection tree against a reference
 history with random chain changes and resets.
 
