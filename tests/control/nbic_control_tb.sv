@@ -277,6 +277,7 @@ module nbic_control_tb;
   nbic_tile_arbiter u_tile_arbiter (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(1'b0),
     .sw_req(sw_tile_req),
     .sw_write(sw_tile_write),
     .sw_tile(sw_tile_index),
@@ -303,6 +304,7 @@ module nbic_control_tb;
     nbic_tile_bus_stage u_bus_stage (
       .clk(core_clk),
       .rst_n(core_reset_n),
+      .scan_en(1'b0),
       .req_in(stage_req[k]),
       .write_in(stage_write[k]),
       .addr_in(stage_addr[k]),
@@ -347,6 +349,48 @@ module nbic_control_tb;
         end
       end
     end
+  end
+
+  // Field clock of the arbiter
+  // The request copies load only while a request waits, so the gate must stay shut in every edge
+  // at which each request taken so far has gone out on its tile bus and no allocator request arrives.
+  // A grant in edge g shows on stage_req after it, so the count of grants up to an edge takes in the
+  // stage_req seen at that edge.
+  int requests_taken = 0;
+  int requests_granted = 0;
+  int field_pulses = 0;
+  int field_pulses_seen = 0;
+  int field_shut_edges = 0;
+  int field_open_edges = 0;
+  logic field_shut = 1'b0;
+
+  always @(posedge u_tile_arbiter.fields_clk) begin
+    field_pulses++;
+  end
+
+  always @(posedge core_clk) begin
+    int granted;
+    granted = requests_granted + $countones(stage_req);
+    field_shut <= reset_seen && core_reset_n && requests_taken == granted && tb_req !== 1'b1;
+    if (!core_reset_n) begin
+      requests_taken = 0;
+      requests_granted = 0;
+    end else begin
+      requests_granted = granted;
+      requests_taken = requests_taken + int'(sw_tile_req === 1'b1) + int'(tb_req === 1'b1);
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (field_shut) begin
+      field_shut_edges++;
+      if (field_pulses != field_pulses_seen) begin
+        check(1'b0, "arbiter field clock ran with no request waiting");
+      end
+    end else if (field_pulses != field_pulses_seen) begin
+      field_open_edges++;
+    end
+    field_pulses_seen = field_pulses;
   end
 
   // Round trip seen by the arbiter
@@ -959,6 +1003,8 @@ module nbic_control_tb;
     $display("tile bus round trips checked: %0d", round_trips);
     $display("tile bus cycles without a grant whose fields held: %0d", field_holds);
     check(round_trips > 100, "too few tile bus round trips checked");
+    $display("arbiter field clock shut in %0d edges, open in %0d", field_shut_edges, field_open_edges);
+    check(field_shut_edges > 1000 && field_open_edges > 100, "arbiter field clock too little exercised");
     $display("checks: %0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) begin
       $display("CONTROL PASS");
