@@ -1,3 +1,5 @@
+rtl/common/nbic_clock_gate.sv
+tests/notch/icg_model.sv
 rtl/common/nbic_sync.sv
 rtl/common/nbic_reset_sync.sv
 rtl/macros/fakeram_256x64.sv

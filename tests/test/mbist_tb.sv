@@ -74,6 +74,7 @@ module mbist_tb;
   nbic_mbist_ctrl u_mbist (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(1'b0),
     .mbist_run(mbist_run),
     .mbist_status(mbist_status),
     .mbist_active(mbist_active),
@@ -226,6 +227,59 @@ module mbist_tb;
       errors++;
     end
     end
+  end
+
+  // Clock gates of the sequence and the March engines
+  // Outside MBIST the sequence and every engine hold, so once a reset has cleared them their clocks
+  // must stay shut in every edge that leaves mbist_active low. The edge that starts MBIST raises it.
+  int sequence_pulses = 0;
+  int engine_pulses = 0;
+  int sequence_pulses_seen = 0;
+  int engine_pulses_seen = 0;
+  int gate_shut_edges = 0;
+  int engine_open_edges = 0;
+  logic gates_shut = 1'b0;
+
+  always @(posedge u_mbist.sequence_clk) begin
+    sequence_pulses++;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_capture_clock
+    always @(posedge u_mbist.g_capture[i].u_march.engine_clk) begin
+      engine_pulses++;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_bin_clock
+    always @(posedge u_mbist.g_bin[i].u_march.engine_clk) begin
+      engine_pulses++;
+    end
+  end
+
+  always @(posedge u_mbist.u_delay_march.engine_clk) begin
+    engine_pulses++;
+  end
+
+  always @(posedge core_clk) begin
+    gates_shut <= core_reset_seen && core_rst_n && !mbist_active;
+  end
+
+  always @(negedge core_clk) begin
+    if (gates_shut && !mbist_active) begin
+      gate_shut_edges++;
+      if (sequence_pulses != sequence_pulses_seen) begin
+        $display("ERROR MBIST sequence clock ran outside MBIST");
+        errors++;
+      end
+      if (engine_pulses != engine_pulses_seen) begin
+        $display("ERROR March engine clock ran outside MBIST");
+        errors++;
+      end
+    end else if (engine_pulses != engine_pulses_seen) begin
+      engine_open_edges++;
+    end
+    sequence_pulses_seen = sequence_pulses;
+    engine_pulses_seen = engine_pulses;
   end
 
   // TAP access
@@ -419,6 +473,10 @@ module mbist_tb;
     #(TCK_HALF);
     check(u_tap.state == u_tap.TEST_LOGIC_RESET && u_tap.instruction == 4'h1, "trst_n in Shift-DR");
     trst_n = 1'b1;
+
+    check(gate_shut_edges > 1000 && engine_open_edges > 1000,
+          $sformatf("gated clocks checked shut in %0d edges, engines seen running in %0d", gate_shut_edges,
+                    engine_open_edges));
 
     if (errors == 0) begin
       $display("TEST PASS mbist_tb");
