@@ -20,6 +20,8 @@ import monitor  # noqa: E402
 import monitor_streams  # noqa: E402
 
 SOURCES = [
+    "rtl/common/nbic_clock_gate.sv",
+    "tests/notch/icg_model.sv",
     "rtl/macros/fakeram_256x64.sv",
     "rtl/macros/fakeram7_256x32.sv",
     "rtl/macros/fakeregfile_64x64.sv",

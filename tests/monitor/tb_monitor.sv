@@ -70,6 +70,7 @@ module tb_monitor;
   nbic_monitor u_monitor (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .sel_data      (sel_data),
     .sel_valid     (sel_valid),
     .mon_enable    (mon_enable),
