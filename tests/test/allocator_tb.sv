@@ -46,6 +46,7 @@ module allocator_tb;
   nbic_allocator u_allocator (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .alloc_cfg(alloc_cfg),
     .alloc_thresh(alloc_thresh),
     .alloc_status(alloc_status),
@@ -99,6 +100,42 @@ module allocator_tb;
 
   assign bin_rvalid = return_valid[BIN_LATENCY-1];
   assign bin_rdata = bin_rvalid ? record[18 + return_addr[BIN_LATENCY-1]] : 32'hDEAD_BEEF;
+
+  // Peak record clock
+  // A peak record loads only from a bin over the threshold, which reaches stage 4 four edges after
+  // it returns, so the records' clock must stay shut in every other edge once a reset has cleared the
+  // bin pipeline.
+  logic [3:0] over_line = '0;
+  logic record_reset_seen = 1'b0;
+  logic record_shut = 1'b0;
+  int record_pulses = 0;
+  int record_pulses_seen = 0;
+  int record_shut_edges = 0;
+  int record_open_edges = 0;
+
+  always @(posedge u_allocator.record_clk) begin
+    record_pulses++;
+  end
+
+  always @(posedge clk) begin
+    over_line <= {over_line[2:0], bin_rvalid && (bin_rdata > alloc_thresh)};
+    record_shut <= record_reset_seen && !over_line[3];
+    if (!rst_n) begin
+      record_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (record_shut) begin
+      record_shut_edges++;
+      if (record_pulses != record_pulses_seen) begin
+        fail("peak record clock ran without a bin over the threshold in stage 4");
+      end
+    end else if (record_pulses != record_pulses_seen) begin
+      record_open_edges++;
+    end
+    record_pulses_seen = record_pulses;
+  end
 
   // Tile bus with the three-cycle acknowledge
   logic [2:0] ack_pipe = '0;
@@ -308,6 +345,10 @@ module allocator_tb;
 
     if (stray_requests != 0) begin
       fail("requests without a completed accumulation");
+    end
+    if (record_shut_edges < 1000 || record_open_edges == 0) begin
+      fail($sformatf("peak record clock checked shut in %0d edges and seen open in %0d", record_shut_edges,
+                     record_open_edges));
     end
     if (errors == 0) begin
       $display("TEST PASS allocator_tb %0d rounds", round_count);
