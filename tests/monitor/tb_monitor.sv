@@ -291,6 +291,34 @@ module tb_monitor;
     end
   end
 
+  // Burst clock of the monitor control
+  // With no restart and the monitor not busy no capture is full, so the clock of the burst count and
+  // the transform settings must stay shut. The control's copy of chain_sel clears in reset.
+  logic [2:0] chain_previous = 3'd0;
+  logic       burst_shut = 1'b0;
+  int         burst_pulses = 0;
+  int         burst_pulses_seen = 0;
+  int         burst_shut_edges = 0;
+
+  always @(posedge u_monitor.u_ctrl.burst_clk) begin
+    burst_pulses++;
+  end
+
+  always @(posedge clk) begin
+    burst_shut <= rst_n && mon_enable && !mbist_req && chain_sel == chain_previous && !busy;
+    chain_previous <= rst_n ? chain_sel : 3'd0;
+  end
+
+  always @(negedge clk) begin
+    if (burst_shut) begin
+      burst_shut_edges++;
+      if (burst_pulses != burst_pulses_seen) begin
+        fail("burst clock of the monitor control ran while idle without a restart");
+      end
+    end
+    burst_pulses_seen = burst_pulses;
+  end
+
   // Hold: while held with a completed accumulation, its bank is never written
   logic holding = 1'b0;
 
@@ -472,6 +500,9 @@ module tb_monitor;
           mbist_wait = 500 + $urandom_range(4000);
         end
       end
+    end
+    if (burst_shut_edges == 0) begin
+      fail("burst clock never checked shut");
     end
     $fwrite(log_file, "end %0d %0d\n", cycle, errors);
     $fclose(log_file);
