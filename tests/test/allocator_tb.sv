@@ -137,6 +137,55 @@ module allocator_tb;
     record_pulses_seen = record_pulses;
   end
 
+  // Round sequencer clock
+  // The sequencer is idle as seen at the ports when no round, freeze or sweep is under way, no tile or
+  // bin request or acknowledge is out, freeze and the enable bit have not changed since the last edge,
+  // and the accumulation count of two edges ago is the one the last round or freeze took. Its clock
+  // must then stay shut.
+  logic        sequence_reset_last = 1'b0;
+  logic        freeze_last = 1'b0;
+  logic        enable_last_seen = 1'b0;
+  logic [15:0] count_last = '0;
+  logic [15:0] count_before = '0;
+  logic [15:0] count_taken = '0;
+  logic        sequence_shut = 1'b0;
+  int          sequence_pulses = 0;
+  int          sequence_pulses_seen = 0;
+  int          sequence_shut_edges = 0;
+  int          sequence_open_edges = 0;
+
+  always @(posedge u_allocator.sequence_clk) begin
+    sequence_pulses++;
+  end
+
+  always @(posedge clk) begin
+    sequence_shut <= record_reset_seen && rst_n && sequence_reset_last && !alloc_status[0] && !frozen
+                     && !alloc_status[7] && !tb_req && !bin_req && !tb_ack && !freeze_last
+                     && alloc_cfg[0] == enable_last_seen && count_before == count_taken;
+    sequence_reset_last <= rst_n;
+    freeze_last <= freeze;
+    enable_last_seen <= alloc_cfg[0];
+    count_last <= acc_count;
+    count_before <= count_last;
+    if (!rst_n) begin
+      count_taken <= '0;
+    end else if (alloc_status[0] || frozen) begin
+      count_taken <= acc_count;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (sequence_shut) begin
+      sequence_shut_edges++;
+      if (sequence_pulses != sequence_pulses_seen) begin
+        fail("round sequencer clock ran while the allocator was idle");
+      end
+    end else if (sequence_pulses != sequence_pulses_seen) begin
+      sequence_open_edges++;
+    end
+    sequence_pulses_seen = sequence_pulses;
+  end
+
   // Tile bus with the three-cycle acknowledge
   logic [2:0] ack_pipe = '0;
   logic [31:0] ack_data [3];
@@ -345,6 +394,10 @@ module allocator_tb;
 
     if (stray_requests != 0) begin
       fail("requests without a completed accumulation");
+    end
+    if (sequence_shut_edges < 1000 || sequence_open_edges == 0) begin
+      fail($sformatf("round sequencer clock checked shut in %0d edges and seen open in %0d", sequence_shut_edges,
+                     sequence_open_edges));
     end
     if (record_shut_edges < 1000 || record_open_edges == 0) begin
       fail($sformatf("peak record clock checked shut in %0d edges and seen open in %0d", record_shut_edges,
