@@ -49,6 +49,17 @@ MUTANTS = [
     },
     {
         "level": "top",
+        "number": 9,
+        "draw": "all",
+        "change": "bit 1 of the index READ_DELAY-1 inverted in 'read_addr[READ_DELAY-1]', in the logic of lane_addr",
+        "file": "rtl/top/nbic_march.sv",
+        "old": "    lane_addr <= read_addr[READ_DELAY-1];\n",
+        "new": "    lane_addr <= read_addr[0];\n",
+        "bench": "mbist",
+        "expect": r"(capture bank 2|bin bank 1|delay line) status",
+    },
+    {
+        "level": "top",
         "number": 10,
         "draw": "all",
         "change": "bit 5 of next_a_im[3] stuck at 0 in the 'two' digit's !bits[2*i]",
