@@ -78,3 +78,8 @@ reason = "DLLx1 lockup latches, put in by the scan stitching where a chain passe
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no asynchronous reset or divided clock for test mode to bypass, and keeps the port so that every chain's tile has the port list of the plan"
+
+# Release 1.1: power at the sign-off workload 10% below release 1.0's 25.18 mW
+[[goal]]
+figure = "power_mw"
+max = 22.6

@@ -27,10 +27,12 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / double($dbu * $dbu)}]
 set scan_area [expr {$scan_area / double($dbu * $dbu)}]
 set final_area [expr {$scan_area * (1.0 + $growth_after_placement)}]
-set core_side [expr {ceil(sqrt($final_area / $final_utilization) / $side_step) * $side_step}]
-set side [expr {$core_side + 2 * $core_margin}]
-puts [format "tile: %.0f um2 of cells, %.0f after scan, %.0f expected final, side %.2f um" \
-  $cell_area $scan_area $final_area $side]
+set sized_side [expr {ceil(sqrt($final_area / $final_utilization) / $side_step) * $side_step + 2 * $core_margin}]
+# The outline was fixed at RTL freeze; the area estimate only reports against it.
+set side $tile_side
+set core_side [expr {$side - 2 * $core_margin}]
+puts [format "tile: %.0f um2 of cells, %.0f after scan, %.0f expected final, side %.2f um (%.2f um by the estimate, %.1f%% expected utilization)" \
+  $cell_area $scan_area $final_area $side $sized_side [expr {100.0 * $final_area / ($core_side * $core_side)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $side $side] \

@@ -2,6 +2,8 @@
 
 # Floorplan
 set design nbic_tile
+# Outline fixed at RTL freeze (the sign-off die-area goal); 68% utilization sized it
+set tile_side 106.92
 set final_utilization 0.68
 set growth_after_placement 0.055
 set core_margin 1.08
