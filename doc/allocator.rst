@@ -118,6 +118,58 @@ When ``ALLOC_CFG.enable`` falls, the allocator finishes its round and then relea
 owns on all eight tiles. This is the way for software to take a notch back from the allocator.
 ``ALLOC_STATUS`` shows the sweep as pending until it has ended.
 
+Clock gates
+-----------
+
+Most of the allocator's registers change only in a round, so two groups of
+them run on gated copies of ``clk``. Each gate is an ``nbic_clock_gate``
+with ``scan_en`` as its test enable, so every gate is open in scan shift and
+every chain shifts through it. In capture ``scan_en`` is low and a gated flop
+captures only when its gate's enable is high. A gate opens in every cycle in
+which one of its registers may load, and each register keeps its own load
+condition behind the gate, so no register holds a different value in any cycle
+than it would on the free clock. The flop counts are those of the RTL.
+
+================= ============================================= ============================================ =====
+gate              registers                                     open when                                    flops
+================= ============================================= ============================================ =====
+u_record_gate     peak_bin, peak_power, local_bin, local_power  ``stage4_valid`` and ``stage4_above``        120
+u_sequence_gate   every register of the round sequencer:        reset, any step but IDLE, ``sweep_pending``, 209
+                  the step, the tile and bin requests, the      ``round_due``, ``tb_req``, ``tb_ack``,
+                  write fields, the counts, the notch records   ``bin_req``, ``freeze_q``, a change of
+                  read from the tile and the status fields      ``ALLOC_CFG.enable``
+================= ============================================= ============================================ =====
+
+A peak record loads only on a take, and every take needs a valid bin over the
+threshold in stage 4, which is the record gate's enable. The take also needs
+the guard hits and the compare of the cycle before, which is too deep a term for
+a gate's enable, so the records keep their takes as load conditions. The records
+have no reset, and ``peak_found`` and ``local_found`` tell whether they hold
+anything. A reset clears ``stage4_valid``, so the gate stays shut after the
+first edge of a reset.
+
+In IDLE the round sequencer's registers change only to start a sweep or a round,
+to drop a tile request or take its acknowledge, to count a bin grant, to take a
+freeze, or to note a change of the enable bit (which sets the pending sweep).
+The sequence gate's enable is the OR of exactly these terms, and outside IDLE it
+is always open. A step register that is not one-hot counts as outside IDLE and
+returns to IDLE. The gate is open through reset, since most of these registers
+reset.
+
+A few registers stay on the free clock:
+
+* ``freeze_q``, ``acc_ready_q``, ``acc_chain_q``, ``acc_count_q`` and
+  ``round_due`` follow their inputs in every cycle, and ``freeze_q`` and
+  ``round_due`` drive the sequence enable.
+* The four bin stages and the release and retune terms load in every cycle from
+  the bin read data, ``ALLOC_THRESH``, ``ALLOC_CFG`` and the notch records. The
+  read data changes with every read of a bin bank, software's included, and
+  software can write the registers at any time, so these stages move between
+  rounds and a gate would change what they hold.
+* ``peak_found``, ``peak_took``, ``local_found`` and ``local_took`` clear in
+  every IDLE cycle and follow the takes in every other cycle, which neither
+  enable covers.
+
 Ports
 -----
 
@@ -130,6 +182,9 @@ Ports
    * - ``clk``, ``rst_n``
      - in
      - core clock and synchronous reset
+   * - ``scan_en``
+     - in
+     - test enable of the allocator's clock gates, high in scan shift
    * - ``alloc_cfg[31:0]``, ``alloc_thresh[31:0]``
      - in
      - register values
@@ -242,5 +297,14 @@ one round in seven it raises ``freeze`` during the bin read and checks that the 
 that it does not act on the old accumulation after ``freeze`` falls, and that the round then runs
 in full on the next one. Before the first round it runs a release sweep over software's notches
 alone, which reads every status and writes nothing, and it ends with a release sweep over its own.
-The notch count must change only while a round reads the tile's registers, or at the round's start. Each run takes 200 rounds, and the bench
+The notch count must change only while a round reads the tile's registers, or at the round's start.
+
+The bench also watches both gated clocks, because the load conditions behind
+the gates would hide a stuck or inverted enable. The record clock must not pulse
+unless a bin over the threshold returned four edges earlier. The sequence clock
+must not pulse while the allocator is idle as seen at its ports, that is with no
+round, sweep or freeze under way, no tile or bin request or acknowledge out,
+``freeze`` and the enable bit unchanged since the last edge, and no new
+accumulation count. A run fails when either clock was checked shut in fewer than
+1,000 edges or never seen open. Each run takes 200 rounds, and the bench
 passes in Verilator and in the four-state simulator for seeds 1 to 6.
