@@ -320,6 +320,44 @@ while it holds a completed accumulation and no MBIST request is pending.
 ``bin_hold`` at the monitor is the OR of the software lock and the allocator's
 ``reading``, so neither can see the completed accumulation change under it.
 
+Clock gates
+-----------
+
+The request fields of the tile buses load only when a transfer goes out, so
+they run on gated copies of ``clk``, one in the arbiter and one in each of the
+eight bus stages. Each gate is an ``nbic_clock_gate`` with ``scan_en`` as its
+test enable, so every gate is open in scan shift and every chain shifts through
+it. In capture ``scan_en`` is low and a gated flop captures only when its gate's
+enable is high. A gate opens in every cycle in which one of its registers may load, so no
+register holds a different value in any cycle than it would on the free clock.
+The flop counts are those of the RTL.
+
+=================================== =============================================== ======================================= =====
+gate                                registers                                       open when                               flops
+=================================== =============================================== ======================================= =====
+g_tile[k].u_bus_stage.u_fields_gate ``ctl_write``, ``ctl_addr``, ``ctl_wdata`` of    ``req_in``                              41 each
+                                    stage k
+u_tile_arbiter.u_fields_gate        the allocator's request copy and the eight      ``alloc_req``, or a pending request     371
+                                    copies of the request fields                    once the hold-off has ended
+=================================== =============================================== ======================================= =====
+
+A bus stage's fields load in exactly the cycles of its request, so ``req_in`` is
+their enable and their only load condition. In the arbiter the allocator's copy
+loads with ``alloc_req``, and a bus's copy of the fields with a grant to that
+bus, which needs a pending request and the end of the hold-off. The grant itself
+also goes through the busy and free select, so the gate opens on the pending
+bits and each copy keeps its own load condition behind it. None of these
+registers has a reset. A reset clears the requests, the allocator's included,
+and the pending bits, so both gates stay shut after the first edge of a reset.
+
+The rest of the tile bus logic stays on the free clock. The read data of a
+stage and the arbiter's return register follow their inputs in every cycle (a
+stage returns zero in every cycle without an acknowledge). The request strobes,
+the acknowledges and the busy and owner bits change at both ends of every
+transfer, which the enables do not cover, and the pending bits and the hold-off
+drive the enables. The slave, the bridge, the register file and the bin arbiter
+have no clock gates.
+
 Resets
 ------
 
@@ -442,6 +480,10 @@ the same with ``core_rst_n`` in each ``core_clk`` cycle, alone and together with
 * the arbiter's copy of a tile bus's request fields changes only in the edge
   that raises that bus's request, after the first core reset. The bus stage
   loads the copy only then, so no tile sees a copy that drifts.
+* the arbiter's field clock does not pulse in any edge at which every request
+  taken so far has gone out on its tile bus and no allocator request arrives,
+  after the first core reset. A run fails when the clock was checked shut in
+  1,000 edges or fewer or seen open in 100 or fewer.
 
 .. list-table::
    :header-rows: 1

@@ -205,6 +205,53 @@ While ``mbist_active`` is high, AHB reads of SRAM-backed windows get an ERROR re
 acts again only on the next completed accumulation. A core reset during a run ends it at once
 (every flop of the sequence resets) and clears the status.
 
+MBIST clock gates
+-----------------
+
+Outside a run the sequence and the March engines hold, so their control and
+results run on gated copies of ``clk``, one for the sequence and one in each
+engine. Each gate is an ``nbic_clock_gate`` with ``scan_en`` as its test enable,
+so every gate is open in scan shift and every chain shifts through it. In
+capture ``scan_en`` is low and a gated flop captures only when its gate's
+enable is high. A gate opens in every cycle in which one of its registers may
+load and while ``rst_n`` is low, and each register keeps its own load condition
+behind the gate, so no register holds a different value in any cycle than it
+would on the free clock. The flop counts are those of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open when
+     - Flops
+   * - ``u_mbist_ctrl.u_sequence_gate``
+     - state, ``mbist_active``, ``mbist_req``, ``freeze``, ``bist_sel``
+     - reset, a start request, any state but IDLE
+     - 13
+   * - ``u_engine_gate`` of each of the seven engines
+     - sequencer (``running``, element, operation, address), read check flags (``read_valid``,
+       ``lane_valid``, ``mismatch``), drain count, ``done``, ``pass``, ``fail``, ``fail_addr``
+     - reset, the engine's copy of a clear or start, ``running``, ``draining``, a read in the check
+       pipeline, ``lane_valid``, ``mismatch``
+     - 37 in an engine of 256 words, 33 in the delay line's
+
+In IDLE the sequence changes only on a start request. An engine between runs
+changes nothing behind its gate: the sequencer moves only while running or on a
+clear or start, the read check flags shift zeros once the last read has left,
+and the results change only on a mismatch, at the end of the drain, or on a
+clear or start. The engine's enable is the OR of these terms. Once a core
+reset has ended, both gates therefore stay shut until the next start, and at
+the end of a run they shut again with the results in place for the TAP.
+
+The controller's start synchronizer and its seen flag drive the sequence
+enable, and each engine's clear and start copies drive its own, so they stay on
+the free clock. So do each engine's port register and the expected values and
+addresses of the read check, which load from the sequencer in every cycle, and
+the per-lane compare, which follows the wrapper's read register. That register
+changes with every functional access to the SRAM, so a gate on the compare
+would change what it holds.
+
 Scan plan
 ---------
 
@@ -267,7 +314,9 @@ simulator, whose command line comes from the tool setup.
        bank 0 (a write to word 255 also writes word 0) that only the descending elements find, at
        address 0, the entry order against
        stand-ins of the monitor and allocator with random drain times, a start during core reset, a
-       core reset in mid-run and ``trst_n`` in Shift-DR
+       core reset in mid-run and ``trst_n`` in Shift-DR. After the first core reset the sequence and
+       engine clocks must not pulse in any edge that leaves ``mbist_active`` low, and the run fails
+       unless they were checked shut and the engines' clocks seen running in more than 1,000 edges each.
    * - ``sync_tb``
      - reset assertion and release after two edges, test bypass, the two-flop
        synchronizer and the clock multiplexer
