@@ -121,7 +121,8 @@ core_rst_n           about 130   300         419         the last stage of the r
                                                          placed under each tile
 scan_en, test_mode   about 400   400         319         the top's scan enable tree across the die
 scan_in, scan_out    150 + half  half the    about half  the top's wire from its south pins to
-                     period      period +150             the tile's pins
+                     period      period and              the tile's pins
+                                 150
 ===================  ==========  ==========  ==========  ==========================================
 
 The 219 ps that the tile keeps on the control bus is enough for one register
@@ -165,7 +166,7 @@ AHB ports (capture)                    multicycle 4 setup,     the tester holds 
                                        3 hold                  through an at-speed capture
 scan_en to ahb_clk (impl)              false path              no mode has scan_en high with the
                                                                fabric on ahb_clk
-scan_en (impl)                         multicycle 13 setup,    scan_en switches only at the
+scan_en (impl, both levels)            multicycle 13 setup,    scan_en switches only at the
                                        12 hold                 10 ns shift period
 =====================================  ======================  ==================================
 
