@@ -284,5 +284,45 @@ views: $(handoff)/manifest.csv
 
 include checks/checks.mk
 
+# Register power by group before and after clock gating
+# POWER_BEFORE and POWER_AFTER each hold the nbic_tile and nbic_top sign-off runs. POWER_ARGS can add
+# --allow-tile-mismatch where the after top was signed off with another tile than the after tile run.
+POWER_AFTER ?= $(BUILD)/signoff
+POWER_WORK ?= $(BUILD)/power-groups
+POWER_THREADS ?= 2
+POWER_JOBS ?= 2
+POWER_ARGS ?=
+POWER_OUTPUT ?= runs
+power_groups = $(PYTHON) power/register_groups.py --before $(POWER_BEFORE) --work $(POWER_WORK) \
+	--kit $(KIT_LIBS) --threads $(POWER_THREADS) --jobs $(POWER_JOBS) $(POWER_ARGS)
+power_before = $(or $(POWER_BEFORE),$(error POWER_BEFORE must name the folder of the sign-off runs before gating))
+
+.PHONY: power-groups power-groups-bad
+power-groups:
+	@: $(power_before)
+	@$(power_groups) --after $(POWER_AFTER) --output $(POWER_OUTPUT)
+
+# A bad input: the after tile run with its first register taken out of the cell table must fail.
+power_bad := $(POWER_WORK)/bad
+power_bad_tile = $(abspath $(POWER_AFTER))/nbic_tile
+power-groups-bad:
+	@: $(power_before)
+	@rm -rf $(power_bad)
+	@mkdir -p $(power_bad)/nbic_tile/power
+	@ln -s $(abspath $(POWER_AFTER))/nbic_top $(power_bad)/nbic_top
+	@for entry in $(power_bad_tile)/*; do [ $${entry##*/} = power ] || ln -s $$entry $(power_bad)/nbic_tile/; done
+	@for entry in $(power_bad_tile)/power/*; do ln -s $$entry $(power_bad)/nbic_tile/power/; done
+	@rm $(power_bad)/nbic_tile/power/instances.tsv
+	@register=$$(sed -n 's/^GROUP sequential //p' $(power_bad_tile)/power/clocks.log | head -n 1); \
+	awk -F '\t' -v name="$$register" '$$1 != name' $(power_bad_tile)/power/instances.tsv \
+		> $(power_bad)/nbic_tile/power/instances.tsv; \
+	if cmp -s $(power_bad_tile)/power/instances.tsv $(power_bad)/nbic_tile/power/instances.tsv; then \
+		echo 'power-groups-bad FAIL: no register was taken out'; exit 1; fi; \
+	if $(power_groups) --after $(power_bad) --output $(power_bad)/output > $(power_bad)/log 2>&1; then \
+		echo "power-groups-bad FAIL: the run without $$register passed"; exit 1; fi; \
+	grep -q 'missing from instances.tsv' $(power_bad)/log || { cat $(power_bad)/log; \
+		echo 'power-groups-bad FAIL: another failure than the missing register'; exit 1; }; \
+	echo "power-groups-bad PASS: the run without $$register failed: $$(tail -n 1 $(power_bad)/log)"
+
 clean:
 	rm -rf $(BUILD)/nbic_tile $(BUILD)/nbic_top $(BUILD)/views $(BUILD)/signoff
