@@ -354,6 +354,25 @@ the check names them. The final netlists were run from four start states
 (seeds 1 to 3 and all ones) in the gate-level runs above, which include the
 bench's own xprop run.
 
+Power by register group
+-----------------------
+
+``make power-groups POWER_BEFORE=DIR`` compares the power of the sign-off runs
+in ``DIR`` (a release before the clock gates) with those in ``build/signoff``,
+or in ``POWER_AFTER`` where that is given. Each folder must hold the runs of
+``nbic_tile`` and ``nbic_top``. The script ``power/register_groups.py`` splits
+the flop and clock power of each level by register group, counts the flops
+behind a clock gate, and lists the gates and the groups that stay on the free
+clock. It writes ``runs/power-groups.rst`` and ``runs/power-groups.csv``. It
+runs OpenSTA once for each run, so a whole comparison takes about four minutes.
+
+It fails where a run's file or a register is missing, where a register matches
+no group, or where the group sums differ from sign-off's split by more than
+rounding. A top signed off with another tile than the tile run beside it also
+fails, unless ``POWER_ARGS=--allow-tile-mismatch`` is given.
+``make power-groups-bad`` takes the first register out of a copy of the after
+tile's cell table and passes only when the script fails on it.
+
 Unit benches
 ------------
 
