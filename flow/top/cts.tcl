@@ -24,20 +24,31 @@ proc plain_name {inst} {
 
 # SRAM clock pins off the tree
 # Left on the clock net, the SRAMs get a macro branch of their own, clocked well ahead of the
-# registers around them, so they are taken off for the tree.
+# registers around them, so they are taken off for the tree. An SRAM behind its clock gate stays on
+# the gate, and the gate's clock input comes off the tree instead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_clocks [dict create]
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $sram_clock_pins} {
-      dict lappend sram_clocks $inst $iterm
+    if {[[$iterm getMTerm] getName] ni $sram_clock_pins} {
+      continue
+    }
+    dict lappend sram_clocks $inst $iterm
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict set sram_gates $inst [$driver getInst]
+    } else {
       $iterm disconnect
     }
   }
+}
+dict for {ram gate} $sram_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 # Tile clock pins off the tree
@@ -126,7 +137,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # leaf of its wrapper's read register. Its own buffer is slower than a leaf under the SRAM's 25 fF
 # pin, so the earlier tap clocks it with that register or a little ahead, which eases the SRAM's
 # 50 ps hold and its 218 ps read. Hung straight on the leaf, the pin slowed the leaf by 50 ps and
-# missed hold by 160 ps.
+# missed hold by 160 ps. An SRAM's clock gate moves beside its pin and takes the tap, and the buffer
+# goes between the gate and the pin.
 set sram_index 0
 dict for {ram iterms} $sram_clocks {
   set wrapper [string range [plain_name $ram] 0 end-[string length .u_ram]]
@@ -153,11 +165,18 @@ dict for {ram iterms} $sram_clocks {
     set feed [[[$driver getInst] findITerm A] getNet]
   }
   set pins {}
+  set pin_box [[lindex $iterms 0] getBBox]
+  if {[dict exists $sram_gates $ram]} {
+    set gate [dict get $sram_gates $ram]
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation [$pin_box xMin] [$pin_box yMin]
+  }
   foreach iterm $iterms {
-    $iterm connect $feed
+    if {![dict exists $sram_gates $ram]} {
+      $iterm connect $feed
+    }
     lappend pins [get_pins "[$ram getName]/[[$iterm getMTerm] getName]"]
   }
-  set pin_box [[lindex $iterms 0] getBBox]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins \
     -buffer_name sram_clock_$sram_index -net_name sram_clock_$sram_index \
     -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]

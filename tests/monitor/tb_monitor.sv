@@ -113,6 +113,7 @@ module tb_monitor;
 
     nbic_capture_bank u_bank (
       .clk        (clk),
+      .scan_en    (1'b0),
       .func_ce    (capture_ce[bank]),
       .func_we    (capture_we[bank]),
       .func_addr  (capture_addr[bank]),
@@ -132,6 +133,7 @@ module tb_monitor;
 
     nbic_bin_bank u_bank (
       .clk        (clk),
+      .scan_en    (1'b0),
       .func_ce    (bank_ce[bank]),
       .func_we    (bank_we[bank]),
       .func_addr  (bank_addr[bank]),
@@ -150,6 +152,7 @@ module tb_monitor;
 
   nbic_delay_line u_delay_line (
     .clk        (clk),
+    .scan_en    (1'b0),
     .func_wen   (delay_wen),
     .func_waddr (delay_waddr),
     .func_wdata (delay_wdata),

@@ -104,6 +104,7 @@ module mbist_tb;
     logic [63:0] func_rdata;
     nbic_capture_bank u_bank (
       .clk(core_clk),
+      .scan_en(1'b0),
       .func_ce(1'b0),
       .func_we(1'b0),
       .func_addr(8'd0),
@@ -122,6 +123,7 @@ module mbist_tb;
     logic [31:0] func_rdata;
     nbic_bin_bank u_bank (
       .clk(core_clk),
+      .scan_en(1'b0),
       .func_ce(1'b0),
       .func_we(1'b0),
       .func_addr(8'd0),
@@ -139,6 +141,7 @@ module mbist_tb;
   logic [63:0] delay_func_rdata;
   nbic_delay_line u_delay (
     .clk(core_clk),
+    .scan_en(1'b0),
     .func_wen(1'b0),
     .func_waddr(6'd0),
     .func_wdata(64'd0),
@@ -280,6 +283,58 @@ module mbist_tb;
     end
     sequence_pulses_seen = sequence_pulses;
     engine_pulses_seen = engine_pulses;
+  end
+
+  // SRAM clock gates
+  // Each SRAM's clock must pulse in exactly the edges in which its wrapper enables an access, so a
+  // gate stuck open fails here too, though the SRAM ignores an edge without its enable.
+  int sram_pulses [7];
+  int sram_pulses_seen [7];
+  int sram_accesses = 0;
+  int sram_idle_edges = 0;
+  logic [6:0] sram_enable;
+
+  for (genvar i = 0; i < 4; i++) begin : g_capture_ram_clock
+    always @(posedge g_capture[i].u_bank.ram_clk) begin
+      sram_pulses[i]++;
+    end
+    assign sram_enable[i] = g_capture[i].u_bank.ram_ce;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_bin_ram_clock
+    always @(posedge g_bin[i].u_bank.ram_clk) begin
+      sram_pulses[4 + i]++;
+    end
+    assign sram_enable[4 + i] = g_bin[i].u_bank.ram_ce;
+  end
+
+  always @(posedge u_delay.ram_clk) begin
+    sram_pulses[6]++;
+  end
+  assign sram_enable[6] = u_delay.ram_wen | u_delay.ram_ren;
+
+  logic [6:0] sram_enable_at_edge;
+
+  always @(posedge core_clk) begin
+    sram_enable_at_edge = sram_enable;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_reset_seen) begin
+      for (int i = 0; i < 7; i++) begin
+        if (sram_pulses[i] - sram_pulses_seen[i] != int'(sram_enable_at_edge[i])) begin
+          $display("ERROR SRAM %0d clock pulsed %0d times in an edge with enable %b", i,
+                   sram_pulses[i] - sram_pulses_seen[i], sram_enable_at_edge[i]);
+          errors++;
+        end
+        if (sram_enable_at_edge[i]) begin
+          sram_accesses++;
+        end else begin
+          sram_idle_edges++;
+        end
+      end
+    end
+    sram_pulses_seen = sram_pulses;
   end
 
   // TAP access
@@ -474,6 +529,8 @@ module mbist_tb;
     check(u_tap.state == u_tap.TEST_LOGIC_RESET && u_tap.instruction == 4'h1, "trst_n in Shift-DR");
     trst_n = 1'b1;
 
+    check(sram_accesses > 1000 && sram_idle_edges > 1000,
+          $sformatf("SRAM clocks checked in %0d accesses and %0d idle edges", sram_accesses, sram_idle_edges));
     check(gate_shut_edges > 1000 && engine_open_edges > 1000,
           $sformatf("gated clocks checked shut in %0d edges, engines seen running in %0d", gate_shut_edges,
                     engine_open_edges));
