@@ -145,7 +145,8 @@ dict for {ram iterms} $sram_clocks {
   set leaf ""
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string first "$wrapper." [plain_name $inst]] != 0} {
+    if {[$master isBlock] || ![$master isSequential] || [string first "$wrapper." [plain_name $inst]] != 0
+        || [string match ICG* [$master getName]]} {
       continue
     }
     foreach clock_pin [$inst getITerms] {
