@@ -130,7 +130,7 @@ Clock trees of the top
 
 The skew target covers every register and SRAM clock pin of both levels as the chip sees them, so the tiles' registers must come with the strip's. Each tile has its own tree of about 157 ps at SS behind its ``core_clk`` pin, and the top's tree must put the eight pins at the same time, that much earlier than the strip's registers.
 
-The tree builder takes the strip's registers, lockup latches and the test clock multiplexer. The SRAMs' clock pins and the tiles' pins are taken off the clock net before it runs. Each SRAM then gets a buffer of its own beside its pin, fed from the tree two levels above the leaf of its wrapper's read register. The tiles get a tree of their own along the south edge of the tile row, fed from the root buffer's net: a buffer below each tile's pin, one between each pair of tiles, one for each half of the row, a repeater halfway to the centre on each side and one at the centre. The tree is symmetric, so all pins arrive together as placed, and its long nets keep to M6 and M7. Delay buffers ahead of its root then bring the pins to the strip's mean arrival at SS less the tiles' own latency.
+The tree builder takes the strip's registers, lockup latches and the test clock multiplexer. The SRAMs' clock pins and the tiles' pins are taken off the clock net before it runs. Each SRAM then gets a buffer of its own beside its pin, fed from the tree two levels above the leaf of its wrapper's read register. Every SRAM sits behind its wrapper's clock gate, so the gate comes off the clock net instead, moves beside the SRAM's pin and takes that feed, and the SRAM's buffer goes between the gate and the pin. The other clock gates of the strip are placed with their registers and the tree builder balances the branches behind them against the rest. The tiles get a tree of their own along the south edge of the tile row, fed from the root buffer's net: a buffer below each tile's pin, one between each pair of tiles, one for each half of the row, a repeater halfway to the centre on each side and one at the centre. The tree is symmetric, so all pins arrive together as placed, and its long nets keep to M6 and M7. Delay buffers ahead of its root then bring the pins to the strip's mean arrival at SS less the tiles' own latency.
 
 Left to the tree builder with the tiles as sinks, the tile pins lay 242 to 314 ps apart at SS after routing, and the registers of both levels spread over 130 ps. The symmetric tree arrives within 2 ps at the clock tree stage, but its routes still moved the pins 36 to 68 ps apart. No estimate before the routes foretold that, so the timing ECO balances the tile tree again on the extracted routes (below).
 
