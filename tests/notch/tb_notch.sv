@@ -204,6 +204,46 @@ module tb;
   int cycle;
   int cycles_run = 0;
 
+  // Gates open in reset
+  // The registers behind these gates reset synchronously, so each gate must be open in every reset cycle.
+  localparam int RESET_GATES = 7;
+  localparam string RESET_GATE_NAMES [RESET_GATES] = '{"datapath", "coefficient sets", "next set", "tracking step",
+                                                       "lookup issue", "radius", "sequencer"};
+
+  logic [RESET_GATES-1:0] reset_clocks;
+  int reset_faults = 0;
+
+  assign reset_clocks = {dut.u_sequencer.sequencer_clk, dut.u_radius.radius_clk, dut.u_lookup.issue_clk,
+                         dut.u_track.step_clk, dut.u_coeff.next_clk, dut.u_coeff.stage_clk, dut.datapath_clk};
+
+  always @(posedge clk) begin
+    #1;
+    if (rst_n === 1'b0) begin
+      for (int g = 0; g < RESET_GATES; g++) begin
+        if (reset_clocks[g] !== 1'b1) begin
+          reset_faults++;
+          if (reset_faults <= 5)
+            $error("%s gate shut in reset at cycle %0d", RESET_GATE_NAMES[g], cycles_run);
+        end
+      end
+    end
+  end
+
+  // Radius done
+  // The powers are done for exactly one cycle after each start.
+  logic radius_done_before = 1'b0;
+  int done_faults = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (rst_n === 1'b1 && radius_done_before && dut.u_radius.done === 1'b1) begin
+      done_faults++;
+      if (done_faults <= 5)
+        $error("radius done high in two cycles in a row at cycle %0d", cycles_run);
+    end
+    radius_done_before = rst_n === 1'b1 && dut.u_radius.done === 1'b1;
+  end
+
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors= file");
@@ -243,8 +283,9 @@ module tb;
     $display("cycles %0d, mismatches %0d, tracking loads checked %0d", cycles_run, errors, track_updates);
     $display("digit faults %0d, launch frequency faults %0d, next set mismatches %0d, gate faults %0d", digit_faults,
              launch_faults, set_errors, gate_faults);
+    $display("gates shut in reset %0d, radius done faults %0d", reset_faults, done_faults);
     if (errors == 0 && track_updates > 0 && digit_faults == 0 && launch_faults == 0 && set_errors == 0
-        && gate_faults == 0) begin
+        && gate_faults == 0 && reset_faults == 0 && done_faults == 0) begin
       $display("NOTCH UNIT PASS");
     end else begin
       $error("NOTCH UNIT FAIL");
