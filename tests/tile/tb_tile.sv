@@ -85,6 +85,43 @@ module tb_tile;
     end
   end
 
+  // Meter snapshot clock gates
+  // A window is at least eight pairs (window_log2 of 4) and ends in one cycle, so a meter's snapshot
+  // gate must stay shut for seven cycles after each opening.
+  localparam int WINDOW_MIN_PAIRS = 8;
+  int snapshot_opens [NOTCHES];
+  int snapshot_faults [NOTCHES];
+
+  for (genvar n = 0; n < NOTCHES; n++) begin : g_snapshot
+    logic meter_reset_seen = 1'b0;
+    int since_open = WINDOW_MIN_PAIRS;
+
+    initial begin
+      snapshot_opens[n] = 0;
+      snapshot_faults[n] = 0;
+    end
+
+    always @(posedge clk) begin
+      #1;
+      if (dut.g_meter[n].u_meter.rst_n !== 1'b1) begin
+        meter_reset_seen = dut.g_meter[n].u_meter.rst_n === 1'b0 || meter_reset_seen;
+        since_open = WINDOW_MIN_PAIRS;
+      end else if (meter_reset_seen) begin
+        if (dut.g_meter[n].u_meter.snapshot_clk !== 1'b0) begin
+          snapshot_opens[n]++;
+          if (since_open < WINDOW_MIN_PAIRS) begin
+            snapshot_faults[n]++;
+            if (snapshot_faults[n] <= 5) $display("snapshot clock gate of meter %0d open again %0d cycles after it opened at %0t",
+                                                  n, since_open, $time);
+          end
+          since_open = 1;
+        end else if (since_open < WINDOW_MIN_PAIRS) begin
+          since_open++;
+        end
+      end
+    end
+  end
+
   // Radius squares
   // The squares have no reset and hold the products of the operand a cycle before, also in the
   // cycle after a one-cycle reset, although no output shows them then.
@@ -162,6 +199,11 @@ module tb_tile;
     $display("register clock gate open in %0d cycles, %0d of them without cause", register_opens, register_faults);
     if (register_opens == 0) $display("register clock gate never opened");
     $display("radius square faults %0d", square_faults);
+    for (int n = 0; n < NOTCHES; n++) begin
+      $display("snapshot clock gate of meter %0d open in %0d cycles, %0d of them too soon", n, snapshot_opens[n],
+               snapshot_faults[n]);
+      if (snapshot_faults[n] != 0) errors++;
+    end
     if (errors != 0 || register_faults != 0 || register_opens == 0 || square_faults != 0) $fatal(1, "TILE FAIL");
     $display("TILE PASS");
     $finish;
