@@ -304,9 +304,15 @@ module tb_monitor;
     burst_pulses++;
   end
 
+  // Its registers reset synchronously, so it must also run in every reset edge after the first.
+  logic       burst_in_reset = 1'b0;
+  logic       first_edge_done = 1'b0;
+
   always @(posedge clk) begin
     burst_shut <= rst_n && mon_enable && !mbist_req && chain_sel == chain_previous && !busy;
     chain_previous <= rst_n ? chain_sel : 3'd0;
+    burst_in_reset <= !rst_n && first_edge_done;
+    first_edge_done <= 1'b1;
   end
 
   always @(negedge clk) begin
@@ -316,7 +322,37 @@ module tb_monitor;
         fail("burst clock of the monitor control ran while idle without a restart");
       end
     end
+    if (burst_in_reset && burst_pulses == burst_pulses_seen) begin
+      fail("burst clock of the monitor control shut in reset");
+    end
     burst_pulses_seen = burst_pulses;
+  end
+
+  // Polyphase clocks
+  // The hold, total and output point registers load only as the data of a capture read comes
+  // through, within ten cycles of the read, so their clocks must stay shut at any other time.
+  localparam int POLYPHASE_REACH = 10;
+  logic [POLYPHASE_REACH-1:0] read_history = '0;
+  logic [2:0] polyphase_pulses = '0;
+  int         polyphase_shut_edges = 0;
+
+  always @(posedge u_monitor.u_polyphase.held_clk) polyphase_pulses[0] <= 1'b1;
+  always @(posedge u_monitor.u_polyphase.total_clk) polyphase_pulses[1] <= 1'b1;
+  always @(posedge u_monitor.u_polyphase.point_clk) polyphase_pulses[2] <= 1'b1;
+
+  always @(posedge clk) begin
+    read_history <= {read_history[POLYPHASE_REACH-2:0], u_monitor.u_polyphase.reading === 1'b1};
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && first_edge_done && read_history == '0) begin
+      polyphase_shut_edges++;
+      if (polyphase_pulses != 3'd0) begin
+        fail($sformatf("polyphase clocks %b (point, total, held) ran with no capture read in %0d cycles",
+                       polyphase_pulses, POLYPHASE_REACH));
+      end
+    end
+    polyphase_pulses = '0;
   end
 
   // Hold: while held with a completed accumulation, its bank is never written
@@ -463,8 +499,13 @@ module tb_monitor;
     $fwrite(log_file, "config %0d %0d %0d\n", acc_log2_setting, power_shift_setting, peak_bin);
     acc_log2 = 4'(acc_log2_setting);
     power_shift = 5'(power_shift_setting);
-    chain_sel = 3'(SLOT_CHAIN[0]);
+    // The reset must clear the control with the monitor enabled and no chain change, where no restart
+    // holds its clocks open.
+    chain_sel = 3'd0;
+    mon_enable = 1'b1;
     repeat (5) @(negedge clk);
+    chain_sel = 3'(SLOT_CHAIN[0]);
+    mon_enable = 1'b0;
     rst_n = 1'b1;
     if (acc_ready || busy || mbist_idle || bin_rvalid) begin
       fail("status not idle after reset");
@@ -503,6 +544,9 @@ module tb_monitor;
     end
     if (burst_shut_edges == 0) begin
       fail("burst clock never checked shut");
+    end
+    if (polyphase_shut_edges == 0) begin
+      fail("polyphase clocks never checked shut");
     end
     $fwrite(log_file, "end %0d %0d\n", cycle, errors);
     $fclose(log_file);
