@@ -393,6 +393,38 @@ module nbic_control_tb;
     field_pulses_seen = field_pulses;
   end
 
+  // Field clock of each tile bus stage
+  // A stage's copy loads only with its request, so its gate must stay shut in every edge without one.
+  logic [7:0] stage_field_pulses = '0;
+  logic [7:0] stage_req_edge = '0;
+  logic [7:0] stage_fields_reported = '0;
+  int stage_field_shut_edges = 0;
+
+  for (genvar k = 0; k < 8; k++) begin : g_stage_field
+    always @(posedge g_tile[k].u_bus_stage.fields_clk) begin
+      stage_field_pulses[k] <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    stage_req_edge <= stage_req;
+  end
+
+  always @(negedge core_clk) begin
+    if (reset_seen && core_reset_n) begin
+      for (int t = 0; t < 8; t++) begin
+        if (stage_req_edge[t] !== 1'b1) begin
+          stage_field_shut_edges++;
+          if (stage_field_pulses[t] && !stage_fields_reported[t]) begin
+            stage_fields_reported[t] = 1'b1;
+            check(1'b0, $sformatf("field clock of tile bus stage %0d ran without a request", t));
+          end
+        end
+      end
+    end
+    stage_field_pulses = '0;
+  end
+
   // Round trip seen by the arbiter
   int core_cycle = 0;
   int request_cycle [8];
@@ -1005,6 +1037,7 @@ module nbic_control_tb;
     check(round_trips > 100, "too few tile bus round trips checked");
     $display("arbiter field clock shut in %0d edges, open in %0d", field_shut_edges, field_open_edges);
     check(field_shut_edges > 1000 && field_open_edges > 100, "arbiter field clock too little exercised");
+    check(stage_field_shut_edges > 1000, "tile bus stage field clocks too little checked");
     $display("checks: %0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) begin
       $display("CONTROL PASS");
