@@ -141,7 +141,9 @@ module allocator_tb;
   // The sequencer is idle as seen at the ports when no round, freeze or sweep is under way, no tile or
   // bin request or acknowledge is out, freeze and the enable bit have not changed since the last edge,
   // and the accumulation count of two edges ago is the one the last round or freeze took. Its clock
-  // must then stay shut.
+  // must then stay shut. Its registers reset synchronously, so it must run in every reset edge after the first.
+  logic        sequence_in_reset = 1'b0;
+  logic        first_edge_done = 1'b0;
   logic        sequence_reset_last = 1'b0;
   logic        freeze_last = 1'b0;
   logic        enable_last_seen = 1'b0;
@@ -163,6 +165,8 @@ module allocator_tb;
                      && !alloc_status[7] && !tb_req && !bin_req && !tb_ack && !freeze_last
                      && alloc_cfg[0] == enable_last_seen && count_before == count_taken;
     sequence_reset_last <= rst_n;
+    sequence_in_reset <= !rst_n && first_edge_done;
+    first_edge_done <= 1'b1;
     freeze_last <= freeze;
     enable_last_seen <= alloc_cfg[0];
     count_last <= acc_count;
@@ -182,6 +186,9 @@ module allocator_tb;
       end
     end else if (sequence_pulses != sequence_pulses_seen) begin
       sequence_open_edges++;
+    end
+    if (sequence_in_reset && sequence_pulses == sequence_pulses_seen) begin
+      fail("round sequencer clock shut in reset");
     end
     sequence_pulses_seen = sequence_pulses;
   end
@@ -304,6 +311,25 @@ module allocator_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  task automatic idle_freeze();
+    wait_cycles($urandom % 20);
+    @(negedge clk);
+    freeze = 1'b1;
+    for (int i = 0; i < 40 && !frozen; i++) begin
+      wait_cycles(1);
+    end
+    if (!frozen) begin
+      fail("no frozen within 40 cycles of a freeze in IDLE");
+    end
+    wait_cycles(20);
+    @(negedge clk);
+    freeze = 1'b0;
+    wait_cycles(50);
+    if (frozen || alloc_status[0] || write_index != 0) begin
+      fail("allocator not idle after a freeze in IDLE");
+    end
+  endtask
+
   task automatic run_round(input int number);
     for (int i = 0; i < RECORD_WORDS; i++) begin
       record[i] = rounds[1 + number * RECORD_WORDS + i];
@@ -386,6 +412,9 @@ module allocator_tb;
       fail($sformatf("status %h after a sweep without writes", alloc_status));
     end
 
+    // MBIST can start while no round is under way, so a freeze in IDLE must freeze too.
+    idle_freeze();
+
     for (int number = 0; number < round_count; number++) begin
       run_round(number);
     end
@@ -403,6 +432,7 @@ module allocator_tb;
       fail($sformatf("peak record clock checked shut in %0d edges and seen open in %0d", record_shut_edges,
                      record_open_edges));
     end
+    $display("clock gates: round sequencer open in %0d edges, peak records in %0d", sequence_pulses, record_pulses);
     if (errors == 0) begin
       $display("TEST PASS allocator_tb %0d rounds", round_count);
     end else begin
