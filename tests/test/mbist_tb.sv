@@ -477,6 +477,8 @@ module mbist_tb;
     check(gate_shut_edges > 1000 && engine_open_edges > 1000,
           $sformatf("gated clocks checked shut in %0d edges, engines seen running in %0d", gate_shut_edges,
                     engine_open_edges));
+    $display("clock gates: sequence open in %0d edges, the seven March engines in %0d together", sequence_pulses,
+             engine_pulses);
 
     if (errors == 0) begin
       $display("TEST PASS mbist_tb");

@@ -81,6 +81,9 @@ def run(bench, simulator, seed, rounds, binaries):
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     passed = result.returncode == 0 and ('TEST PASS ' + top) in result.stdout
     print('%-9s %-9s seed %-3d %s' % (simulator, bench, seed, 'pass' if passed else 'FAIL'))
+    for line in result.stdout.splitlines():
+        if line.startswith('clock gates:'):
+            print('  ' + line)
     if not passed:
         print('\n'.join(result.stdout.splitlines()[-25:]))
     return passed
