@@ -333,26 +333,33 @@ module tb_monitor;
   // through, within ten cycles of the read, so their clocks must stay shut at any other time.
   localparam int POLYPHASE_REACH = 10;
   logic [POLYPHASE_REACH-1:0] read_history = '0;
-  logic [2:0] polyphase_pulses = '0;
+  int         held_pulses = 0;
+  int         total_pulses = 0;
+  int         point_pulses = 0;
+  int         polyphase_pulses_seen [3] = '{0, 0, 0};
   int         polyphase_shut_edges = 0;
 
-  always @(posedge u_monitor.u_polyphase.held_clk) polyphase_pulses[0] <= 1'b1;
-  always @(posedge u_monitor.u_polyphase.total_clk) polyphase_pulses[1] <= 1'b1;
-  always @(posedge u_monitor.u_polyphase.point_clk) polyphase_pulses[2] <= 1'b1;
+  always @(posedge u_monitor.u_polyphase.held_clk) held_pulses++;
+  always @(posedge u_monitor.u_polyphase.total_clk) total_pulses++;
+  always @(posedge u_monitor.u_polyphase.point_clk) point_pulses++;
 
   always @(posedge clk) begin
     read_history <= {read_history[POLYPHASE_REACH-2:0], u_monitor.u_polyphase.reading === 1'b1};
   end
 
   always @(negedge clk) begin
+    int pulses [3];
+    string names [3] = '{"held", "total", "point"};
+    pulses = '{held_pulses, total_pulses, point_pulses};
     if (rst_n && first_edge_done && read_history == '0) begin
       polyphase_shut_edges++;
-      if (polyphase_pulses != 3'd0) begin
-        fail($sformatf("polyphase clocks %b (point, total, held) ran with no capture read in %0d cycles",
-                       polyphase_pulses, POLYPHASE_REACH));
+      for (int g = 0; g < 3; g++) begin
+        if (pulses[g] != polyphase_pulses_seen[g]) begin
+          fail($sformatf("polyphase %s clock ran with no capture read in %0d cycles", names[g], POLYPHASE_REACH));
+        end
       end
     end
-    polyphase_pulses = '0;
+    polyphase_pulses_seen = pulses;
   end
 
   // Hold: while held with a completed accumulation, its bank is never written
