@@ -15,6 +15,8 @@ BENCHES = {
     "mbist": ["tests/test/run_test.py", "--simulator", "verilator", "--bench", "mbist", "--seeds", "2"],
     "allocator": ["tests/test/run_test.py", "--simulator", "verilator", "--bench", "allocator", "--seeds", "2"],
     "monitor": ["tests/monitor/run.py", "mbist", "--simulator", "verilator"],
+    "tile": ["tests/tile/run_tile.py", "--simulator", "verilator", "--notches", "2",
+             "--scenario", "owners", "--scenario", "resets", "--scenario", "seeds"],
 }
 
 
