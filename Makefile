@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: all test ci lint bench unit check-mutants synth flow early floorplan-check prove signoff views clean FORCE
+.PHONY: all test ci lint bench unit check-mutants check-enable-mutants check-enable-mutants-bad synth flow early floorplan-check prove signoff views clean FORCE
 .PHONY: $(foreach level,tile top,synth-$(level) flow-$(level) early-$(level) prove-$(level) bench-$(level))
 
 all: flow
@@ -151,6 +151,24 @@ unit:
 check-mutants:
 	$(PYTHON) tests/mutants/run_survivors.py --work $(BUILD)/tests/mutants
 
+# Mutants of every clock gate enable, each of which a unit bench must catch unless listed as equivalent
+ENABLE_MUTANT_JOBS ?= 4
+check-enable-mutants:
+	$(PYTHON) tests/mutants/run_enables.py --jobs $(ENABLE_MUTANT_JOBS) --work $(BUILD)/tests/enable_mutants
+
+# A bad input: a mutant that changes nothing must be reported as not caught and fail the replay.
+enable_bad := $(BUILD)/tests/enable_mutants_bad
+check-enable-mutants-bad:
+	@mkdir -p $(enable_bad)
+	@status=0; $(PYTHON) tests/mutants/run_enables.py --must-fail --work $(enable_bad) > $(enable_bad).log 2>&1 || status=$$?; \
+	cat $(enable_bad).log; \
+	if [ $$status -ne 0 ] && grep -q '^bad input: .*: SURVIVED$$' $(enable_bad).log; then \
+		echo 'CHECK enable-mutants-bad PASS: the replay failed on the mutant that changes nothing'; \
+	else \
+		echo "CHECK enable-mutants-bad FAIL: the replay exited with $$status without reporting the bad input as not caught"; \
+		exit 1; \
+	fi
+
 # Floorplan and scan targets of the placed layouts
 floorplan-check: $(call placed,nbic_tile) $(call placed,nbic_top)
 	$(PYTHON) flow/check_floorplan.py --build $(BUILD)
@@ -191,7 +209,7 @@ prove-top: $(call output,nbic_top,$(last.nbic_top))
 prove: prove-tile prove-top
 
 # Continuous integration
-test: lint bench unit check-mutants flow flow-check early floorplan-check prove
+test: lint bench unit check-mutants check-enable-mutants check-enable-mutants-bad flow flow-check early floorplan-check prove
 ci: test
 
 # Sign-off of every level from the routed layouts, tile first, then the project's own checks
