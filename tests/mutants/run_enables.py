@@ -16,8 +16,8 @@ GATE_DIRS = ("rtl/tile", "rtl/top")
 # Each gate gets its enable stuck at 1, stuck at 0 and each term removed in turn. A mutant maps to the
 # failure message that its bench must print, or to a bench of its own with that message. An equivalent
 # mutant names its reason instead, and its bench must pass with the same gate figures as on the RTL.
-NOTCH_GATE = r"[a-z ]+ gate open in \d+ of \d+ cycles, limit \d+ %"
-NOTCH_RESET = r"[a-z ]+ gate shut in reset at cycle \d+"
+NOTCH_GATE = r"[a-z][a-z ]* gate open in \d+ of \d+ cycles, limit \d+ %"
+NOTCH_RESET = r"[a-z][a-z ]* gate shut in reset at cycle \d+"
 NOTCH_OUTPUT = r"cycle \d+: dout [0-9a-f]+ valid [01] busy [01] switch [01] freq [0-9a-f]+, expected [0-9a-f]+"
 NOTCH_SET = r"cycle \d+: next set [0-9a-f]+, expected [0-9a-f]+"
 NOTCH_LAUNCH = r"launch_freq is [0-9a-f]+ after a start"
