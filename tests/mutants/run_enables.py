@@ -307,7 +307,7 @@ GATES = [
         "bench": "monitor",
         "mutants": {
             "stuck at 1": r"burst clock of the monitor control ran while idle without a restart",
-            "stuck at 0": MONITOR_WATCHDOG,
+            "stuck at 0": r"burst clock of the monitor control shut in reset",
             "without !rst_n": r"burst clock of the monitor control shut in reset",
             "without restart": r"accumulation \d+ spans a restart",
             "without (capture_full && !running && !pending)": MONITOR_WATCHDOG,
