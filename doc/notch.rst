@@ -460,15 +460,20 @@ inputs and expected outputs to a vector file, and runs
 The testbench compares every output bit in every cycle and repeats the
 tracking-latency assertion from outside the design. It also compares the next
 set with the model's in every cycle, because an aborted lookup that writes
-into it is rewritten before any stage loads it, and it checks two internal
+into it is rewritten before any stage loads it, and it checks three internal
 rules that no output shows. No Booth digit of a stage register sets
 both its "one" and its "two" bit, because the multipliers take "one" first and
 would hide it. The sequencer's launch frequency changes only in the edge of a
 start and then equals the request, because the lookup reads it only after the
 radius powers, by which time any later load has restarted the request. The
+radius ``done`` lasts exactly one cycle, although the sequencer reads it only
+while it waits for the powers. The
 testbench also counts the open cycles of every clock gate after the first
 reset. A gate that never opens, or that is open in more cycles than its limit
 (well above its share in this stimulus and below that of its inverted
 enable), fails the run, because a stuck or inverted enable is otherwise hidden
-by the load conditions behind it. The four-state simulator
+by the load conditions behind it. Every gate whose enable has a reset term,
+the datapath's among them, must also be open in every reset cycle, because
+the registers behind it reset synchronously and are rewritten before this
+stimulus reads them. The four-state simulator
 command is taken from ``FOUR_STATE_SIM``, and a run without it fails.

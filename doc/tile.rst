@@ -384,12 +384,13 @@ every cycle after reset. It runs each scenario at both values of ``NOTCHES``, in
 Verilator and in the four-state simulator, and prints ``TILE UNIT PASS`` only when
 all of them pass and each has exercised what it is meant to. The four-state
 command comes from ``FOUR_STATE_SIM``, which the tool setup defines, and the run
-fails when it is missing. The testbench also checks two things that no output
+fails when it is missing. The testbench also checks three things that no output
 shows. The register file's clock gate must be shut in every cycle that is not
 within three cycles of a request or a reset and has no load issued, and must
-open at least once. The radius squares of the first section must equal the
-products of the operand of the cycle before, also right after a one-cycle
-reset. A second bench, ``tb_sample_dist.sv``, checks the
+open at least once. Each meter's snapshot gate must stay shut for seven cycles
+after it opens, since a window is at least eight pairs. The radius squares of
+the first section must equal the products of the operand of the cycle before,
+also right after a one-cycle reset. A second bench, ``tb_sample_dist.sv``, checks the
 input registers, the reset delay and the selection tree against a reference
 history with random chain changes and resets.
 

@@ -169,6 +169,12 @@ Results of the latest runs
      - RTL
      - 0 of 9 survivors not caught
      - ``6e241fa``
+   * - ``make check-enable-mutants``
+     - tile, top
+     - RTL
+     - 0 of 114 clock gate enable mutants not caught, 6 equivalent; the bad
+       input fails as it must
+     - ``3d4549d``
 
 Top-level testbench
 -------------------
@@ -365,6 +371,15 @@ commit ``0fb3b32``, run in the CI run of commit ``71c80de``). The notch bench
 and ``make check-mutants`` passed again at commit ``6e241fa``, once the notch
 bench had its aborted lookups and its comparison of the next set.
 
+The clock gates' enables came after that RTL. ``make check-enable-mutants``
+runs the benches against every gate's enable stuck at 1, stuck at 0 and
+without each of its OR terms, and ``make check-enable-mutants-bad`` sees it
+fail on a mutant that changes nothing. Both are part of ``make test``, and at
+commit ``3d4549d`` every mutant was caught except six that are equivalent
+(*Clock gate enable mutants*), once the notch, tile, monitor, control and
+allocator benches had the gate checks that the table below names. ``make unit``
+passed with those checks at commit ``b5140fa``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 42 36
@@ -375,7 +390,9 @@ bench had its aborted lookups and its comparison of the next set.
    * - tile, ``NOTCHES`` = 1
      - passthrough, seeds, front-end pattern, owners, depth readings, resets in
        mid-traffic and an xprop scenario, each pair and bus read against the
-       cycle model, and the top's sample distribution
+       cycle model, and the top's sample distribution. The register file's
+       gate shut where nothing loads, and each meter's snapshot gate shut for
+       seven cycles after it opens.
      - pass, all seven scenarios and the sample distribution
    * - notch section
      - 16,660 cycles of tone and noise with valid gaps, flushes, seeds,
@@ -384,27 +401,35 @@ bench had its aborted lookups and its comparison of the next set.
        bit and the next coefficient set against the model in every cycle, and
        the tracking latency from outside. No Booth digit of a stage register
        sets both "one" and "two", and the launch frequency changes only when a
-       request starts.
+       request starts. Every gate within its open-cycle limits and, where its
+       enable has a reset term, open in every reset cycle, and the radius
+       ``done`` one cycle long.
      - pass in both simulators, 0 mismatches and 0 next-set mismatches
    * - monitor
      - accumulate, tone, reselect, hold and MBIST scenarios, every completed
        accumulation against the model, every capture write in sequence, and
-       ``mbist_idle`` high from exactly the sixth cycle of ``mbist_req``
+       ``mbist_idle`` high from exactly the sixth cycle of ``mbist_req``. The
+       burst clock shut while idle and running in reset, and the polyphase
+       clocks shut away from capture reads.
      - pass, all five scenarios, and the short scenario in four states
    * - allocator
      - 200 rounds from generated readings, three seeds, a sweep over
-       software-owned notches before the first round, and ``notch_count``
-       changing only in a round's register reads
+       software-owned notches before the first round, a freeze in IDLE, and
+       ``notch_count`` changing only in a round's register reads. The round
+       sequencer and peak record clocks shut while idle, and the sequencer's
+       clock running in reset.
      - pass in both simulators
    * - control
      - slave, bridge, register file and arbiters, with each reset in every
        cycle of tile transfers, and a tile bus's request fields changing only
-       in the edge that raises its request
+       in the edge that raises its request. The arbiter's and each bus stage's
+       field clocks shut without a request.
      - pass
    * - MBIST (``mbist_tb``)
      - TAP reset, IDCODE, BYPASS, clean and faulty March runs, a decoder fault
        in capture bank 0 that only the descending elements find, entry order, a
-       core reset in mid-run and ``trst_n`` in Shift-DR
+       core reset in mid-run and ``trst_n`` in Shift-DR. The sequence and
+       engine clocks shut outside MBIST.
      - pass
    * - synchronizers (``sync_tb``)
      - reset synchronizer, two-flop synchronizer and the test clock
