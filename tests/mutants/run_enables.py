@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import re
+import shutil
 import sys
 import time
 from pathlib import Path
@@ -495,10 +496,17 @@ def mutant_run(work, number, mutant):
     replace_once(folder / mutant["file"], mutant["old"], mutant["new"])
     code, text = run_bench(folder, mutant["bench"])
     if mutant.get("equivalent"):
-        figures = re.findall(mutant["same"], text)
-        return mutant, code != 0, figures, folder / f"{mutant['bench']}.log"
-    message = re.search(mutant["expect"], text)
-    return mutant, code != 0, message.group(0) if message else None, folder / f"{mutant['bench']}.log"
+        found = re.findall(mutant["same"], text)
+        as_listed = code == 0
+    else:
+        message = re.search(mutant["expect"], text)
+        found = message.group(0) if message else None
+        as_listed = code != 0 and found is not None
+
+    # Each copy's bench build takes about 150 MB, so it goes once the bench has answered as listed.
+    if as_listed:
+        shutil.rmtree(folder / "build", ignore_errors=True)
+    return mutant, code != 0, found, folder / f"{mutant['bench']}.log"
 
 
 def verdict(mutant, failed, found, reference_text):
