@@ -174,7 +174,7 @@ Results of the latest runs
      - RTL
      - 0 of 114 clock gate enable mutants not caught, 6 equivalent; the bad
        input fails as it must
-     - ``3d4549d``
+     - ``d40d856``
 
 Top-level testbench
 -------------------
@@ -375,7 +375,7 @@ The clock gates' enables came after that RTL. ``make check-enable-mutants``
 runs the benches against every gate's enable stuck at 1, stuck at 0 and
 without each of its OR terms, and ``make check-enable-mutants-bad`` sees it
 fail on a mutant that changes nothing. Both are part of ``make test``, and at
-commit ``3d4549d`` every mutant was caught except six that are equivalent
+commit ``d40d856`` every mutant was caught except six that are equivalent
 (*Clock gate enable mutants*), once the notch, tile, monitor, control and
 allocator benches had the gate checks that the table below names. ``make unit``
 passed with those checks at commit ``b5140fa``.

@@ -22,14 +22,15 @@ a gate in the RTL has no entry, so the list can't fall behind the design.
 What was run
 ------------
 
-``make check-enable-mutants`` at commit ``3d4549d``, four mutants at a time,
+``make check-enable-mutants`` at commit ``d40d856``, four mutants at a time,
 in Verilator only. The benches keep their short settings from the survivor
 replay: the control, MBIST and allocator benches on seeds 1 and 2, the notch
 bench on its one stimulus, the monitor's ``mbist`` scenario, and the tile
 bench at ``NOTCHES`` = 2 with its ``owners``, ``resets`` and ``seeds``
-scenarios. The run took 387 s (6 min 27 s of make) with the machine's load
-average at 6 to 11 from other runs, and an earlier run of the same list under a
-load of 14 to 22 took 617 s. Every bench first passed on the RTL::
+scenarios. The run took 509 s (8 min 30 s of make), while the machine's load
+average from other runs rose from 7 to 25. Three earlier runs of the same list
+took 387 s at a load of 6 to 11 and 617 s and 696 s at 14 to 30, with the same
+verdicts. Every bench first passed on the RTL::
 
   allocator   13 mutants: 10 caught, 3 equivalent
   control      8 mutants: 8 caught
@@ -37,19 +38,19 @@ load of 14 to 22 took 617 s. Every bench first passed on the RTL::
   monitor     13 mutants: 13 caught
   notch       55 mutants: 55 caught
   tile        10 mutants: 10 caught
-  enable mutants: 0 of 114 not caught, 6 equivalent, 0 unit benches failing on the RTL, 387 s
+  enable mutants: 0 of 114 not caught, 6 equivalent, 0 unit benches failing on the RTL, 509 s
 
 ``make check-enable-mutants-bad`` runs the replay on one bad input, the notch
 datapath's enable with its two terms swapped, which changes nothing. The
 replay must report it as not caught and exit non-zero, and it did::
 
   bad input: nbic_notch u_gate with its terms swapped (notch): SURVIVED
-  enable mutants: 1 of 1 not caught, 0 equivalent, 0 unit benches failing on the RTL, 39 s
+  enable mutants: 1 of 1 not caught, 0 equivalent, 0 unit benches failing on the RTL, 36 s
   CHECK enable-mutants-bad PASS: the replay failed on the mutant that changes nothing
 
 With the bench changes below, ``make check-mutants`` still reports 0 of 10
 survivors not caught, and ``make unit`` passes in both simulators (both run at
-commit ``b5140fa``, whose benches are those of ``3d4549d``).
+commit ``b5140fa``, whose benches are those of ``d40d856``).
 
 First replay and the bench changes
 ----------------------------------
@@ -59,7 +60,7 @@ A first replay of the same mutants against the benches as they stood at
 another message than the draft list expected, and the list was corrected.
 
 =========  =======  ================  ======================
-Bench      Mutants  Survived, first   Not caught, ``3d4549d``
+Bench      Mutants  Survived, first   Not caught, ``d40d856``
 =========  =======  ================  ======================
 notch      55       6                 0
 tile       10       2                 0
@@ -734,5 +735,7 @@ Not checked
   bench's watchdog ends the run at 400,000 cycles.
 - The gate figures of the equivalent mutants are compared on the seeds that
   the replay runs, and the equivalence itself rests on the reasons above.
-- The replay adds 6 to 11 minutes at four jobs to ``make test``, where it
+- The replay adds 6 to 12 minutes at four jobs to ``make test``, where it
   runs beside ``make check-mutants``, depending on the machine's other load.
+  It keeps each copy's log and sources, and removes a copy's bench build once
+  the bench has answered as listed.
