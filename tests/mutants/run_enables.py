@@ -31,6 +31,7 @@ MBIST_STATUS = r"SRAM \d clean status [0-9a-f]+"
 MBIST_OUTSIDE = r"March engine (clock ran|active) outside MBIST"
 ALLOCATOR_FIGURES = r"clock gates: round sequencer open in \d+ edges, peak records in \d+"
 MBIST_FIGURES = r"clock gates: sequence open in \d+ edges, the seven March engines in \d+ together"
+SRAM_CLOCK = r"SRAM \d clock pulsed \d times in an edge with enable [01]"
 
 GATES = [
     {
@@ -387,6 +388,42 @@ GATES = [
             "without (bus_open && (sw_pending || alloc_pending))": r"read after recovery",
             "without sw_pending": r"tile register reset with the core",
             "without alloc_pending": r"allocator read returned another transfer's data",
+        },
+    },
+    {
+        "file": "rtl/top/nbic_capture_bank.sv",
+        "instance": "u_ram_gate",
+        "terms": ["ram_ce"],
+        "bench": "mbist",
+        "mutants": {
+            "stuck at 1": SRAM_CLOCK,
+            "stuck at 0": SRAM_CLOCK,
+        },
+    },
+    {
+        "file": "rtl/top/nbic_bin_bank.sv",
+        "instance": "u_ram_gate",
+        "terms": ["ram_ce"],
+        "bench": "mbist",
+        "mutants": {
+            "stuck at 1": SRAM_CLOCK,
+            "stuck at 0": SRAM_CLOCK,
+        },
+    },
+    {
+        "file": "rtl/top/nbic_delay_line.sv",
+        "instance": "u_ram_gate",
+        "terms": ["ram_wen | ram_ren"],
+        "inner": {
+            "without ram_wen": "ram_ren",
+            "without ram_ren": "ram_wen",
+        },
+        "bench": "mbist",
+        "mutants": {
+            "stuck at 1": SRAM_CLOCK,
+            "stuck at 0": SRAM_CLOCK,
+            "without ram_wen": SRAM_CLOCK,
+            "without ram_ren": SRAM_CLOCK,
         },
     },
 ]
