@@ -116,7 +116,7 @@ MUTANTS = [
     },
     {
         "level": "tile",
-        "number": 95,
+        "number": 96,
         "draw": "control",
         "change": "'!abort' stuck at 1, in the logic of table_valid",
         "file": "rtl/tile/nbic_notch_lookup.sv",
@@ -127,7 +127,7 @@ MUTANTS = [
     },
     {
         "level": "tile",
-        "number": 99,
+        "number": 100,
         "draw": "control",
         "change": "'!abort' stuck at 1 in 'scaled_valid && !abort', in the logic of a_write",
         "file": "rtl/tile/nbic_notch_lookup.sv",
@@ -135,6 +135,17 @@ MUTANTS = [
         "new": "  assign a_write = scaled_valid && 1'b1;\n",
         "bench": "notch",
         "expect": r"cycle \d+: next set [0-9a-f]+, expected [0-9a-f]+",
+    },
+    {
+        "level": "tile",
+        "number": 17,
+        "draw": "all",
+        "change": "clk inverted at pin CLK of g_meter[0].u_meter.u_snapshot_gate.u_icg",
+        "file": "rtl/tile/nbic_power_meter.sv",
+        "old": "  nbic_clock_gate u_snapshot_gate (\n    .clk         (clk),\n",
+        "new": "  nbic_clock_gate u_snapshot_gate (\n    .clk         (~clk),\n",
+        "bench": "tile",
+        "expect": r"cycle \d+: ack 1 rdata [0-9a-f]+, model 1 [0-9a-f]+",
     },
 ]
 
