@@ -226,9 +226,9 @@ would on the free clock. The flop counts are those of the RTL.
      - Open when
      - Flops
    * - ``u_mbist_ctrl.u_sequence_gate``
-     - state, ``mbist_active``, ``mbist_req``, ``freeze``, ``bist_sel``
+     - state, ``mbist_active``, ``mbist_req``, ``freeze``
      - reset, a start request, any state but IDLE
-     - 13
+     - 6
    * - ``u_engine_gate`` of each of the seven engines
      - sequencer (``running``, element, operation, address), read check flags (``read_valid``,
        ``lane_valid``, ``mismatch``), drain count, ``done``, ``pass``, ``fail``, ``fail_addr``
@@ -246,7 +246,10 @@ the end of a run they shut again with the results in place for the TAP.
 
 The controller's start synchronizer and its seen flag drive the sequence
 enable, and each engine's clear and start copies drive its own, so they stay on
-the free clock. So do each engine's port register and the expected values and
+the free clock. The seven ``bist_sel`` copies stay on it too, with their own
+load conditions, because they lie beside their SRAMs across the strip: behind
+the sequence gate their branch came 54 ps after the mean arrival of the top's
+port registers at SS, over the port skew limit in capture. So do each engine's port register and the expected values and
 addresses of the read check, which load from the sequencer in every cycle, and
 the per-lane compare, which follows the wrapper's read register. That register
 changes with every functional access to the SRAM, so a gate on the compare
