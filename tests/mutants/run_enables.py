@@ -322,8 +322,8 @@ GATES = [
         "bench": "mbist",
         "mutants": {
             "stuck at 1": r"MBIST sequence clock ran outside MBIST",
-            "stuck at 0": r"wrapper selects disagree: [01]+",
-            "without !rst_n": r"wrapper selects disagree: [01]+",
+            "stuck at 0": r"MBIST sequence clock shut in a reset edge",
+            "without !rst_n": r"MBIST sequence clock shut in a reset edge",
             "without start_request": MBIST_STATUS,
             "without (state != IDLE)": MBIST_STATUS,
         },

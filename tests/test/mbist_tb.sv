@@ -285,6 +285,27 @@ module mbist_tb;
     engine_pulses_seen = engine_pulses;
   end
 
+  // Sequence clock in reset
+  // The sequence registers reset only through their gate, so it must be open in every reset edge.
+  logic reset_at_edge = 1'b0;
+  int sequence_pulses_in_reset = 0;
+  int reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    reset_at_edge = !core_rst_n;
+  end
+
+  always @(negedge core_clk) begin
+    if (reset_at_edge) begin
+      reset_edges++;
+      if (sequence_pulses == sequence_pulses_in_reset) begin
+        $display("ERROR MBIST sequence clock shut in a reset edge");
+        errors++;
+      end
+    end
+    sequence_pulses_in_reset = sequence_pulses;
+  end
+
   // SRAM clock gates
   // Each SRAM's clock must pulse in exactly the edges in which its wrapper enables an access, so a
   // gate stuck open fails here too, though the SRAM ignores an edge without its enable.
@@ -529,6 +550,7 @@ module mbist_tb;
     check(u_tap.state == u_tap.TEST_LOGIC_RESET && u_tap.instruction == 4'h1, "trst_n in Shift-DR");
     trst_n = 1'b1;
 
+    check(reset_edges > 0, $sformatf("sequence clock checked in %0d reset edges", reset_edges));
     check(sram_accesses > 1000 && sram_idle_edges > 1000,
           $sformatf("SRAM clocks checked in %0d accesses and %0d idle edges", sram_accesses, sram_idle_edges));
     check(gate_shut_edges > 1000 && engine_open_edges > 1000,
