@@ -55,3 +55,7 @@ cts-top-own-tile-tree,cts,11.0,0,5.6,,,9275.2
 eco-top-tile-tree-balanced-on-routes,eco,14.8,0,10.1,,0,9481.2
 cts-top-fabric-clock-beside-fabric,cts,2.7,0.0,6.0,,,9235.3
 eco-top-fabric-feed-among-core-delays,eco,-0.0,0.0,10.1,,0,9378.7
+route-tile-clock-gates,route,0.4,0,6.6,0,0,7759.8
+route-tile-scan-enable-multicycle,route,2.4,0,6.2,0,0,7503.5
+eco-top-clock-gates,eco,9.3,0,10.4,,0,9448.0
+eco-top-sram-clock-gates,eco,-0.0,0,9.6,,0,9372.8
