@@ -280,20 +280,27 @@ show at the ports or needs a faulty SRAM.
 Survivors of the tile
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tile's eleventh run left mutant 11 of the full draw and mutants 95 and 99
-of the control draw. Mutant 11 sets bit 6 of ``square_low`` in the radius
-squaring and can't change any result, because the other terms of the rounding
-sum are zero in bits 0 to 7, so no carry leaves those bits. No bench can catch
-it, so it is listed here with that reason and not in ``make check-mutants``.
+The tile's release 1.1 run, on the gated RTL, left mutants 11 and 17 of the
+full draw and mutants 96 and 100 of the control draw. Mutant 11 sets bit 6 of
+``square_low`` in the radius squaring and can't change any result, because the
+other terms of the rounding sum are zero in bits 0 to 7, so no carry leaves
+those bits. No bench can catch it, so it is listed here with that reason and
+not in ``make check-mutants``.
 
-Mutants 95 and 99 force ``!abort`` to 1 in the notch's table lookup, in the
-valid bit of the table step and in the write of the next coefficient set, so
-an aborted lookup goes on. The notch bench switches tracking off for one to
-three cycles with a value in every step of a lookup. Mutant 95 then loads a
-mixed set and fails on the outputs. Mutant 99 writes one entry of the next set,
-which every later lookup rewrites before a stage loads it. No output of the
-notch or the tile can see it, so only the bench's comparison of the next set
-with the model catches it.
+Mutants 96 and 100 (95 and 99 in the draws of release 1.0) force ``!abort`` to
+1 in the notch's table lookup, in the valid bit of the table step and in the
+write of the next coefficient set, so an aborted lookup goes on. The notch
+bench switches tracking off for one to three cycles with a value in every step
+of a lookup. Mutant 96 then loads a mixed set and fails on the outputs. Mutant
+100 writes one entry of the next set, which every later lookup rewrites before
+a stage loads it. No output of the notch or the tile can see it, so only the
+bench's comparison of the next set with the model catches it.
+
+Mutant 17 inverts the clock of the first meter's snapshot gate, so the
+snapshot registers load on the falling edge, half a cycle after the window's
+last pair has been added instead of with it. The sign-off bench passed with
+it. The tile's unit bench reads every meter register and compares it with the
+model, and fails at its first read of a snapshot (cycle 239).
 
 Checks on the netlists
 ----------------------
