@@ -43,8 +43,8 @@ proc add_capture_mode {} {
 
 # test_mode is constant in every mode, so repair leaves the nets that it drives as they are, and
 # its inverted copy reached 570 ps of slew at SS. Its case is lifted for the slew repair alone.
-proc repair_design_with_test_mode {} {
+proc repair_design_with_test_mode {args} {
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports test_mode]
 }
