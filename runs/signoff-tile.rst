@@ -206,3 +206,43 @@ of commit ``d92093e`` beside that build, without laying out anything again, and
 ``signoff/nbic_tile-release101.txt``). That run read 0.334% of IR drop, 6.6 ps
 of port skew, 14.3 ps of clock skew, 100% of branches and lines, and 96.7% and
 90.0% of mutants, as release 1.0 did. This is release 1.0.1.
+
+Thirteenth run: the gated tile
+------------------------------
+
+The thirteenth run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``57a8199`` with ``build/`` empty, the first with the clock
+gates of release 1.1 (*Power at the heaviest load*, ``runs/power.rst``). Later
+commits change the top's routing, tests, records and documents but nothing
+that the tile's stages read, and the tile's final DEF came out byte for byte
+equal in three builds. The run ended ``SIGNOFF PASS`` with 27 checks passed,
+the power goal among them (excerpt in ``signoff/nbic_tile-thirteenth.txt``).
+
+===========================  ===============  ===============
+Figure                       Twelfth run      Thirteenth run
+===========================  ===============  ===============
+Power at the workload, TT    25.18 mW         21.36 mW
+Clock network power          2.99 mW          2.03 mW
+Sequential power             10.68 mW         7.31 mW
+Combinational power          11.51 mW         12.02 mW
+Setup at SS                  +3.7 ps          +2.2 ps
+Hold at FF                   +6.9 ps          +6.0 ps
+Clock latency at SS          166.8 ps         175.4 ps
+Clock skew                   14.3 ps          26.0 ps
+Port skew                    6.6 ps           5.8 ps
+Utilization                  69.2%            68.4%
+IR drop on VDD               0.334%           0.288%
+Branches, lines              100%, 100%       98.5%, 99.8%
+Mutants, all and control     96.7%, 90.0%     93.3%, 90.0%
+Synthesized cells            47,788           48,398
+===========================  ===============  ===============
+
+The clock tree is later and wider by the gates' own delay, well inside both
+levels' limits. Eleven branch arms are left (``coverage/uncovered.txt``). Nine
+are the hold arm of a register behind a gate whose enable is that register's
+own load condition (or that and the reset), in the lookup, the tracking loop
+and the meter snapshot, so no edge of the gated clock reaches them. The other two
+are the lookup's issue step arms for an abort and for issuing (lines 76 and
+78), behind its new gate.
+The survivors are 11 and 17 of the full draw and 96 and 100 of the control
+draw (*Simulation results*, section Survivors of the tile).
