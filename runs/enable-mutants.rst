@@ -1,7 +1,7 @@
 Clock gate enable mutants
 =========================
 
-The power work put 26 ``nbic_clock_gate`` instances into ``rtl/tile`` and
+The power work put 29 ``nbic_clock_gate`` instances into ``rtl/tile`` and
 ``rtl/top``, several of them inside generate loops, and each has an enable of
 its own. The registers behind a gate keep their load conditions, so a gate that
 opens too often changes no value, and only the unit benches' gate checks can
@@ -9,7 +9,8 @@ see it. ``make check-enable-mutants`` (``tests/mutants/run_enables.py``) gives
 every gate three kinds of mutant: its enable stuck at 1, stuck at 0, and each
 OR term of the enable removed in turn, the reset term included. For the tile
 arbiter's field gate it also removes each term of the inner OR
-(``sw_pending || alloc_pending``). That makes 114 mutants. Each one is written
+(``sw_pending || alloc_pending``), and for the delay line's SRAM gate each
+side of ``ram_wen | ram_ren``. That makes 122 mutants. Each one is written
 into a copy of ``rtl/``, ``tests/`` and ``model/`` and run against the unit
 bench that must catch it, which must fail with the message that the list
 gives. An enable net that drives only its gate is changed at its assign, and a
@@ -22,30 +23,36 @@ a gate in the RTL has no entry, so the list can't fall behind the design.
 What was run
 ------------
 
-``make check-enable-mutants`` at commit ``d40d856``, four mutants at a time,
+``make check-enable-mutants`` at commit ``fb17b7d``, four mutants at a time,
 in Verilator only. The benches keep their short settings from the survivor
 replay: the control, MBIST and allocator benches on seeds 1 and 2, the notch
 bench on its one stimulus, the monitor's ``mbist`` scenario, and the tile
 bench at ``NOTCHES`` = 2 with its ``owners``, ``resets`` and ``seeds``
-scenarios. The run took 509 s (8 min 30 s of make), while the machine's load
-average from other runs rose from 7 to 25. Three earlier runs of the same list
-took 387 s at a load of 6 to 11 and 617 s and 696 s at 14 to 30, with the same
-verdicts. Every bench first passed on the RTL::
+scenarios. The run took 357 s beside a layout run. Every bench first passed on
+the RTL::
 
   allocator   13 mutants: 10 caught, 3 equivalent
   control      8 mutants: 8 caught
-  mbist       15 mutants: 12 caught, 3 equivalent
+  mbist       23 mutants: 20 caught, 3 equivalent
   monitor     13 mutants: 13 caught
   notch       55 mutants: 55 caught
   tile        10 mutants: 10 caught
-  enable mutants: 0 of 114 not caught, 6 equivalent, 0 unit benches failing on the RTL, 509 s
+  enable mutants: 0 of 122 not caught, 6 equivalent, 0 unit benches failing on the RTL, 357 s
+
+The eight mutants of the seven SRAM gates are caught by the MBIST bench, which
+checks that each SRAM's clock pulses in exactly the edges in which its wrapper
+enables an access. The MBIST sequence gate's mutants are matched on the bench's
+check that the sequence clock runs in every reset edge, since the seven SRAM
+selects left that gate (the sequence registers now reset only through it). An
+earlier run of the 114 mutants of the other gates, at commit ``d40d856``, gave
+the same verdicts in 509 s.
 
 ``make check-enable-mutants-bad`` runs the replay on one bad input, the notch
 datapath's enable with its two terms swapped, which changes nothing. The
 replay must report it as not caught and exit non-zero, and it did::
 
   bad input: nbic_notch u_gate with its terms swapped (notch): SURVIVED
-  enable mutants: 1 of 1 not caught, 0 equivalent, 0 unit benches failing on the RTL, 36 s
+  enable mutants: 1 of 1 not caught, 0 equivalent, 0 unit benches failing on the RTL, 24 s
   CHECK enable-mutants-bad PASS: the replay failed on the mutant that changes nothing
 
 With the bench changes below, ``make check-mutants`` still reports 0 of 10
