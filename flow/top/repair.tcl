@@ -48,3 +48,32 @@ proc repair_design_with_test_mode {args} {
   repair_design {*}$args
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# Buffers of test_mode's tree at one strong size
+# Its nets run the length of the tile row, and the global routes read their slew low: even with 15%
+# of the limit in hand, one buffer input on the detailed routes read 328 ps at SS against 320 ps.
+proc strengthen_test_mode_tree {cell} {
+  set db [ord::get_db]
+  set master [$db findMaster $cell]
+  set nets [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
+  set resized 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[[$inst getMaster] getName] ne $cell} {
+        $inst swapMaster $master
+        incr resized
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "test_mode tree: $resized buffers made $cell"
+}

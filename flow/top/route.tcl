@@ -30,6 +30,7 @@ source $flow_dir/report.tcl
 # (sign-off of the top's layout at commit 57a8199), where the global routes had kept it within.
 global_route -start_incremental
 repair_design_with_test_mode -slew_margin $route_slew_margin
+strengthen_test_mode_tree $test_mode_buffer
 add_capture_mode
 set_extraction_rules_file $extraction_rules
 set_wire_rc -clock -layer $clock_wire_layer

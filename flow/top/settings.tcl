@@ -130,6 +130,7 @@ set hold_margin 5
 # Routing
 set route_time_limit 2400
 set route_slew_margin 15
+set test_mode_buffer BUFx12f_ASAP7_75t_R
 # Sign-off's extraction reads the strip's paths about 16 ps slower than the router's since the M8
 # straps cover two thirds of the die, so the routes are repaired with that much margin.
 set routed_setup_margin 20
