@@ -341,7 +341,7 @@ module mbist_tb;
   end
 
   always @(negedge core_clk) begin
-    if (core_reset_seen) begin
+    if (core_reset_seen && !$isunknown(sram_enable_at_edge)) begin
       for (int i = 0; i < 7; i++) begin
         if (sram_pulses[i] - sram_pulses_seen[i] != int'(sram_enable_at_edge[i])) begin
           $display("ERROR SRAM %0d clock pulsed %0d times in an edge with enable %b", i,
