@@ -498,3 +498,47 @@ stage run again (``views.rst``), and ``signoff run signoff/nbic_top.toml
 --release`` in that checkout ended ``SIGNOFF PASS`` with 30 checks passed, the
 record among them (its 17 figures equal ``runs/signoff.csv``). Its excerpt is in
 ``signoff/nbic_top-release101.txt``. This is release 1.0.1.
+
+Thirteenth run: the gated top
+-----------------------------
+
+The thirteenth run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``57a8199``, the first with every clock gate of release 1.1,
+the SRAMs' among them. It ended ``SIGNOFF FAIL`` on three items (excerpt in
+``signoff/nbic_top-thirteenth.txt``); the power check read 250.7 mW against the
+goal of 277.0 mW.
+
+* Port skew in capture mode read 54.3 ps at SS and 43.5 ps at TT against
+  37.05 ps, on ``u_mbist_ctrl.bist_sel[1]`` (0.4316 ns against a mean of
+  0.3773 ns) and one more of the seven select copies. The copies sit beside
+  their SRAMs across the strip and hung on the MBIST sequence gate's branch,
+  which reached across the strip and came late. They went back to the free
+  clock with their own load conditions.
+* The electrical check found two buffer inputs on ``test_mode``'s tree at
+  350.5 ps and 320.2 ps of slew at SS against the libraries' 320 ps. The slew
+  repair on the global routes, which lifts ``test_mode``'s case for the
+  purpose, now keeps 15% of each limit in hand.
+* The mutant draw over all modules caught 25 of 30 against 26. The five
+  survivors are 4, 6 and 10 as before, 9 (a March engine's read index, which
+  only an SRAM fault shows) and 11, the MBIST sequence gate's reset term
+  inverted. Sign-off proved no mutant equivalent at this size ("0 others proved
+  equivalent"; "survivors were not tried for differences that no output uses:
+  the design is too large"), though mutant 11 changes no output from a start of
+  zeros: in IDLE the registers behind that gate already hold their reset
+  values, so a shut gate in reset changes nothing, and an open one outside it
+  loads what they hold. Each proof runs under a 20 s CPU limit, and a trial of
+  the mutant check alone with ``patience = 8`` showed the same limit. The item
+  stands in ``signoff/pending`` with a reason that starts with 'tool:'. The
+  control draw caught 14 of 20, the bar. Every survivor of both draws is caught
+  by its unit bench (``make check-mutants``, 0 of 14 not caught).
+
+Fourteenth run
+--------------
+
+The fourteenth run took the layout of commit ``fb17b7d``, with the selects on
+the free clock and the slew margin, in the same build. Port skew in capture
+fell to 34.6 ps and every clock item passed, but one buffer input of
+``test_mode``'s tree still read 328.4 ps at SS (excerpt in
+``signoff/nbic_top-fourteenth.txt``; the run was stopped after its mutant check).
+The global routes read those long nets low, so after its slew repair the flow
+now makes every buffer of that tree a BUFx12f (six cells, on no timed path).
