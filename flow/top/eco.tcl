@@ -32,6 +32,7 @@ source $flow_dir/report.tcl
 # The routes moved the tile tree's pins apart by 36 to 68 ps at SS, and no estimate before them
 # foretold it, so the tree is balanced once more on the extracted routes.
 global_route -start_incremental
+strengthen_slow_clock_leaves $clock_leaf_slew_limit $clock_root_buffer
 plan_tile_clocks
 plan_fabric_feed
 detailed_placement

@@ -77,3 +77,28 @@ proc strengthen_test_mode_tree {cell} {
   }
   puts "test_mode tree: $resized buffers made $cell"
 }
+
+# Clock leaves that the routes left slow
+# A leaf buffer whose register clock pins read over the limit at SS on the extracted routes is made
+# the given size. Sign-off limits clock pin slew to 60 ps at TT; one leaf of 44 sinks read 79.0 ps at
+# SS here and 61.1 ps at TT in sign-off, where the next leaves read 72 ps at SS.
+proc strengthen_slow_clock_leaves {limit cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set leaves {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    if {[get_property $pin slew_max] > $limit} {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set leaves [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  set resized {}
+  dict for {name inst} $leaves {
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster $master
+      lappend resized $name
+    }
+  }
+  puts "slow clock leaves made $cell: [expr {[llength $resized] ? [join $resized {, }] : {none}}]"
+}

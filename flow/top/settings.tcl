@@ -95,6 +95,8 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_slew 60
+# Sink slew at SS on the routes above which a clock leaf is made stronger, about 60 ps at TT
+set clock_leaf_slew_limit 75
 set clock_skew 40
 # Skew that the tree may spend on late paths. The polyphase filter's paths part early in the tree and
 # lose 25 to 45 ps to the derate on the branches that they do not share.
