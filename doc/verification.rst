@@ -277,6 +277,21 @@ address in elements 3 and 4, an allocator state bit, a sequencer start).
 *First mutant run of the top*, section Survivors, explains why each cannot
 show at the ports or needs a faulty SRAM.
 
+On the gated RTL of release 1.1 the draws moved where the gates changed the
+text. The top's survivors are 4, 6, 9, 10 and 11 of the full draw and 90, 96,
+101, 103, 107 and 109 of the control draw, which leaves the full draw at 25 of
+30 against a bar of 26 and the control draw at 14 of 20, its bar. Mutant 9
+inverts a bit of a March engine's read pipeline index, which only a faulty
+SRAM shows, and the top's bench injects no fault. Mutant 11 inverts the reset
+term of the MBIST sequence gate's enable and changes no output from a start of
+zeros, since in IDLE the registers behind that gate already hold their reset
+values. Mutants 107 and 109 open the notch's stage gate in every cycle and
+load the zero section's coefficients on every edge of it, which changes what a
+stage holds only where the next set differs, and the top's bench sees neither.
+Sign-off proves no mutant equivalent at the top's size, so mutant 11 stays
+drawn, and the item stands in ``signoff/pending``. Every survivor is caught by
+its unit bench (``make check-mutants``).
+
 Survivors of the tile
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -472,11 +487,11 @@ specification (commit ``a894d83``), not the other way round.
 
 ``make check-mutants`` applies each survivor that it lists to a copy of the
 RTL and requires its bench to fail with that check's own message, while every
-such bench passes on the RTL. It lists nine, the top's seven and the tile's
-control mutants 95 and 99, and reports 0 of 9 not caught. The tile's 95 and
-the top's 95 run in separate copies. The tile's mutant 11 is left out, since
+such bench passes on the RTL. It lists fourteen, the top's eleven and the
+tile's 17, 96 and 100, and reports 0 of 14 not caught. The tile's and the
+top's mutants of the same number run in separate copies. The tile's mutant 11 is left out, since
 it can't change any result (see Survivors of the tile). The copy changes the
-whole module, so for the top's mutants 6, 10, 95 and 101, which sign-off drew
+whole module, so for the top's mutants 6, 10, 96, 103, 107 and 109, which sign-off drew
 in one instance, every instance carries the change. The mutants run in
 Verilator only.
 

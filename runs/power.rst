@@ -85,8 +85,21 @@ gives each SRAM a buffer of its own, fed two levels above the leaf of its
 wrapper's read register, which keeps the SRAMs' 50 ps hold. With a gate in front
 of each SRAM the gate now comes off the tree instead, moves beside the SRAM's pin
 and takes that tap, and the SRAM's buffer sits between gate and pin
-(``flow/top/cts.tcl``). The top routed at @TOP_SETUP_FLOW@ ps of setup and
-@TOP_HOLD_FLOW@ ps of hold after its timing ECO.
+(``flow/top/cts.tcl``). The top routed at +14.9 ps of setup and +8.4 ps of
+hold after its timing ECO (the router's own reading).
+
+**Two fixes after the first sign-off of the gated top.** The first whole
+sign-off of the top with every gate (commit ``57a8199``) failed two checks
+besides the mutant draw below. Port skew in capture read 54.3 ps at SS against
+37.05 ps on the seven ``bist_sel`` copies of the MBIST sequencer, which sit
+beside their SRAMs across the strip and hung on the sequence gate's branch,
+which came late. They went back to the free clock with their own load
+conditions (7 flops, about 0.01 mW), and port skew in capture fell to 34.6 ps.
+The electrical check found two buffer inputs on ``test_mode``'s tree at 350.5 ps
+and 320.2 ps of slew at SS against the libraries' 320 ps. The flow repairs that
+tree on the global routes with ``test_mode``'s case lifted, and the detailed
+routes came out about 10% slower there, so that repair now keeps 15% of each
+limit in hand.
 
 **The tree.** The tree builder clocks each gate as a sink and balances the branch
 behind it against the rest. It was not asked to clone gates: the widest gated
