@@ -285,9 +285,11 @@ inverts a bit of a March engine's read pipeline index, which only a faulty
 SRAM shows, and the top's bench injects no fault. Mutant 11 inverts the reset
 term of the MBIST sequence gate's enable and changes no output from a start of
 zeros, since in IDLE the registers behind that gate already hold their reset
-values. Mutants 107 and 109 open the notch's stage gate in every cycle and
-load the zero section's coefficients on every edge of it, which changes what a
-stage holds only where the next set differs, and the top's bench sees neither.
+values. Mutant 107 opens the notch's stage gate in every cycle, which changes
+no value, since each stage register keeps its own load condition behind it.
+Mutant 109 loads the zero section's coefficients on every edge of that gate,
+which the notch bench's comparison with the model catches and the top's bench
+does not see.
 Sign-off proves no mutant equivalent at the top's size, so mutant 11 stays
 drawn, and the item stands in ``signoff/pending``. Every survivor is caught by
 its unit bench (``make check-mutants``).
