@@ -182,3 +182,27 @@ runs with the checks::
 The capture check prints ``-0.0`` at SS for the borrowing lockup latch, whose
 slack is exactly zero. ``make views`` then ran in a fresh checkout beside the
 same build and read every view back (``views.rst``).
+
+Checks of the release 1.1 candidate
+-----------------------------------
+
+``make -k checks`` ran after the fifteenth top run, on the final layouts of
+commit ``dbe9469`` (the tile's from its thirteenth run), and every check passed
+(excerpt in ``signoff/flat-thirteenth.txt``):
+
+==============  ==============================================================
+Check           Figures
+==============  ==============================================================
+check-slvt      tile 23.7% of 52,104 cells, top 24.4% of 58,532
+check-holdbuf   tile 0.63%, top 2.42% (SRAM 0.12, boundary 1.11, scan 0.20,
+                other 0.99) of cell area
+check-util      68.4% (target 68% +- 2)
+check-channels  11.880 um everywhere
+check-flat      every mode: setup +9.6 ps at SS, hold +10.3 ps at FF,
+                insertion 430.2 and 280.1 ps, skew 78.5 and 50.8 ps
+check-scan      36 chains shifted 6,506 cycles, every bit out as shifted in
+check-bist      all 7 SRAMs done and passed 3.7 us after the start
+check-xprop     1,766 samples on the RTL and the netlist, none unknown
+check-capture   held and strobed as required; both bad-input runs fail
+check-flat-cut  fails on the shift constraints cut to 200 ps, as it must
+==============  ==============================================================

@@ -192,3 +192,28 @@ The flat run times every mode at SS and FF, not at TT. Its reference is chosen
 by the same helper as sign-off's, in the flat session. It reads output budgets
 against their reference pin as a capture clock, which is the conservative
 reading (``views.rst``, section Output budgets in two timers).
+
+Release 1.1 candidate
+---------------------
+
+After the fifteenth top run (commit ``dbe9469``, the gated layouts of both
+levels) every mode passed again. Excerpt in ``signoff/flat-thirteenth.txt``:
+
+=======  ============  =============================================  ==========
+Mode     Setup, SS     Worst setup path                               Hold, FF
+=======  ============  =============================================  ==========
+func     +9.6 ps       tile 1, ``din_q[37]`` into the pair power's     +10.3 ps
+                       ``sample_sum[47]``
+capture  +9.6 ps       the same; out of the lockup latches +51.4 ps   +10.3 ps
+shift    +283.1 ps     an MBIST failing address into the TAP's         +10.3 ps
+                       shift register
+mbist    +9.6 ps       as func                                        +10.3 ps
+tap      +9.6 ps       as func                                        +10.3 ps
+=======  ============  =============================================  ==========
+
+Insertion and skew are 430.2 ps and 78.5 ps at SS and 280.1 ps and 50.8 ps at
+FF. The worst hold at FF is a tile's pair power (``sample_sum[1]`` to
+``[25]``, through the scan input). The tile's own sign-off reads its worst
+setup at +2.2 ps on a scan input, against a budget that the top meets with room,
+so the flat run, with the top's real arrival, reads more. ``make check-flat-cut``
+failed on the shift constraints cut to 200 ps, as it must.

@@ -59,3 +59,6 @@ route-tile-clock-gates,route,0.4,0,6.6,0,0,7759.8
 route-tile-scan-enable-multicycle,route,2.4,0,6.2,0,0,7503.5
 eco-top-clock-gates,eco,9.3,0,10.4,,0,9448.0
 eco-top-sram-clock-gates,eco,-0.0,0,9.6,,0,9372.8
+eco-top-selects-free-clock-slew-margin,eco,14.9,0,8.4,,0,9533.8
+eco-top-test-mode-tree-strong,eco,21.0,0,10.0,,0,9619.4
+eco-top-slow-clock-leaf,eco,20.7,0,9.7,,0,9619.6

@@ -542,3 +542,37 @@ fell to 34.6 ps and every clock item passed, but one buffer input of
 ``signoff/nbic_top-fourteenth.txt``; the run was stopped after its mutant check).
 The global routes read those long nets low, so after its slew repair the flow
 now makes every buffer of that tree a BUFx12f (six cells, on no timed path).
+
+Fifteenth run
+-------------
+
+The fifteenth run took the layout of commit ``dbe9469`` in the same build, with
+the ECO that makes a clock leaf stronger where its sinks read over 75 ps at SS
+on the routes (one leaf, ``clkbuf_leaf_110_core_clk``, of 44 MBIST sinks). The
+layout of commit ``69a6ac2`` before it, with ``test_mode``'s tree made strong,
+had passed the electrical check and failed that leaf at 61.1 ps of clock pin
+slew at TT against 60 ps (79.0 ps at SS); its run was stopped there. It ended ``SIGNOFF OPEN`` with 28 checks passed and
+only the mutant draw over all modules open, as listed in ``signoff/pending``
+(excerpt in ``signoff/nbic_top-fifteenth.txt``):
+
+==============================  ================  ================
+Figure                          Twelfth run       Fifteenth run
+==============================  ================  ================
+Power with the tiles, TT        307.95 mW         251.14 mW
+Setup at SS, every mode         +26.9 ps between  +36.0 ps
+                                registers
+Hold at FF, every mode          +9.9 ps           +10.4 ps
+Clock latency at SS             383.3 ps          378.2 ps
+Clock skew                      60.4 ps           73.0 ps
+Port skew                       21.0 ps           32.7 ps
+IR drop, VDD and VSS            1.66%, 1.84%      1.13%, 1.21%
+Branches, lines                 99.4%, 99.2%      98.8%, 99.1%
+Mutants, all and control        90.0%, 80.0%      83.3%, 70.0%
+Synthesized cells               44,272            45,115
+==============================  ================  ================
+
+The worst setup path at SS in every mode is now ``u_monitor.u_fft.u_stage2``
+into the lockup latch ``scan_lockup_3_0`` with +36.0 ps and no borrowing, so
+capture no longer reads 0.0 ps. Port skew in capture is the widest, at a fabric
+register behind the test clock multiplexer, under 37.05 ps. The lower IR drop
+follows the lower power.
