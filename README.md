@@ -1,11 +1,15 @@
 # Narrowband interference canceller
 
-**Release 1.0.1, commit `d92093e`:** both levels signed off (SIGNOFF
-PASS in every mode from a clean checkout), every project check passing with
-flat timing over both levels in every mode, every hand-off view built and read
-back with the output groups held to a flat run, and both release runs SIGNOFF
-PASS; nothing is open in `signoff/pending`. The section Release 1.0.1 below
-gives what changed since 1.0 and the figures of that run.
+**Release 1.1 candidate, commit `dbe9469`: not signed off.** Clock gating
+takes the block from 307.95 mW to 251.14 mW at the sign-off workload
+(18.4% less), and the tile from 25.18 mW to 21.36 mW, both under their goals
+(277.0 mW and 22.6 mW). The tile is signed off (SIGNOFF PASS). The top meets
+every check of release 1.0 but one: its mutant draw over all modules catches
+25 of 30 against 26, which the top's locked bench cannot raise and sign-off's
+proofs cannot thin at this size, so the top's run ends SIGNOFF OPEN with that
+item in `signoff/pending` (a 'tool:' row). The section Release 1.1 candidate
+below gives the figures and what is open; release 1.0.1 (commit `d92093e`)
+stays the last signed-off release.
 
 This block removes Wi-Fi carriers in the 6 GHz band from the eight receive
 chains of a UWB ranging and sensing SoC before the samples reach the ranging
@@ -20,9 +24,87 @@ the shared logic and seven SRAMs.
 
 ![Routed top level](runs/finish-nbic_top.png)
 
+## Release 1.1 candidate
+
+Release 1.1 candidate is commit `dbe9469`: the design, constraints and flow
+of the figures below. Later commits add records, tests and notes only. The
+tile's figures come from its thirteenth sign-off run, from `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit `57a8199` with `build/`
+empty; nothing that the tile's stages read has changed since, and its DEF came
+out byte for byte equal in three builds. The top's come from its fifteenth run
+(`signoff run signoff/nbic_top.toml --record`), laid out again at `dbe9469` in
+the same build, and the project's checks after it. Neither `make views` nor the
+`--release` runs were run on the candidate, since the top's release bars allow
+nothing open. `signoff lock` finds the 21 locked files equal to the project's
+own.
+
+What changed since release 1.0.1 (`runs/power.rst`):
+
+* Clock gates through `nbic_clock_gate`, with `scan_en` as the test enable: 15
+  more in the tile (coefficient sets, tracking and lookup steps, radius powers,
+  sequencer, register file, meter snapshots) and 23 in the top's logic (tile
+  bus fields, MBIST sequence and engines, polyphase sums, monitor control,
+  allocator), each open in every cycle in which its registers may load. Each
+  of the seven SRAMs is clocked only on the edges with an access. The unit
+  documents give every gate and its enable.
+* The tile's layout takes the top's multicycle from `scan_en` (the gates'
+  test enables had pulled the whole `scan_en` tree into a 741 ps race that no
+  mode has, and the tile had grown to 70.7% utilization).
+* The top's flow keeps the SRAM clock scheme with the gate beside each SRAM,
+  keeps the MBIST selects on the free clock (port skew in capture), keeps a
+  slew margin and strong buffers on `test_mode`'s tree, and makes clock leaves
+  that the routes left slow stronger in its timing ECO.
+* `make check-enable-mutants` (122 mutants on the gates' enables, all caught
+  or shown equivalent) and `make power-groups` (power by register group before
+  and after, `runs/power-groups.rst`) are new.
+
+| Target | Limit | Tile, release 1.1 candidate | Top, release 1.1 candidate | Release 1.0.1 (tile, top) |
+|---|---|---|---|---|
+| Power at the sign-off workload (goal) | 22.6 mW tile, 277.0 mW top | 21.36 mW | 251.14 mW with the tiles (80.26 mW of its own) | 25.18 mW, 307.95 mW |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +2.2 ps (every mode) | +36.0 ps (every mode) | +3.7 ps, +26.9 ps between registers |
+| Hold at FF | 0 ps | +6.0 ps | +10.4 ps | +6.9 ps, +9.9 ps |
+| Flat setup and hold over both levels, every mode | 0 ps | | setup +9.6 ps at SS, hold +10.3 ps at FF | +18.8 ps, +9.7 ps |
+| Clock insertion from the port | 650 ps over both levels | 175.4 ps inside the tile | 430.2 ps at SS, 280.1 ps at FF (flat) | 411.1 ps, 279.6 ps |
+| Clock skew | 120 ps over both levels | 26.0 ps | 78.5 ps at SS, 50.8 ps at FF (flat) | 86.1 ps, 68.6 ps |
+| Port skew at port registers | 37.05 ps | 5.8 ps | 32.7 ps | 6.6 ps, 21.0 ps |
+| SLVT share of cells | 28% | 23.7% | 24.4% | 23.4%, 23.4% |
+| Hold buffers | under 7% of cell area | 0.63% | 2.42% | 0.80%, 2.42% |
+| Tile utilization | 68% | 68.4% | | 69.2% |
+| Channels between tiles | 12 um | | 11.88 um | 11.88 um |
+| Scan, BIST through the TAP, four-state reset, capture protocol | pass | pass | pass (36 chains, 7 SRAMs) | pass |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.288% | 1.21% | 0.334%, 1.84% |
+| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | clean |
+| Branch coverage | 90% | 98.5% | 98.8% | 100%, 99.4% |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | **83.3%** (open), 70.0% | 96.7% and 90.0%, 90.0% and 80.0% |
+| Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | the same |
+| Cells after synthesis | about 320,000 in all (plan) | 48,398 | 45,115 of its own, about 432,000 in all | 47,788, 44,272 |
+
+The records are `runs/power.rst`, `runs/power-groups.rst`,
+`runs/signoff-tile.rst` (thirteenth run), `runs/signoff-top.rst` (thirteenth to
+fifteenth runs), `runs/flat-timing.rst` and `runs/checks.rst` (release 1.1
+candidate), and `runs/enable-mutants.rst`, with excerpts in `runs/signoff/`.
+
+Open, and why:
+
+* The top's mutant draw over all modules catches 25 of 30 against 26
+  (`signoff/pending`, a 'tool:' row). The gates add enable logic that only
+  power shows, and the top-level bench is locked. Sign-off replaces a mutant
+  that changes no output, which covers such enables, but at the top's size it
+  proves none; survivor 11 (the MBIST sequence gate's reset term inverted)
+  changes no output from a start of zeros. Survivor 9 needs a faulty SRAM,
+  which the bench does not inject. Every survivor of both draws is caught by
+  its unit bench (`make check-mutants`), and every enable mutant by
+  `make check-enable-mutants`. The control draw passes at its bar, 14 of 20.
+* The candidate was not built from an empty `build/` as a whole: the top was
+  laid out again three times in the build of the thirteenth runs.
+* The equivalence proofs of the candidate's netlists (`make prove`) run in CI
+  and were not run here beforehand.
+
+
+
 ## Release 1.0.1
 
-Release 1.0.1 is commit `d92093e`. Both levels are **signed off**: from a
+Release 1.0.1 is commit `d92093e`, the last signed-off release. Both levels are **signed off**: from a
 clean checkout of commit `f61bd91` with `build/` empty, `make signoff
 SIGNOFF_ARGS=--record` rebuilt both levels to GDS, byte for byte the layouts of
 release 1.0, and the tile's and the top's twelfth whole sign-off runs ended
@@ -150,6 +232,12 @@ found (`35f1fa8`, row F2). Later, each twiddle stage got a table of only the
 exponents that it reads, because the synthesized top held cells for 129
 exponents that no input can address (`0fb3b32`, `runs/twiddle-rom.rst`).
 
+Release 1.1 changed the RTL for power, with the power report as the reason
+(`runs/power.rst`): the clock gates of both levels and of the SRAMs, with the
+unit benches' checks on each gate. The MBIST selects went back to the free
+clock because the sign-off of the gated top failed port skew in capture on
+them (`runs/signoff-top.rst`, thirteenth run).
+
 The top's die is 950.40 x 172.80 um (164,229 um2, 0.1642 mm2), with the eight
 tiles of 106.92 x 106.92 um in one row along its north edge. The limits
 carry both outlines as die-area goals, which both runs meet.
@@ -183,6 +271,8 @@ lists, and the `signoff` command, which is the project's sign-off. Outputs go to
 | `make test` | the CI test: lint, the bench at both levels with the tile's coverage and the top's mutants, the unit benches and the survivor check below, the flow of both levels at full size through detailed routing, the top's timing ECO and GDS, the flow check (slack, router violations and wiring faults that `signoff/pending` does not list, and the IR-drop sources), early sign-off of every mode on the final layouts (constraints, unconstrained ends, exceptions that match nothing), the floorplan and scan check, and the equivalence proofs of each level's last netlist |
 | `make unit` | the unit benches of every block (`tests/`), in Verilator and in the four-state simulator |
 | `make check-mutants` | each survivor of the tile's and the top's mutant checks that an output or the unit bench's model comparison can see, applied to a copy of the RTL, where its unit bench must fail, while every such bench passes on the RTL |
+| `make check-enable-mutants` | every clock gate's enable stuck at 1, at 0 and without each OR term, applied to a copy of the RTL, where its unit bench must fail or, for a listed equivalent term, pass with the same gate figures; `check-enable-mutants-bad` shows it failing on a mutant that changes nothing |
+| `make power-groups POWER_BEFORE=DIR` | power by register group of the sign-off runs in `build/signoff` against those in DIR, into `runs/power-groups.rst`; `power-groups-bad` shows it failing on a run with a register missing |
 | `make synth` | synthesis of both levels |
 | `make flow` | both levels through the last stage that the flow has |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
