@@ -77,12 +77,16 @@ What changed since release 1.0.1 (`runs/power.rst`):
 | Branch coverage | 90% | 98.5% | 98.8% | 100%, 99.4% |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | **83.3%** (open), 70.0% | 96.7% and 90.0%, 90.0% and 80.0% |
 | Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | the same |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass | the same |
 | Cells after synthesis | about 320,000 in all (plan) | 48,398 | 45,115 of its own, about 432,000 in all | 47,788, 44,272 |
 
 The records are `runs/power.rst`, `runs/power-groups.rst`,
 `runs/signoff-tile.rst` (thirteenth run), `runs/signoff-top.rst` (thirteenth to
 fifteenth runs), `runs/flat-timing.rst` and `runs/checks.rst` (release 1.1
 candidate), and `runs/enable-mutants.rst`, with excerpts in `runs/signoff/`.
+`make prove` proved all ten netlists of the candidate EQUIVALENT to the RTL in
+the same build (`tools/prove-verdicts.txt`), and `make floorplan-check` and the
+early sign-off of both final layouts pass.
 
 Open, and why:
 
@@ -97,8 +101,6 @@ Open, and why:
   `make check-enable-mutants`. The control draw passes at its bar, 14 of 20.
 * The candidate was not built from an empty `build/` as a whole: the top was
   laid out again three times in the build of the thirteenth runs.
-* The equivalence proofs of the candidate's netlists (`make prove`) run in CI
-  and were not run here beforehand.
 
 
 
