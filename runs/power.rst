@@ -79,13 +79,12 @@ SRAMs, 5 mW each by specification  35.00 mW        35.00 mW
 Top with eight tiles               307.95 mW       251.14 mW       -18.4%
 =================================  ==============  ==============  =========
 
-The tile's combinational power rose by 0.5 mW, in the enable logic and the
-repair buffers of a denser layout (68.4% utilization against 69.2%, but 48,398
-cells against 47,788 after synthesis). Leakage fell from 0.16 to 0.13 mW in the
+The tile's combinational power rose by 0.5 mW, in the enable logic and a
+larger netlist (48,398 cells against 47,788 after synthesis). Leakage fell from 0.16 to 0.13 mW in the
 tile and stayed at 1.1 mW at the top. Without the SRAM gates the top with its
-tiles read 274.35 mW on the layout of the first trial (``--only power`` on the
-top's own 103.47 mW), under the goal by 2.6 mW; the SRAM gates took another
-23.5 mW.
+tiles read 274.35 mW on a trial layout of commit ``712949a`` (sign-off's power
+check alone, 103.47 mW of the top's own with the tile's 21.36 mW), under the
+goal by 2.6 mW; the SRAM gates took another 23.2 mW.
 
 The table by register group, with the flops behind a gate, the load share, the
 flop power and the clock power of each group before and after, is in
@@ -211,4 +210,4 @@ What was not done
 * The polyphase coefficient, tag and window index registers, the FFT and the
   bin power stay on the free clock (see What was gated). An FFT that holds
   while idle would save more, but changes what idle registers hold.
-* The tree builder was not asked to clone gates (``-clone_clock_gates``).
+* The tree builder was not asked to clone gates (see Layout, The tree).
