@@ -202,8 +202,9 @@ What was not done
   rule replaces a mutant that changes no output, which covers such enables, but
   at the top's size its proofs give up, and one survivor (11) is of that kind.
   The unit benches catch every survivor and every enable mutant.
-* Release 1.1 is therefore a candidate. ``make views`` and the ``--release``
-  runs were not run on it, since the top's release bars allow nothing open.
+* Release 1.1 is therefore a candidate. ``make views`` built and read back its
+  views; the ``--release`` runs were not run, since the top's release bars
+  allow nothing open.
 * The tile's sign-off record is the thirteenth run at commit ``57a8199``,
   whose tile is byte for byte the final one; the top's stages were run again in
   the same build at the later commits, not from an empty ``build/``.

@@ -386,3 +386,16 @@ ports by up to 14 ps. We have not yet found what the rest comes from on the
 new layout, whose fabric clock is fed from near the root of the tree, so the
 top's model stands open in ``signoff/pending`` and the views of the tenth run
 are not handed off.
+
+On the release 1.1 candidate's layouts
+--------------------------------------
+
+``make views`` ran in the build of the candidate's sign-off runs (tile
+thirteenth, top fifteenth) at commit ``69ea4f7`` (45 s), and every view read
+back::
+
+  CHECK views PASS nbic_tile abstract 187 pins; nbic_top abstract 982 pins; nbic_tile sdc 3 modes;
+    nbic_top sdc 5 modes; nbic_top model at SS and FF, worst port group +4.7 ps from sign-off and
+    +4.8 ps from the flat run (tolerance 15 ps), 188 groups held to the flat run, outputs among them
+
+The views are not handed off, since the top is not signed off.

@@ -33,9 +33,9 @@ SIGNOFF_ARGS=--record` in a clean checkout of commit `57a8199` with `build/`
 empty; nothing that the tile's stages read has changed since, and its DEF came
 out byte for byte equal in three builds. The top's come from its fifteenth run
 (`signoff run signoff/nbic_top.toml --record`), laid out again at `dbe9469` in
-the same build, and the project's checks after it. Neither `make views` nor the
-`--release` runs were run on the candidate, since the top's release bars allow
-nothing open. `signoff lock` finds the 21 locked files equal to the project's
+the same build, and the project's checks after it. `make views` built and read
+back every view in that build (`runs/views.rst`); the `--release` runs were not
+run, since the top's release bars allow nothing open. `signoff lock` finds the 21 locked files equal to the project's
 own.
 
 What changed since release 1.0.1 (`runs/power.rst`):
