@@ -206,3 +206,14 @@ check-xprop     1,766 samples on the RTL and the netlist, none unknown
 check-capture   held and strobed as required; both bad-input runs fail
 check-flat-cut  fails on the shift constraints cut to 200 ps, as it must
 ==============  ==============================================================
+
+Checks of release 1.1
+---------------------
+
+``make checks`` ran in the clean build of release 1.1 (commit ``655c5f9``,
+``build/`` empty before ``make signoff SIGNOFF_ARGS=--record``), after the
+tile's fourteenth and the top's sixteenth runs, and every check passed, in
+1 min 42 s. Every ``CHECK`` line is the same, figure for figure, as in the
+candidate's table above, since both final DEFs came out byte for byte as the
+candidate's; ``make check-flat-cut`` failed on the shift constraints cut to
+200 ps, as it must (excerpt in ``signoff/flat-release11.txt``).

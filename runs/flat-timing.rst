@@ -217,3 +217,11 @@ FF. The worst hold at FF is a tile's pair power (``sample_sum[1]`` to
 setup at +2.2 ps on a scan input, against a budget that the top meets with room,
 so the flat run, with the top's real arrival, reads more. ``make check-flat-cut``
 failed on the shift constraints cut to 200 ps, as it must.
+
+Release 1.1
+-----------
+
+In the clean build of release 1.1 (commit ``655c5f9``), ``make checks`` read
+every mode's worst paths, insertion and skew exactly as in the candidate's
+table above, since both final DEFs are byte for byte the candidate's (excerpt
+in ``signoff/flat-release11.txt``).

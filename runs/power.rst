@@ -202,12 +202,15 @@ What was not done
   rule replaces a mutant that changes no output, which covers such enables, but
   at the top's size its proofs give up, and one survivor (11) is of that kind.
   The unit benches catch every survivor and every enable mutant.
-* Release 1.1 is therefore a candidate. ``make views`` built and read back its
-  views; the ``--release`` runs were not run, since the top's release bars
-  allow nothing open.
-* The tile's sign-off record is the thirteenth run at commit ``57a8199``,
-  whose tile is byte for byte the final one; the top's stages were run again in
-  the same build at the later commits, not from an empty ``build/``.
+* Release 1.1 was built from an empty ``build/`` at commit ``655c5f9``
+  (``make signoff SIGNOFF_ARGS=--record``, then ``make checks``, ``make
+  views`` and ``make prove``), and both final DEFs came out byte for byte as
+  in the candidate's runs. ``signoff run ... --release`` ended ``SIGNOFF
+  PASS`` for the tile and ``SIGNOFF FAIL`` for the top on that one draw alone
+  (``signoff-tile.rst``, fourteenth run; ``signoff-top.rst``, sixteenth run).
+  Every figure of the table above is that of these runs; the tile's draw over
+  all modules read 96.7% in its fourteenth run and 93.3% in its release run,
+  as sign-off's proofs ran out of time on one mutant in the second.
 * The polyphase coefficient, tag and window index registers, the FFT and the
   bin power stay on the free clock (see What was gated). An FFT that holds
   while idle would save more, but changes what idle registers hold.

@@ -246,3 +246,31 @@ are the lookup's issue step arms for an abort and for issuing (lines 76 and
 78), behind its new gate.
 The survivors are 11 and 17 of the full draw and 96 and 100 of the control
 draw (*Simulation results*, section Survivors of the tile).
+
+Fourteenth run and release 1.1
+------------------------------
+
+The fourteenth run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``655c5f9`` with ``build/`` empty. The tile's final DEF came
+out byte for byte as in the thirteenth run (the GDS differs only in its header's
+date), and the run ended ``SIGNOFF PASS`` with 27 checks passed, the power goal
+among them; its 13 recorded figures equal those in ``runs/signoff.csv``, so the
+file did not change (excerpt in ``signoff/nbic_tile-fourteenth.txt``).
+``make checks``, ``make views`` and ``make prove`` then ran in the same
+checkout and build (``checks.rst``, ``views.rst``), and ``signoff run
+signoff/nbic_tile.toml --release`` ended ``SIGNOFF PASS`` with 28 checks
+passed, the record among them (its 15 figures equal ``runs/signoff.csv``;
+excerpt in ``signoff/nbic_tile-release11.txt``). This is the tile of
+release 1.1.
+
+Every figure of the thirteenth run's table came out the same in both runs but
+one: the mutant draw over all modules caught 29 of 30 (96.7%) in the
+fourteenth run and 28 of 30 (93.3%) in the release run, as in the thirteenth.
+Survivor 11, a bit of the radius square stuck at 1, was proved equivalent and
+replaced in the fourteenth run, and not in the others. Sign-off's proofs run
+under a limit of CPU time, so the verdict on a proof near that limit can
+change from run to run; both figures pass the bar of 85%. In both runs
+sign-off's rtl check notes that 264 of its 18,219 compare points rest on
+20,000 random cycles (the pair power sums) rather than a proof; ``make
+prove`` proved both of the tile's netlists equivalent to the RTL in full
+(``tools/prove-verdicts.txt``).

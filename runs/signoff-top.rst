@@ -576,3 +576,39 @@ into the lockup latch ``scan_lockup_3_0`` with +36.0 ps and no borrowing, so
 capture no longer reads 0.0 ps. Port skew in capture is the widest, at a fabric
 register behind the test clock multiplexer, under 37.05 ps. The lower IR drop
 follows the lower power.
+
+Sixteenth run and the release run of 1.1
+----------------------------------------
+
+The sixteenth run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``655c5f9`` with ``build/`` empty, which laid out both
+levels again from the RTL (45 min for synthesis, layout and both sign-off
+runs). The top's final DEF came out byte for byte as in the fifteenth run (the
+GDS differs only in its header's date), so the candidate's layout is now also
+the one that an empty build makes. The run ended ``SIGNOFF OPEN`` with 28
+checks passed and only the mutant draw over all modules open, as listed in
+``signoff/pending``, with every figure of the fifteenth run's table unchanged
+(excerpt in ``signoff/nbic_top-sixteenth.txt``). Its recorded figures equal
+those in ``runs/signoff.csv``.
+
+This run was also the retry of the 'tool:' row, with sign-off 1.6d. The draw
+and its survivors are those of the thirteenth run (4, 6, 9, 10 and 11 of all),
+and sign-off again proved none equivalent: every proof log of the mutant check
+(``mutants/proofs/proof11.log`` among them) is empty, each proof having been
+stopped at its 20 s of CPU before it printed a line, and the survivors were
+again "not tried for differences that no output uses: the design is too
+large". The row stays.
+
+After ``make checks``, ``make views`` and ``make prove`` in the same checkout
+and build (all passing, ``checks.rst``, ``views.rst``), ``signoff run
+signoff/nbic_top.toml --release`` ended ``SIGNOFF FAIL`` with 29 checks passed,
+the record among them (its 17 figures equal ``runs/signoff.csv``), and the
+mutant draw over all modules failed, since the release bars admit no pending
+row: 25 of 30 caught against 26, the same draw and survivors (excerpt in
+``signoff/nbic_top-release11.txt``). The top of release 1.1 is therefore not
+signed off; the tile is (``signoff-tile.rst``, fourteenth run).
+
+In both runs sign-off's rtl check notes that 1,071 of its 41,490 compare points
+(the first it names are in the FFT's first stage) rest on 20,000 random cycles rather than a proof;
+``make prove`` proved both of the top's netlists equivalent to the RTL in full
+(``tools/prove-verdicts.txt``).

@@ -399,3 +399,18 @@ back::
     +4.8 ps from the flat run (tolerance 15 ps), 188 groups held to the flat run, outputs among them
 
 The views are not handed off, since the top is not signed off.
+
+On the layouts of release 1.1
+-----------------------------
+
+``make views`` ran in the clean build of release 1.1 (commit ``655c5f9``),
+after the tile's fourteenth and the top's sixteenth sign-off runs, in 47 s,
+and every view read back with the candidate's figures::
+
+  CHECK views PASS nbic_tile abstract 187 pins; nbic_top abstract 982 pins; nbic_tile sdc 3 modes;
+    nbic_top sdc 5 modes; nbic_top model at SS and FF, worst port group +4.7 ps from sign-off and
+    +4.8 ps from the flat run (tolerance 15 ps), 188 groups held to the flat run, outputs among them
+
+The tile's views are handed off with the tile, which is signed off. The top's
+views are built and read back, but the top is not signed off (its mutant draw
+over all modules is open, ``signoff-top.rst``, sixteenth run).

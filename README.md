@@ -1,15 +1,17 @@
 # Narrowband interference canceller
 
-**Release 1.1 candidate, commit `dbe9469`: not signed off.** Clock gating
-takes the block from 307.95 mW to 251.14 mW at the sign-off workload
-(18.4% less), and the tile from 25.18 mW to 21.36 mW, both under their goals
-(277.0 mW and 22.6 mW). The tile is signed off (SIGNOFF PASS). The top meets
-every check of release 1.0 but one: its mutant draw over all modules catches
-25 of 30 against 26, which the top's locked bench cannot raise and sign-off's
-proofs cannot thin at this size, so the top's run ends SIGNOFF OPEN with that
-item in `signoff/pending` (a 'tool:' row). The section Release 1.1 candidate
-below gives the figures and what is open; release 1.0.1 (commit `d92093e`)
-stays the last signed-off release.
+**Release 1.1, built from commit `655c5f9`: the tile is signed off, the top
+is not.** Clock gating takes the block from 307.95 mW to 251.14 mW at the
+sign-off workload (18.4% less than release 1.0), and the tile from 25.18 mW to
+21.36 mW, both under their goals (277.0 mW and 22.6 mW). From a clean checkout
+with `build/` empty, both levels were rebuilt to GDS and signed off with
+`--record`; the tile's `--release` run ended SIGNOFF PASS. The top meets every
+target of release 1.0 but one: its mutant draw over all modules catches 25 of
+30 against 26, which the top's locked bench cannot raise and sign-off's proofs
+cannot thin at this size (a 'tool:' row in `signoff/pending`), so its record
+run ended SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on that item alone.
+Release 1.0.1 (commit `d92093e`) stays the last release signed off at both
+levels. The section Release 1.1 below gives the figures and what is open.
 
 This block removes Wi-Fi carriers in the 6 GHz band from the eight receive
 chains of a UWB ranging and sensing SoC before the samples reach the ranging
@@ -24,19 +26,25 @@ the shared logic and seven SRAMs.
 
 ![Routed top level](runs/finish-nbic_top.png)
 
-## Release 1.1 candidate
+## Release 1.1
 
-Release 1.1 candidate is commit `dbe9469`: the design, constraints and flow
-of the figures below. Later commits add records, tests and notes only. The
-tile's figures come from its thirteenth sign-off run, from `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit `57a8199` with `build/`
-empty; nothing that the tile's stages read has changed since, and its DEF came
-out byte for byte equal in three builds. The top's come from its fifteenth run
-(`signoff run signoff/nbic_top.toml --record`), laid out again at `dbe9469` in
-the same build, and the project's checks after it. `make views` built and read
-back every view in that build (`runs/views.rst`); the `--release` runs were not
-run, since the top's release bars allow nothing open. `signoff lock` finds the 21 locked files equal to the project's
-own.
+Release 1.1 is built from commit `655c5f9`; the commits after it change
+records and notes only, and its design, constraints and flow are those of
+commit `dbe9469`. From a clean checkout of `655c5f9` with `build/`
+empty, `make signoff SIGNOFF_ARGS=--record` rebuilt both levels from the RTL
+(45 minutes), and both final DEFs came out byte for byte as in the candidate's
+runs before it. The tile's fourteenth sign-off run ended SIGNOFF PASS, and the
+top's sixteenth SIGNOFF OPEN with only its mutant draw over all modules open.
+In the same checkout and build, `make checks`, `make views` and `make prove`
+passed (all ten netlists EQUIVALENT, `tools/prove-verdicts.txt`), and
+`signoff run signoff/nbic_tile.toml --release` ended SIGNOFF PASS (28 checks,
+the record among them), while `signoff run signoff/nbic_top.toml --release`
+ended SIGNOFF FAIL with 29 checks passed, the record among them, and the mutant
+draw failed, since the release bars admit no pending row. `signoff lock` finds
+the 21 locked files equal to the project's own. Every figure below comes from
+these runs (`runs/signoff-tile.rst`, fourteenth run; `runs/signoff-top.rst`,
+sixteenth run; `runs/checks.rst`, `runs/flat-timing.rst` and `runs/views.rst`,
+section on release 1.1), with excerpts in `runs/signoff/`.
 
 What changed since release 1.0.1 (`runs/power.rst`):
 
@@ -58,7 +66,7 @@ What changed since release 1.0.1 (`runs/power.rst`):
   or shown equivalent) and `make power-groups` (power by register group before
   and after, `runs/power-groups.rst`) are new.
 
-| Target | Limit | Tile, release 1.1 candidate | Top, release 1.1 candidate | Release 1.0.1 (tile, top) |
+| Target | Limit | Tile, release 1.1 | Top, release 1.1 | Release 1.0.1 (tile, top) |
 |---|---|---|---|---|
 | Power at the sign-off workload (goal) | 22.6 mW tile, 277.0 mW top | 21.36 mW | 251.14 mW with the tiles (80.26 mW of its own) | 25.18 mW, 307.95 mW |
 | Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +2.2 ps (every mode) | +36.0 ps (every mode) | +3.7 ps, +26.9 ps between registers |
@@ -75,18 +83,22 @@ What changed since release 1.0.1 (`runs/power.rst`):
 | Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.288% | 1.21% | 0.334%, 1.84% |
 | Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | clean |
 | Branch coverage | 90% | 98.5% | 98.8% | 100%, 99.4% |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | **83.3%** (open), 70.0% | 96.7% and 90.0%, 90.0% and 80.0% |
+| Mutants caught, all and control | 85%, 70% | 93.3% in the release run (96.7% in the fourteenth), 90.0% | **83.3%** (open; FAIL in the release run), 70.0% | 96.7% and 90.0%, 90.0% and 80.0% |
 | Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | the same |
-| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass | sign-off's equiv and rtl checks pass | the same |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass; `make prove` EQUIVALENT | sign-off's equiv and rtl checks pass; `make prove` EQUIVALENT | the same |
 | Cells after synthesis | about 320,000 in all (plan) | 48,398 | 45,115 of its own, about 432,000 in all | 47,788, 44,272 |
 
 The records are `runs/power.rst`, `runs/power-groups.rst`,
-`runs/signoff-tile.rst` (thirteenth run), `runs/signoff-top.rst` (thirteenth to
-fifteenth runs), `runs/flat-timing.rst` and `runs/checks.rst` (release 1.1
-candidate), and `runs/enable-mutants.rst`, with excerpts in `runs/signoff/`.
-`make prove` proved all ten netlists of the candidate EQUIVALENT to the RTL in
-the same build (`tools/prove-verdicts.txt`), and `make floorplan-check` and the
-early sign-off of both final layouts pass.
+`runs/signoff-tile.rst` (thirteenth and fourteenth runs), `runs/signoff-top.rst`
+(thirteenth to sixteenth runs), `runs/flat-timing.rst`, `runs/checks.rst` and
+`runs/views.rst` (release 1.1), and `runs/enable-mutants.rst`, with excerpts in
+`runs/signoff/`. The tile's draw over all modules moves between 29 and 28 of
+30 from run to run, as sign-off's proof of one mutant ends near its CPU limit;
+both pass. In both levels' runs sign-off's rtl check notes that some compare
+points rest on random cycles rather than a proof (264 of 18,219 in the tile,
+1,071 of 41,490 in the top); `make prove` proved every netlist in full.
+`make floorplan-check` and `make early` (sign-off's early checks of both
+placed layouts) pass in the same build.
 
 Open, and why:
 
@@ -95,14 +107,16 @@ Open, and why:
   power shows, and the top-level bench is locked. Sign-off replaces a mutant
   that changes no output, which covers such enables, but at the top's size it
   proves none; survivor 11 (the MBIST sequence gate's reset term inverted)
-  changes no output from a start of zeros. Survivor 9 needs a faulty SRAM,
+  changes no output from a start of zeros (from a random power-up state it
+  could leave the sequence registers unreset, which the MBIST unit bench's
+  check that the sequence clock runs in every reset edge catches). Survivor 9
+  needs a faulty SRAM,
   which the bench does not inject. Every survivor of both draws is caught by
   its unit bench (`make check-mutants`), and every enable mutant by
   `make check-enable-mutants`. The control draw passes at its bar, 14 of 20.
-* The candidate was not built from an empty `build/` as a whole: the top was
-  laid out again three times in the build of the thirteenth runs.
-
-
+* The top's `--release` run ends SIGNOFF FAIL on that draw, so the top of
+  release 1.1 is not signed off, and its hand-off views, though built and read
+  back, are not handed off as signed off. The tile's are.
 
 ## Release 1.0.1
 
