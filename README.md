@@ -4,8 +4,8 @@
 is not.** Clock gating takes the block from 307.95 mW to 251.14 mW at the
 sign-off workload (18.4% less than release 1.0), and the tile from 25.18 mW to
 21.36 mW, both under their goals (277.0 mW and 22.6 mW). From a clean checkout
-with `build/` empty, both levels were rebuilt to GDS and signed off with
-`--record`; the tile's `--release` run ended SIGNOFF PASS. The top meets every
+with `build/` empty, both levels were rebuilt to GDS and run through sign-off
+with `--record`; the tile's `--release` run ended SIGNOFF PASS. The top meets every
 target of release 1.0 but one: its mutant draw over all modules catches 25 of
 30 against 26, which the top's locked bench cannot raise and sign-off's proofs
 cannot thin at this size (a 'tool:' row in `signoff/pending`), so its record
