@@ -98,7 +98,9 @@ both pass. In both levels' runs sign-off's rtl check notes that some compare
 points rest on random cycles rather than a proof (264 of 18,219 in the tile,
 1,071 of 41,490 in the top); `make prove` proved every netlist in full.
 `make floorplan-check` and `make early` (sign-off's early checks of both
-placed layouts) pass in the same build.
+placed layouts) pass in the same build. A run of `.ci/run` on a clean clone of commit `6a0aecd` passed
+in 38 minutes, rebuilt both levels' final DEFs byte for byte equal to the
+release's, and proved all ten netlists equivalent to the RTL.
 
 Open, and why:
 
