@@ -272,10 +272,12 @@ class Def:
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.counts = {}
 
 
 def read_def(path, nets=True):
-    """Outline, rows, components and, unless nets is false, each net's connections."""
+    """Outline, rows, components and, unless nets is false, each net's connections, with the
+    statement count that each section's header gives."""
     design = Def()
     section = None
     statement = []
@@ -300,6 +302,7 @@ def read_def(path, nets=True):
                     design.rows.append(read_row(words))
                 elif head in ('COMPONENTS', 'PINS') or (head == 'NETS' and nets):
                     section = head
+                    design.counts[head] = int(words[1])
                 elif head in ('NETS', 'SPECIALNETS', 'VIAS', 'BLOCKAGES', 'GROUPS', 'REGIONS'):
                     section = 'skip ' + head
                 continue
