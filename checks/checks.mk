@@ -28,10 +28,10 @@ SKEW_MAX_PS := 120
 CHAIN_BALANCE_PCT := 5
 
 .PHONY: checks check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
-	check-capture check-views check-flat-cut
+	check-capture check-views check-flat-cut check-spares spares-list
 
 checks: check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
-	check-capture check-flat-cut
+	check-capture check-flat-cut check-spares
 
 check-slvt:
 	@$(PYTHON) checks/vt_share.py --limit $(SLVT_MAX_PCT) \
@@ -99,6 +99,18 @@ check-capture:
 		$(capture_sources) +early_change
 	@$(capture_run) --name capture_early_strobe --must-fail 'AHB outputs strobed' \
 		$(capture_sources) +early_strobe
+
+# Spare groups for metal-only changes, at both levels
+SPARE_REACH_UM := 20
+spares_run = $(PYTHON) checks/spares.py --reach $(SPARE_REACH_UM) \
+	--clock-ports nbic_tile=core_clk --clock-ports nbic_top=core_clk,ahb_clk,tck
+spare_levels = nbic_tile=$(call check_def,nbic_tile) nbic_top=$(call check_def,nbic_top)
+
+check-spares:
+	@$(spares_run) $(spare_levels)
+
+spares-list:
+	@$(spares_run) --list runs $(spare_levels)
 
 check-xprop:
 	@$(PYTHON) checks/xprop.py --work $(CHECK_WORK)/xprop \
