@@ -28,10 +28,10 @@ SKEW_MAX_PS := 120
 CHAIN_BALANCE_PCT := 5
 
 .PHONY: checks check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
-	check-capture check-views check-flat-cut check-spares spares-list
+	check-capture check-views check-flat-cut check-spares check-spares-bad spares-list
 
 checks: check-slvt check-holdbuf check-util check-channels check-flat check-scan check-bist check-xprop \
-	check-capture check-flat-cut check-spares
+	check-capture check-flat-cut check-spares check-spares-bad
 
 check-slvt:
 	@$(PYTHON) checks/vt_share.py --limit $(SLVT_MAX_PCT) \
@@ -111,6 +111,15 @@ check-spares:
 
 spares-list:
 	@$(spares_run) --list runs $(spare_levels)
+
+# Bad inputs from the tile: the group whose loss strands a cell farthest is removed and must fail on
+# reach, and one spare input taken off its tie net must fail as untied.
+spares_bad := $(CHECK_WORK)/spares_bad
+check-spares-bad:
+	@mkdir -p $(spares_bad)
+	@$(PYTHON) checks/spares_bad.py --reach $(SPARE_REACH_UM) $(call check_def,nbic_tile) $(spares_bad)
+	@$(spares_run) --must-fail 'cells beyond $(SPARE_REACH_UM) um' nbic_tile=$(spares_bad)/no_group.def
+	@$(spares_run) --must-fail 'spare inputs off a tie net' nbic_tile=$(spares_bad)/untied.def
 
 check-xprop:
 	@$(PYTHON) checks/xprop.py --work $(CHECK_WORK)/xprop \
