@@ -70,8 +70,8 @@ synth: synth-tile synth-top
 # Layout
 # The views and pictures are read after the stages, so their scripts stay out of the stamps.
 after_stages := %/views.tcl flow/picture.tcl
-stage_scripts.nbic_tile := $(filter-out $(after_stages),$(sort $(wildcard flow/tile/*.tcl flow/*.tcl))) flow/gds_merge.py
-stage_scripts.nbic_top := $(filter-out $(after_stages),$(sort $(wildcard flow/top/*.tcl flow/*.tcl))) flow/gds_merge.py
+stage_scripts.nbic_tile := $(filter-out $(after_stages),$(sort $(wildcard flow/tile/*.tcl flow/*.tcl))) flow/gds_merge.py flow/spare_cover.py
+stage_scripts.nbic_top := $(filter-out $(after_stages),$(sort $(wildcard flow/top/*.tcl flow/*.tcl))) flow/gds_merge.py flow/spare_cover.py
 
 # $(1) level, $(2) stage, $(3) the stage before it
 # The top's floorplan reads the tile's views, so their content joins its stamp.
@@ -188,7 +188,21 @@ runs/finish-%.png: $(BUILD)/%/finish.def flow/picture.tcl
 		|| { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
 	convert $(BUILD)/$*/finish.png -resize $(picture_width.$*) $@
 
-pictures: runs/place-nbic_tile.png runs/place-nbic_top.png runs/finish-nbic_tile.png runs/finish-nbic_top.png
+# Spare groups over the final layout, drawn by KLayout, with the marks made at least 1.5 um (tile) or
+# 4 um (top) wide so that a group shows at the picture's scale
+spare_mark.nbic_tile := 1.5
+spare_mark.nbic_top := 4
+kit_lef_dir = $(FLOW_HOME)/platforms/asap7/lef
+spare_lefs = $(foreach flavor,R L SL,$(kit_lef_dir)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach sram,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(kit_lef_dir)/$(sram).lef)
+runs/spares-nbic_tile.png: lefs = $(spare_lefs)
+runs/spares-nbic_top.png: lefs = $(spare_lefs) $(BUILD)/nbic_tile/views/nbic_tile.lef
+
+runs/spares-%.png: $(BUILD)/%/finish.def flow/spare_picture.py
+	$(PYTHON) flow/spare_picture.py --lef $(lefs) --width $(picture_width.$*) --least $(spare_mark.$*) $< $@
+
+pictures: runs/place-nbic_tile.png runs/place-nbic_top.png runs/finish-nbic_tile.png runs/finish-nbic_top.png \
+	runs/spares-nbic_tile.png runs/spares-nbic_top.png
 .PHONY: pictures
 
 # Equivalence of the last netlist of the flow with the RTL
@@ -209,7 +223,8 @@ prove-top: $(call output,nbic_top,$(last.nbic_top))
 prove: prove-tile prove-top
 
 # Continuous integration
-test: lint bench unit check-mutants check-enable-mutants check-enable-mutants-bad flow flow-check early floorplan-check prove
+test: lint bench unit check-mutants check-enable-mutants check-enable-mutants-bad flow flow-check early floorplan-check \
+	check-spares check-spares-bad prove
 ci: test
 
 # Sign-off of every level from the routed layouts, tile first, then the project's own checks

@@ -3,6 +3,8 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/tile/settings.tcl
 source $flow_dir/vt_cap.tcl
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 read_kit_lef
 read_kit_corners
@@ -26,6 +28,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 cap_slvt_share $slvt_cap
+detailed_placement
+
+# Spare groups for the cells that the tree and repair put out of reach of every group
+add_late_spare_groups $spare_limit $report_dir/spares_late.txt
 detailed_placement
 
 # The scan enable has a narrow window at its flops, between the top's 400 ps budget and its

@@ -4,6 +4,7 @@ source [file dirname [info script]]/../common.tcl
 source $flow_dir/tile/settings.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/vt_cap.tcl
+source $flow_dir/spares.tcl
 
 read_kit_lef
 read_kit_liberty $corner
@@ -12,6 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $placement_density
+
+# Spares go in once the cells are legal, so that their cover reads the cells' own places.
+detailed_placement
+place_spare_groups $spare_reach $spare_control_reach $spare_regions $spare_limit $report_dir/spares.txt
 
 set chain_ports {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

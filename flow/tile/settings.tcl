@@ -36,6 +36,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 # SLVT share after repair, three points under the target to leave room for the tree and hold repair
 set slvt_cap 0.25
 
+# Spares
+# Every cell lies within the base reach of a group's centre, which leaves 1.2 um for the group's own
+# size and 1.3 um for later moves under the 20 um limit. The control units' registers get a denser
+# cover, which brings the groups to 1% of the cells (doc/floorplan.rst, Spare cells).
+set spare_reach 17.5
+set spare_control_reach 5.0
+set spare_limit 19.0
+set spare_regions {
+  regs {^u_regs\.}
+  sequencer {\.u_sequencer\.}
+  track {\.u_track\.}
+}
+
 # Scan
 set scan_chains 4
 set scan_axis y

@@ -3,6 +3,8 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/vt_cap.tcl
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 source $flow_dir/top/repair.tcl
 source $flow_dir/top/tile_clock.tcl
 
@@ -76,7 +78,7 @@ set tile_clocks [lsort -real -index 0 $tile_clocks]
 # move to the fabric registers' median, so that the branch is short and its feed comes from a tree net
 # beside it. The wire from the ahb_clk pin is buffered by the tree. Scan lockup latches stay where the
 # chains put them: one moved to the fabric left its output 250 um from the next register of its chain,
-# and that path missed setup in capture by 35 ps.
+# and that path missed setup in capture by 35 ps. Spare flops stay in their groups.
 set fabric_mux [$block findInst u_fabric_clock_mux.u_clock_ao]
 set fabric_sinks {}
 set fabric_front [list [[$fabric_mux findITerm Y] getNet]]
@@ -115,7 +117,7 @@ set fabric_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
 set moved {}
 foreach inst $fabric_sinks {
   lassign [$inst getLocation] x y
-  if {![string match scan_lockup* [$inst getName]]
+  if {![string match scan_lockup* [$inst getName]] && ![string match spare_* [$inst getName]]
       && (abs($x - $fabric_x) + abs($y - $fabric_y)) / double($dbu) > $fabric_gather_reach} {
     $inst setLocation $fabric_x $fabric_y
     lappend moved [plain_name $inst]
@@ -336,6 +338,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 cap_slvt_share $slvt_cap
+detailed_placement
+
+# Spare groups for the cells that the tree and repair put out of reach of every group, such as the
+# leaves and slew buffers of the spare flops in the north margin
+add_late_spare_groups $spare_limit $report_dir/spares_late.txt
 detailed_placement
 
 repair_hold -allow_setup_violations

@@ -4,6 +4,7 @@ source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/vt_cap.tcl
+source $flow_dir/spares.tcl
 
 set tile_views $build_dir/../$tile_cell/views
 read_kit_lef
@@ -44,6 +45,22 @@ foreach inst [[$block findGroup tile_arbiter] getInsts] {
 set_dont_touch $return_gates
 
 global_placement -timing_driven -density $placement_density
+
+# Spares go in once the cells are legal, so that their cover reads the cells' own places.
+# The north margin holds only the output buffers at this point, and the clock leaves and slew buffers
+# of its own spare flops come later, anywhere along it, so its rows are covered in full.
+detailed_placement
+set tiles_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_cell} {
+    set tiles_top [expr {max($tiles_top, [[$inst getBBox] yMax])}]
+  }
+}
+set die [$block getDieArea]
+set north_margin_box [list 0 [expr {double($tiles_top) / $dbu}] [expr {double([$die xMax]) / $dbu}] \
+  [expr {double([$die yMax]) / $dbu}]]
+place_spare_groups $spare_reach $spare_control_reach $spare_regions $spare_limit $report_dir/spares.txt \
+  [list $north_margin_box]
 
 set chain_ports {}
 for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {

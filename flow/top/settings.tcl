@@ -79,6 +79,20 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 # SLVT share after repair, three points under the target to leave room for the tree and hold repair
 set slvt_cap 0.25
 
+# Spares
+# As in the tile, with a looser control cover, since the base cover alone takes 2% of the cells here
+set spare_reach 17.5
+set spare_control_reach 14.0
+set spare_limit 19.0
+set spare_regions {
+  ahb {^u_ahb_slave\.}
+  bridge {^u_bridge_(ahb|core)\.}
+  tap {^u_tap\.}
+  mbist {^u_mbist_ctrl\.}
+  allocator {^u_allocator\.}
+  arbiter {^u_tile_arbiter\.}
+}
+
 # Scan
 set scan_chains 4
 set scan_first_chain 32
