@@ -103,7 +103,8 @@ check-capture:
 # Spare groups for metal-only changes, at both levels
 SPARE_REACH_UM := 20
 spares_run = $(PYTHON) checks/spares.py --reach $(SPARE_REACH_UM) \
-	--clock-ports nbic_tile=core_clk --clock-ports nbic_top=core_clk,ahb_clk,tck
+	--clock-ports nbic_tile=core_clk \
+	--clock-ports nbic_top=core_clk,ahb_clk,tck,u_fabric_clock_mux.u_clock_ao
 spare_levels = nbic_tile=$(call check_def,nbic_tile) nbic_top=$(call check_def,nbic_top)
 
 check-spares:
@@ -111,6 +112,12 @@ check-spares:
 
 spares-list:
 	@$(spares_run) --list runs $(spare_levels)
+
+# Cost of the spares at the sign-off workload (TT, 0.7 V, the 741 ps core period)
+spare-cost:
+	@$(PYTHON) checks/spare_cost.py --lib $(KIT_LIBS)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib --voltage 0.7 \
+		--period-ns 0.741 $(foreach level,$(LEVELS),$(level)=$(call check_def,$(level)),$(SIGNOFF_OUT)/$(level)/power/instances.tsv)
+.PHONY: spare-cost
 
 # Bad inputs from the tile: the group whose loss strands a cell farthest is removed and must fail on
 # reach, and one spare input taken off its tie net must fail as untied.

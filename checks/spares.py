@@ -309,7 +309,8 @@ def check_chains(layout, flops, misses):
 
 
 def clock_net(layout, instance, ports, spares):
-    """The first net back from a flop's clock pin that reaches a clock port or another register's clock."""
+    """The first net back from a flop's clock pin that reaches a clock port, the output of a named clock
+    source cell (a clock multiplexer) or another register's clock."""
     net = layout.net_of.get((instance, 'CLK'))
     seen = set()
     while True:
@@ -330,6 +331,8 @@ def clock_net(layout, instance, ports, spares):
         name, pin = drivers[0]
         if name == 'PIN':
             return None, 'net %s comes from port %s' % (net, pin)
+        if len(drivers) == 1 and name in ports:
+            return net, None
         if len(drivers) > 1 or not CLOCK_PASS.match(layout.cell(name)):
             return None, 'net %s comes from %s' % (net, name)
         net = layout.net_of.get((name, 'A'))
@@ -401,9 +404,9 @@ def check_level(level, path, macros, reach, ports, scan_enable):
     result = Result(level)
     misses = result.misses
     layout = Layout(path, macros)
-    missing = [port for port in ports if port not in layout.design.pins]
+    missing = [port for port in ports if port not in layout.design.pins and port not in layout.design.components]
     if missing:
-        raise CannotRun('%s has no clock port %s' % (path, ', '.join(missing)))
+        raise CannotRun('%s has no clock port or cell %s' % (path, ', '.join(missing)))
     if scan_enable not in layout.design.pins:
         raise CannotRun('%s has no scan enable port %s' % (path, scan_enable))
 
@@ -500,8 +503,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--reach', type=float, required=True,
                         help='largest distance in um from a cell to the farthest cell of its nearest group')
-    parser.add_argument('--clock-ports', action='append', default=[], metavar='LEVEL=PORT,PORT',
-                        help='clock ports of a level')
+    parser.add_argument('--clock-ports', action='append', default=[], metavar='LEVEL=NAME,NAME',
+                        help='clock ports of a level, and the cells whose outputs are clock roots')
     parser.add_argument('--scan-enable', default='scan_en', help='scan enable port')
     parser.add_argument('--list', metavar='DIR', help='also write each level\'s groups to DIR/spares-LEVEL.txt')
     parser.add_argument('--must-fail', default='',
