@@ -12,10 +12,11 @@ SPARE = re.compile(r'^spare_([a-z]+)_g(\d+)_')
 PHYSICAL_ONLY = re.compile(r'^(TAPCELL|FILLER|DECAP)')
 PLACED = re.compile(r'^-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)')
 
-# Layer colours: cells grey, blocks blue, spare groups of the base cover red and those of the
-# control units' cover green
+# Layer colours: cells grey, blocks blue, spare groups of the base cover red, those of the control
+# units' cover green and those added after the clock tree orange
 LAYERS = ((1, 0x000000, 0xffffff, 1), (2, 0xb0b0b0, 0xb0b0b0, 0), (3, 0x3060c0, 0xd8e4f8, 0),
-          (4, 0xd00000, 0xff2020, 0), (5, 0x006000, 0x00b000, 0))
+          (4, 0xd00000, 0xff2020, 0), (5, 0x006000, 0x00b000, 0), (6, 0xa05000, 0xff9900, 0))
+MARK_LAYER = {'grid': 4, 'late': 6}
 
 
 def read_sizes(paths):
@@ -92,7 +93,7 @@ def main():
     for (region, _), box in groups.items():
         grow_x = max(0.0, (args.least - box.width()) / 2)
         grow_y = max(0.0, (args.least - box.height()) / 2)
-        picture.shapes(layers[4 if region == 'grid' else 5]).insert(box.enlarged(grow_x, grow_y))
+        picture.shapes(layers[MARK_LAYER.get(region, 5)]).insert(box.enlarged(grow_x, grow_y))
 
     view = lay.LayoutView()
     view.set_config('background-color', '#ffffff')
