@@ -25,9 +25,9 @@ set report_stage global_route_first
 source $flow_dir/report.tcl
 
 # Repair on the global routes, in both modes from the slew repair on
-# The slew repair keeps 15% of each limit in hand, since the detailed routes came out later than the
-# global ones: test_mode's tree reached 350 ps at a buffer input at SS against the libraries' 320 ps
-# (sign-off of the top's layout at commit 57a8199), where the global routes had kept it within.
+# The slew repair keeps a margin of each limit in hand, since the detailed routes came out later than
+# the global ones: test_mode's tree reached 350 ps at a buffer input at SS against the libraries'
+# 320 ps (sign-off of the top's layout at commit 57a8199), where the global routes had kept it within.
 global_route -start_incremental
 repair_design_with_test_mode -slew_margin $route_slew_margin
 strengthen_test_mode_tree $test_mode_buffer

@@ -145,7 +145,10 @@ set hold_margin 5
 
 # Routing
 set route_time_limit 2400
-set route_slew_margin 15
+# Slew repair on the global routes keeps a quarter of each limit in hand. With 15%, sign-off read the
+# detailed routes of the first layout with spares at 328 ps at SS against 320 ps, on the buffer chain
+# of a TAP tie-high and on test_mode's tree, both nets the length of a tile or more.
+set route_slew_margin 25
 set test_mode_buffer BUFx12f_ASAP7_75t_R
 # Sign-off's extraction reads the strip's paths about 16 ps slower than the router's since the M8
 # straps cover two thirds of the die, so the routes are repaired with that much margin.
