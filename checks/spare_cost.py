@@ -86,7 +86,7 @@ def main():
     for level, cells, flops, area, totals, pin_load_w, level_total in results:
         clock_uw = (totals['internal'] + pin_load_w) * 1e6
         print('%s: %d spare cells (%d flops), %.1f um2; clock power %.1f uW (flops %.1f uW, clock pins %.1f uW), '
-              'leakage %.3f uW, spares %.2f%% of the level\'s %.2f mW'
+              'leakage %.3f uW, spares %.2f%% of the %.2f mW of the level\'s own instance table'
               % (level, cells, flops, area, clock_uw, totals['internal'] * 1e6, pin_load_w * 1e6,
                  totals['leakage'] * 1e6, 100.0 * (clock_uw * 1e-6 + totals['switching'] + totals['leakage'])
                  / level_total, level_total * 1e3))
