@@ -125,6 +125,52 @@ Chain lengths differ by one flop at most. The first placed run gave chains of 1,
 
 Note that the branches of the top's clock tree are not known when the chains are stitched, so a crossing between two taps of the top's tree gets no lockup latch yet. The top's chains run through the strip only, and each tile's chains stay inside that tile.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late fix of the logic or of timing can be made in the metal layers alone, once the base layers of a mask set are made. The layout flow places them (``flow/spares.tcl``), and the RTL does not contain them.
+
+Group mix
+~~~~~~~~~
+
+Every group holds one cell of each kind below, all LVT.
+
+======  =============  ==========================================================================
+Kind    Cell           Typical use in a fix
+======  =============  ==========================================================================
+sdff    SDFHx1         a new register bit, such as a status flag
+aoi21   AOI21x1        the set and clear terms of a register bit, with the synchronous reset
+oai21   OAI21x1        the same with the other polarity, or one more leg of a read data bit
+nand2   NAND2x1        a read data leg (NAND-NAND), a gated enable
+nor2    NOR2x1         a write strobe from an address match and the write enable
+nand3   NAND3x1        a decode of three terms (address match, write, data bit)
+nor3    NOR3x1         the same with the other polarity
+xnor2   XNOR2x1        a changed compare, a parity or a constant bit made from a live one
+inv1    INVx1          the polarity of a decode term or of a constant
+inv4    INVx4          a strong inverter for a rewired net with a large load
+buf2    BUFx2          a hold delay, or a split load
+buf4    BUFx4          a slew repair on a long rewired net
+tielo   TIELOx1        holds every input of the group low
+======  =============  ==========================================================================
+
+The mix follows the fixes that this block's logic would need. A new register bit with its read-back takes a flop, its set and clear terms (the design resets synchronously, so the reset is one more input of those gates), and one more leg of the read data OR. A changed decode or constant, such as an identification code or a compare limit, takes NAND and NOR gates of two or three terms and an inverter or XNOR. A hold or slew repair takes a BUFx2 as a delay or a BUFx4 or INVx4 to drive a long net. The cells are LVT, so the spares add nothing to the SLVT share and leak about a tenth of what SLVT cells would. They are x1 or stronger, because the flow does not map logic to the kit's weak xp cells either.
+
+Each group's TIELOx1 holds every input of the group's cells and the flop's D low, so no spare switches, and every output is left open. The flop's scan enable is on ``scan_en``, and its clock is on the ungated clock of the nearest scan register: ``core_clk`` in the tile, and at the top ``core_clk`` or, beside the bus logic, the fabric's clock behind the test clock multiplexer. The scan stitching puts it into a chain in placement order like every other register, and the tree builder gives it a leaf of its region. A change that uses a spare flop therefore keeps full scan and needs no change of the clock tree. A change that needs a gated clock, or ``tck`` in the TAP, moves the flop's clock pin to that net in metal. The flop has no reset pin, and a register with a reset takes it as one more input of its D logic, as the design's own registers do.
+
+A group takes three rows, 2.27 um wide and 0.81 um high, with one site between its cells. Its cells are named ``spare_<region>_g<NNN>_<kind>``, for example ``spare_regs_g021_aoi21``, and its tie net ``spare_<region>_g<NNN>_tie``, so that a script finds them by group, region and kind. They are FIRM, so no later legalization moves them, and the logic cells and tie nets are marked do-not-touch, so repair, resizing and buffering leave them alone. The flop is left free of that mark, because the tree builder must connect its clock; ``make check-spares`` confirms its cell and connections on the final layout. Filler insertion and the top's timing ECO do not touch FIRM cells either. ``make spares-list`` writes every group with its cells and places to ``runs/spares-nbic_tile.txt`` and ``runs/spares-nbic_top.txt``.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+Every standard cell of a level, fill and taps aside, must lie within 20 um of a complete group, measured from the cell's centre to the farthest centre of the group's cells. A group's cells lie within 1.2 um of its own centre, and the cells around it may still move by about 1 um in the later repairs, so the flow puts a group's centre within 17.5 um of every cell. The cover starts from the legal placement after global placement, together with the places of the port buffers, which are put in later beside their pins. It sweeps from west to east (``flow/spare_cover.py``): it takes the westmost cell that no group reaches yet, and of the centres within reach of it that have room for a group, it picks the one that reaches most uncovered cells in a band of half the reach east of that cell, then most cells overall. Each group then goes to the nearest place in the rows where its three rows are free of fixed cells and blocks, and any cell that this leaves more than 19 um from a complete group gets a group of its own.
+
+The clock tree and the repairs add cells after that, some of them where no cell stood at placement: slew buffers on long nets, and tree buffers between sparse sinks. A second pass after the tree and setup repair gives every cell then out of reach a group of its own. Its flop takes the clock leaf and the scan enable net of the nearest register of an ungated branch, and goes into that register's chain right behind it, so neither the tree nor the chains need anything else. The top's north margin holds only the output buffers at placement, and the leaves and slew buffers of its own spare flops come later, anywhere along its 948 um of rows, so those rows are covered in full from the start.
+
+Groups are denser where control logic sits, since that is where functional fixes land. The registers of each control unit get a cover of their own at a shorter reach, on top of the base cover: in the tile the register block (``u_regs``), the notch sequencer and the tracking loop, and at the top the AHB slave, both bridges, the TAP, the MBIST controller, the allocator and the tile arbiter. The reach of that cover sets the count, within the 1% to 2% of a level's cells that the spares may take where the reach rule leaves room.
+
+* The tile's 107 um square needs 20 groups for the base cover, 0.5% of its cells, and none after the tree. The control cover at a reach of 5 um adds 28 (8 for the register block, 3 for the sequencer and 17 for the tracking loop, whose registers spread along the west side), for 48 groups, 624 cells and 1.2% of the tile's standard cells.
+* The top's strip is 976 um long and 59 um high. Its cells and port buffers take 67 groups, the north margin 28 and the pass after the tree 15, so the reach rule alone takes 110 groups, 2.4% of the top's standard cells. The control cover is looser, at 14 um, and adds 15, for 125 groups, 1,625 cells and 2.7%. This is over the 2% planned, because the top's logic lies in two long, thin areas, where a disk of 17.5 um reaches far less than its area.
+
 Clock trees of the top
 ----------------------
 
