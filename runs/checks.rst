@@ -217,3 +217,36 @@ tile's fourteenth and the top's sixteenth runs, and every check passed, in
 candidate's table above, since both final DEFs came out byte for byte as the
 candidate's; ``make check-flat-cut`` failed on the shift constraints cut to
 200 ps, as it must (excerpt in ``signoff/flat-release11.txt``).
+
+Checks of release 1.2
+---------------------
+
+``make checks`` ran in the clean build of release 1.2 (commit ``0cbc5cd``, ``build/`` empty before
+``make signoff SIGNOFF_ARGS=--record``), after the tile's fifteenth and the top's seventeenth runs,
+and every check passed (excerpt in ``signoff/checks-release12.txt``). The spare check is new.
+
+================  ==============================================================
+Check             Figures
+================  ==============================================================
+check-slvt        tile 24.5% of 52,697 cells, top 12.7% of 59,985
+check-holdbuf     tile 0.78%, top 2.30% (SRAM 0.16, boundary 1.07, scan 0.30,
+                  other 0.76) of cell area
+check-util        69.1% with the spares (target 68% +- 2)
+check-channels    11.880 um everywhere
+check-flat        every mode: setup 0.0 ps at SS at lockup latch
+                  ``scan_lockup_3_0``, which borrows 2.9 ps (+25.1 ps on the
+                  other paths), hold +9.3 ps at FF, insertion 429.9 and
+                  279.3 ps, skew 82.0 and 50.9 ps
+check-scan        36 chains shifted 6,578 cycles, every bit out as shifted in
+                  (longest 3,281), spare flops included
+check-bist        all 7 SRAMs done and passed 3.7 us after the start
+check-xprop       1,766 samples on the RTL and the netlist, none unknown
+check-capture     held and strobed as required; both bad-input runs fail
+check-flat-cut    fails on the shift constraints cut to 200 ps, as it must
+check-spares      tile 48 groups, 624 cells, 1.18% of its standard cells,
+                  farthest cell 18.5 um from a complete group; top 125 groups,
+                  1,625 cells, 2.71%, farthest cell 18.7 um (limit 20 um)
+check-spares-bad  fails on the tile's DEF with group 003 taken out (2,278 cells
+                  beyond 20 um) and with ``spare_grid_g003_inv1/A`` taken off
+                  its tie net, as it must
+================  ==============================================================

@@ -62,3 +62,8 @@ eco-top-sram-clock-gates,eco,-0.0,0,9.6,,0,9372.8
 eco-top-selects-free-clock-slew-margin,eco,14.9,0,8.4,,0,9533.8
 eco-top-test-mode-tree-strong,eco,21.0,0,10.0,,0,9619.4
 eco-top-slow-clock-leaf,eco,20.7,0,9.7,,0,9619.6
+spares-tile-first,route,6.7,0,8.1,,0,7597.0
+spares-top-third,finish,-3.0,-3.0,10.1,,0,9568.5
+spares-top-fourth,finish,15.7,0,10.2,,0,9721.4
+release12-tile,finish,0.6,0.0,5.3,,0,7585.3
+release12-top,finish,-0.0,0.0,10.1,,0,9746.3

@@ -274,3 +274,38 @@ sign-off's rtl check notes that 264 of its 18,219 compare points rest on
 20,000 random cycles (the pair power sums) rather than a proof; ``make
 prove`` proved both of the tile's netlists equivalent to the RTL in full
 (``tools/prove-verdicts.txt``).
+
+Fifteenth run and release 1.2
+-----------------------------
+
+Release 1.2 adds spare cell groups (``spares.rst``). A candidate run on the layout with 48 groups
+passed every check; the fifteenth run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit ``0cbc5cd`` with ``build/`` empty, and the tile's final DEF came out byte for
+byte the same as the candidate's. It ended ``SIGNOFF PASS`` with 27 checks passed and the record
+written (excerpt in ``signoff/nbic_tile-fifteenth.txt``).
+
+==========================  ==============  ==============
+Figure                      Release 1.1     Release 1.2
+==========================  ==============  ==============
+Power at the workload       21.36 mW        21.65 mW
+Setup at SS                 +2.2 ps         +2.1 ps
+Hold at FF                  +6.0 ps         +5.1 ps
+Clock skew                  26.0 ps         30.9 ps
+Port skew                   5.8 ps          6.4 ps
+IR drop                     0.288%          0.261%
+Cell area                   7,452 um2       7,534 um2
+Branch coverage             98.5%           98.5%
+Mutants, all and control    93.3%, 90.0%    93.3%, 90.0%
+==========================  ==============  ==============
+
+The structure check found no constant output, unread input or latch among the spares, and the
+equivalence checks matched every register, so no entry names a spare. The spares' own power at the
+workload is 97.7 uW of clock power and 0.76 uW of leakage (``make spare-cost``); the rest of the
+0.29 mW rise is the placement's. As before, the rtl check notes that 263 of its 18,244 compare
+points rest on random cycles, and ``make prove`` proved both netlists equivalent to the RTL in full.
+
+After ``make checks``, ``make views`` and ``make prove`` in the same checkout and build (all
+passing), ``signoff run signoff/nbic_tile.toml --release`` ended ``SIGNOFF PASS`` with 28 checks
+passed, the record among them (its 15 figures equal ``runs/signoff.csv``; the mutant draws again
+28 of 30 and 18 of 20; excerpt in ``signoff/nbic_tile-release12.txt``). This is the tile of
+release 1.2.

@@ -414,3 +414,17 @@ and every view read back with the candidate's figures::
 The tile's views are handed off with the tile, which is signed off. The top's
 views are built and read back, but the top is not signed off (its mutant draw
 over all modules is open, ``signoff-top.rst``, sixteenth run).
+
+On the layouts of release 1.2
+-----------------------------
+
+``make views`` ran in the clean build of release 1.2 (commit ``0cbc5cd``), after the tile's
+fifteenth and the top's seventeenth sign-off runs, in 69 s, and every view read back::
+
+  CHECK views PASS nbic_tile abstract 187 pins; nbic_top abstract 982 pins; nbic_tile sdc 3 modes;
+    nbic_top sdc 5 modes; nbic_top model at SS and FF, worst port group -6.5 ps from sign-off and
+    +2.7 ps from the flat run (tolerance 15 ps), 188 groups held to the flat run, outputs among them
+
+The spares add no pin, so both abstracts keep the pins of release 1.1. The tile's views are handed
+off with the tile, which is signed off; the top's are built and read back, and the top is not signed
+off (``signoff-top.rst``, seventeenth run).
