@@ -612,3 +612,49 @@ In both runs sign-off's rtl check notes that 1,071 of its 41,490 compare points
 (the first it names are in the FFT's first stage) rest on 20,000 random cycles rather than a proof;
 ``make prove`` proved both of the top's netlists equivalent to the RTL in full
 (``tools/prove-verdicts.txt``).
+
+Seventeenth run and the release run of 1.2
+------------------------------------------
+
+The first candidate with spare groups failed on slew alone, at two buffer inputs at SS in every mode
+(``load_slew26134/A`` at 0.328 ns and ``load_slew26142/A`` at 0.3247 ns against 0.32 ns, on a TAP
+tie-high's buffer chain and on ``test_mode`` to tile 5). Its record figures differed from release
+1.1's as expected (power, setup slack and wire length), and its levels check failed only because the
+tile's GDS had been written again after the tile's run. With the slew repair on the global routes
+keeping 25% of each limit in hand, sign-off's electrical check on the new routes passed.
+
+The seventeenth run came from ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
+``0cbc5cd`` with ``build/`` empty. It ended ``SIGNOFF OPEN`` with 28 checks passed and only the
+mutant draw over all modules open, as listed in ``signoff/pending`` (excerpt in
+``signoff/nbic_top-seventeenth.txt``).
+
+==========================  ==================  ==================
+Figure                      Release 1.1         Release 1.2
+==========================  ==================  ==================
+Power with the tiles        251.14 mW           254.02 mW
+Setup at SS                 +36.0 ps            +1.5 ps
+Hold at FF                  +10.4 ps            +9.3 ps
+Port skew                   32.7 ps             32.8 ps
+IR drop                     1.21%               1.16%
+Branch coverage             98.8%               98.8%
+Mutants, all and control    83.3%, 70.0%        83.3%, 70.0%
+==========================  ==================  ==================
+
+The worst setup path is a half-cycle scan path in every mode but shift: from spare flop
+``spare_grid_g080_sdff`` through five slew buffers to lockup latch ``scan_lockup_3_0``, which opens
+on the falling edge, at +1.5 ps. Every other path has +16.1 ps or more. The flat run reads that path
+with 2.9 ps borrowed from the latch (``checks.rst``). The structure and equivalence checks needed no
+entry for the spares.
+
+The draw and its survivors are those of release 1.1 (4, 6, 9, 10 and 11 of all), and the mutant
+check again proved none equivalent and tried no survivor ("the design is too large"), so the
+'tool:' row stays. The rtl check notes that 1,075 of its 41,594 compare points rest on random
+cycles.
+
+After ``make checks``, ``make views`` and ``make prove`` in the same checkout and build (all
+passing; the ten proofs are in ``tools/prove-verdicts.txt``), ``signoff run signoff/nbic_top.toml
+--release`` ended ``SIGNOFF FAIL`` with 29 checks passed, the record among them (its 17 figures equal
+``runs/signoff.csv``), and the mutant draw over all modules failed, since the release bars admit no
+pending row: 25 of 30 caught against 26, the same draw and survivors (excerpt in
+``signoff/nbic_top-release12.txt``). The top of release 1.2 is therefore not signed off; the tile is
+(``signoff-tile.rst``, fifteenth run).

@@ -1,17 +1,18 @@
 # Narrowband interference canceller
 
-**Release 1.1, built from commit `655c5f9`: the tile is signed off, the top
-is not.** Clock gating takes the block from 307.95 mW to 251.14 mW at the
-sign-off workload (18.4% less than release 1.0), and the tile from 25.18 mW to
-21.36 mW, both under their goals (277.0 mW and 22.6 mW). From a clean checkout
+**Release 1.2, built from commit `0cbc5cd`: spare cells at both levels; the
+tile is signed off, the top is not.** Both levels now carry groups of spare
+cells for metal-only changes (48 groups in the tile, 125 in the top), placed by
+the layout flow and stitched into the scan chains, with every standard cell
+within 20 um of a complete group (`make check-spares`). From a clean checkout
 with `build/` empty, both levels were rebuilt to GDS and run through sign-off
-with `--record`; the tile's `--release` run ended SIGNOFF PASS. The top meets every
-target of release 1.0 but one: its mutant draw over all modules catches 25 of
-30 against 26, which the top's locked bench cannot raise and sign-off's proofs
-cannot thin at this size (a 'tool:' row in `signoff/pending`), so its record
-run ended SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on that item alone.
-Release 1.0.1 (commit `d92093e`) stays the last release signed off at both
-levels. The section Release 1.1 below gives the figures and what is open.
+with `--record`; the tile's `--release` run ended SIGNOFF PASS. The top keeps
+every target of release 1.1 and is open, as in 1.1, on its mutant draw over all
+modules alone (a 'tool:' row in `signoff/pending`), so its record run ended
+SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on that item alone. The top's
+spares take 2.7% of its cells, over the 1% to 2% planned (below). Release 1.0.1
+(commit `d92093e`) stays the last release signed off at both levels. The section
+Release 1.2 below gives the figures and what is open.
 
 This block removes Wi-Fi carriers in the 6 GHz band from the eight receive
 chains of a UWB ranging and sensing SoC before the samples reach the ranging
@@ -25,6 +26,114 @@ and 36 scan chains. It is built in ASAP7 at 1.35 GHz with two levels: the tile
 the shared logic and seven SRAMs.
 
 ![Routed top level](runs/finish-nbic_top.png)
+
+![Spare groups of the top](runs/spares-nbic_top.png)
+
+## Release 1.2
+
+Release 1.2 is built from commit `0cbc5cd`; the commits after it change
+records, documents and the spare-cost report only. From a clean checkout of
+`0cbc5cd` with `build/` empty, `make signoff SIGNOFF_ARGS=--record` rebuilt both
+levels from the RTL (45 minutes for sign-off and checks after 24 minutes of
+synthesis and layout). The tile's fifteenth sign-off run ended SIGNOFF PASS and
+the top's seventeenth SIGNOFF OPEN with only its mutant draw over all modules
+open, and `make checks` passed in the same run. In the same checkout and build,
+`make views` and `make prove` passed (all ten netlists EQUIVALENT,
+`tools/prove-verdicts.txt`), `signoff run signoff/nbic_tile.toml --release`
+ended SIGNOFF PASS (28 checks, the record among them), and `signoff run
+signoff/nbic_top.toml --release` ended SIGNOFF FAIL with 29 checks passed, the
+record among them, and the mutant draw failed, since the release bars admit no
+pending row. `signoff lock` finds the
+74 locked files, now with `rtl/`, equal to the project's own. Every figure
+below comes from these runs (`runs/signoff-tile.rst`, fifteenth run;
+`runs/signoff-top.rst`, seventeenth run; `runs/checks.rst`, `runs/views.rst`
+and `runs/spares.rst`), with excerpts in `runs/signoff/`.
+
+What changed since release 1.1 (`runs/spares.rst`; the floorplan document,
+section Spare cells):
+
+* Spare cells at both levels, placed by the layout flow (`flow/spares.tcl`),
+  with no change of the RTL. A group holds 13 LVT cells: SDFHx1, NAND2, NAND3,
+  NOR2, NOR3, AOI21, OAI21, XNOR2, INVx1 and INVx4, BUFx2 and BUFx4, and a
+  TIELOx1 that holds every input of the group low. Outputs are open. The flop
+  is on the ungated clock of its region and stitched into its chain in
+  placement order. Cells are named `spare_<region>_g<NNN>_<kind>`, FIRM, and
+  (flops aside) do-not-touch; `make spares-list` writes every group with its
+  cells and places to `runs/spares-nbic_tile.txt` and `runs/spares-nbic_top.txt`.
+* The groups cover every standard cell within 17.5 um of a group's centre
+  after the first legalization, port buffer places included, and the top's
+  north margin in full; a second pass after the clock tree covers the cells
+  that the tree and the repairs add. The control units get a denser cover.
+* `make check-spares` reads each level's final DEF: the groups by kind and
+  region, every spare input on its group's tie net, every output open, every
+  spare flop on a chain, a clock and the scan enable, and the largest distance
+  from a standard cell to a complete group. `make check-spares-bad` shows it
+  failing on a DEF with one group taken out and on one with a spare input left
+  open. Both are in `make checks` and `make test`.
+* The top's slew repair on the global routes keeps 25% of each limit in hand
+  (15% before): the first top with spares failed sign-off's slew at two buffer
+  inputs (328 and 324.7 ps against 320 ps).
+
+| Spares | Tile | Top |
+|---|---|---|
+| Groups (base cover, control units, after the tree) | 48 (20, 28, 0) | 125 (95 with 28 in the north margin, 15, 15) |
+| Cells, and share of the level's standard cells | 624, 1.18% | 1,625, **2.71%** (planned 1% to 2%) |
+| Largest distance from a standard cell to a complete group (at most 20 um) | 18.5 um | 18.7 um |
+| Cell area | 77.7 um2 (1.0% of the tile's cell area) | 202.3 um2 |
+| Clock power at the workload (flops' own, and their clock pins' load) | 97.7 uW (82.1, 15.6) | 250.3 uW (209.7, 40.6) |
+| Leakage | 0.76 uW | 1.99 uW |
+
+The spare figures come from `make check-spares` and `make spare-cost` on the
+release build; the clock pins' load is reckoned from the flops' Liberty pin
+capacitance at TT, 0.7 V and 741 ps.
+
+| Target | Limit | Tile, release 1.2 | Top, release 1.2 | Release 1.1 (tile, top) |
+|---|---|---|---|---|
+| Power at the sign-off workload (goal) | 22.6 mW tile, 277.0 mW top | 21.65 mW | 254.02 mW with the tiles | 21.36 mW, 251.14 mW |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +2.1 ps (every mode) | +1.5 ps at lockup latch `scan_lockup_3_0`, a half-cycle scan path from spare flop `spare_grid_g080_sdff`; every other path +16.1 ps or more (every mode) | +2.2 ps, +36.0 ps |
+| Hold at FF | 0 ps | +5.1 ps | +9.3 ps | +6.0 ps, +10.4 ps |
+| Flat setup and hold over both levels, every mode | 0 ps | | setup 0.0 ps at SS at `scan_lockup_3_0`, which borrows 2.9 ps, +25.1 ps elsewhere; hold +9.3 ps at FF | +9.6 ps, +10.3 ps |
+| Clock insertion from the port | 650 ps over both levels | 174.9 ps inside the tile | 429.9 ps at SS, 279.3 ps at FF (flat) | 430.2 ps, 280.1 ps |
+| Clock skew | 120 ps over both levels | 30.9 ps | 82.0 ps at SS, 50.9 ps at FF (flat) | 78.5 ps, 50.8 ps |
+| Port skew at port registers | 37.05 ps | 6.4 ps | 32.8 ps | 5.8 ps, 32.7 ps |
+| SLVT share of cells | 28% | 24.5% | 12.7% | 23.7%, 24.4% |
+| Hold buffers | under 7% of cell area | 0.78% | 2.30% | 0.63%, 2.42% |
+| Tile utilization, spares counted | 68% (the project's check holds 2 points either way) | 69.1% | | 68.4% |
+| Channels between tiles | 12 um | | 11.88 um | 11.88 um |
+| Scan through all 36 chains, BIST through the TAP, four-state reset, capture protocol | pass | pass | pass (36 chains, longest 3,281, 7 SRAMs) | pass |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.261% | 1.16% | 0.288%, 1.21% |
+| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | clean |
+| Branch coverage | 90% | 98.5% | 98.8% | 98.5%, 98.8% |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | **83.3%** (open), 70.0% | 93.3% and 90.0%, 83.3% and 70.0% |
+| Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | the same |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass; `make prove` EQUIVALENT | sign-off's equiv and rtl checks pass; `make prove` EQUIVALENT | the same |
+
+Sign-off's structure and equivalence checks read the spares without an entry:
+no constant output, unread input or unmatched register is reported for them,
+so no row names a spare, and none was added. The top's SLVT share is 12.7%
+against 24.4% in release 1.1; that figure was not studied further, as it is
+well within the limit.
+
+Open, and why:
+
+* The top's spares take 2.7% of its standard cells, over the 1% to 2% planned.
+  The top's logic lies in a strip 976 um long and 59 um high and in the north
+  margin's rows, 948 um long and 2 um high, where a disk of 17.5 um reaches
+  little area; the reach rule alone takes 110 groups (2.4%), and the control
+  units' cover adds 15 more. The tile, with 1.18%, is within the plan.
+* The top's mutant draw over all modules catches 25 of 30 against 26, as in
+  release 1.1 (`signoff/pending`, a 'tool:' row, tried again with signoff
+  1.6d: at the top's size sign-off proves no mutant and tries no survivor).
+  Survivor 11 changes no output from a start of zeros, and survivor 9 needs a
+  faulty SRAM, which the locked bench does not inject. Every survivor is
+  caught by its unit bench (`make check-mutants`). The top's record run is
+  therefore SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on that item
+  alone, and the top of release 1.2 is not signed off.
+* The top's setup margin at SS is +1.5 ps, on a half-cycle scan path from a
+  spare flop through five slew buffers to a lockup latch, which the flat run
+  reads with 2.9 ps borrowed. The scan wire from that spare flop to the latch
+  takes five slew buffers; the chain order that the stitching gave it was not
+  revised.
 
 ## Release 1.1
 
@@ -208,7 +317,12 @@ hold reading, which was its own error), `runs/mutants-top.rst`,
 `runs/twiddle-rom.rst` and `runs/drc-windows.rst`.
 
 Weaknesses that are known and not yet answered: 10 allocator arms need a
-second notch section, which NOTCHES = 1 leaves out (`runs/coverage-top.rst`).
+second notch section, which NOTCHES = 1 leaves out (`runs/coverage-top.rst`). The spare flops are
+left free of the do-not-touch mark, because the tree builder must connect
+them, so only `make check-spares`, which checks every spare's cell on the
+final layout, keeps a later repair from resizing one. The spare groups cover
+the cells as placed in this release: a later change that adds cells far from
+every group is caught by the same check, not prevented.
 Three mutants of all and four control mutants survive the top's bench and two
 control mutants the tile's, because no port of the level can see them; unit
 benches catch all nine (`make check-mutants`), one of them, the tile's 99,
@@ -269,7 +383,7 @@ carry both outlines as die-area goals, which both runs meet.
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | unit benches of each unit, and `tests/cases/` with the bench's vectors and their generators |
 | `constraints/` | SDC by mode for both levels |
-| `flow/` | floorplan, grid, placement, scan, clock, routing and timing ECO scripts of both levels |
+| `flow/` | floorplan, grid, placement, scan, spare cell, clock, routing and timing ECO scripts of both levels |
 | `checks/` | the project's own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `designs/` | the design descriptions that sign-off reads |
@@ -286,7 +400,7 @@ lists, and the `signoff` command, which is the project's sign-off. Outputs go to
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: lint, the bench at both levels with the tile's coverage and the top's mutants, the unit benches and the survivor check below, the flow of both levels at full size through detailed routing, the top's timing ECO and GDS, the flow check (slack, router violations and wiring faults that `signoff/pending` does not list, and the IR-drop sources), early sign-off of every mode on the final layouts (constraints, unconstrained ends, exceptions that match nothing), the floorplan and scan check, and the equivalence proofs of each level's last netlist |
+| `make test` | the CI test: lint, the bench at both levels with the tile's coverage and the top's mutants, the unit benches and the survivor check below, the flow of both levels at full size through detailed routing, the top's timing ECO and GDS, the flow check (slack, router violations and wiring faults that `signoff/pending` does not list, and the IR-drop sources), early sign-off of every mode on the final layouts (constraints, unconstrained ends, exceptions that match nothing), the floorplan and scan check, the spare check with its bad inputs, and the equivalence proofs of each level's last netlist |
 | `make unit` | the unit benches of every block (`tests/`), in Verilator and in the four-state simulator |
 | `make check-mutants` | each survivor of the tile's and the top's mutant checks that an output or the unit bench's model comparison can see, applied to a copy of the RTL, where its unit bench must fail, while every such bench passes on the RTL |
 | `make check-enable-mutants` | every clock gate's enable stuck at 1, at 0 and without each OR term, applied to a copy of the RTL, where its unit bench must fail or, for a listed equivalent term, pass with the same gate figures; `check-enable-mutants-bad` shows it failing on a mutant that changes nothing |
@@ -297,6 +411,9 @@ lists, and the `signoff` command, which is the project's sign-off. Outputs go to
 | `make views` | after `make signoff`: the hand-off views in `build/views` with a manifest (GDS, LEF and netlist of both levels, SPEF of both levels at SS, TT and FF from sign-off's extraction, Liberty models of both levels at SS, TT and FF, plain SDC of every mode, and the top's func constraints of each corner with the budgets as numbers), then their read-back (`make check-views`); views are written again only when a layout or the content of their inputs changes |
 | `make checks` | the project's own checks on the final layouts (`checks/`); flat timing reads the outputs of the sign-off runs and times every mode, and `check-flat-cut` shows it failing on a bad input |
 | `make pictures` | the layout pictures in `runs/` |
+| `make check-spares` | the spare groups of both final layouts: groups by kind and region, ties, open outputs, chains, clocks, scan enable and the largest distance from a standard cell to a complete group; `check-spares-bad` shows it failing on two broken copies of the tile's DEF |
+| `make spares-list` | every spare group with its cells and places, into `runs/spares-nbic_tile.txt` and `runs/spares-nbic_top.txt` |
+| `make spare-cost` | after `make signoff`: the spares' area, clock power and leakage from the sign-off power runs |
 
 CI runs `.ci/run`, which calls `make test`. The sign-off command is the
 project's sign-off, and only its SIGNOFF PASS counts as signed off. Tool
