@@ -47,7 +47,10 @@ pending row. `signoff lock` finds the
 74 locked files, now with `rtl/`, equal to the project's own. Every figure
 below comes from these runs (`runs/signoff-tile.rst`, fifteenth run;
 `runs/signoff-top.rst`, seventeenth run; `runs/checks.rst`, `runs/views.rst`
-and `runs/spares.rst`), with excerpts in `runs/signoff/`.
+and `runs/spares.rst`), with excerpts in `runs/signoff/`. A run of `.ci/run` on a
+clean clone of commit `a83189c` passed in 48 minutes, rebuilt both levels'
+final DEFs byte for byte equal to the release's, passed the spare check and
+its bad inputs, and proved all ten netlists equivalent to the RTL.
 
 What changed since release 1.1 (`runs/spares.rst`; the floorplan document,
 section Spare cells):
