@@ -255,11 +255,19 @@ The held data are stable for at least one cycle of the receiving clock before th
 synchronized strobe that qualifies them, so their paths, like the synchronizer
 inputs, are bounded to one ``core_clk`` period and have no hold check.
 
-Two rules protect the bridge across resets.
+Three rules protect the bridge across resets. Each side's reset acts on its own
+clock, so the other side can still see the old synchronized request or
+acknowledge for two of its own cycles after the reset has cleared it.
 
 * The fabric transfer registers have no reset. A request that the core side has
   taken therefore keeps its address and data through a fabric reset, and the core
-  side finishes it as it was.
+  side finishes it as it was. Only the tag clears, together with the request, so a
+  request that the core side takes just after a fabric reset echoes tag 0, which
+  the first transfer after the reset (tag 1) never matches.
+* The core side's acknowledge tag, error and read data have no reset either. The
+  core reset clears ``xfer_ack``, and while the fabric side still sees it high it
+  reads the tag, error and data that went with it. An access whose acknowledge had
+  not been raised ends with ERROR once the fabric side sees the core reset.
 * After the core reset the core side takes a request only after it has seen the
   request low once, so a request left high from before that reset is never carried
   out.

@@ -111,9 +111,11 @@ pulse that is still high when the core leaves reset is dropped, because the edge
 or a stray update at power-up from starting MBIST in mission mode.
 
 The status crosses back into TCK as held data qualified by the done flags. Each engine changes its
-pass, fail and address fields only while its done flag is low, and the TAP passes each done flag
-through its own two-flop synchronizer before Capture-DR. A captured done of 1 therefore means the
-other fields of that SRAM have been stable for at least two TCK cycles. Starting a run clears every
+pass, fail and address fields only while its done flag is low, and keeps them through a core reset,
+which clears done alone. The TAP passes each done flag through its own two-flop synchronizer before
+Capture-DR, and captures the other fields of that SRAM only while the synchronized flag is 1, and
+zeros otherwise. A captured done of 1 therefore means the other fields of that SRAM have been stable
+for at least two TCK cycles, and a capture just after a core reset reads the last result or zeros. Starting a run clears every
 field in the core within a few core cycles, which is well before the seven TCK cycles that the
 shortest path from the MBIST_CTRL update to the next MBIST_STATUS capture takes.
 
@@ -154,7 +156,7 @@ One operation is issued per cycle, 10 operations per word. A 256-word SRAM takes
 read data comes back two cycles later through the wrapper's read register, so each read carries
 its expected value and address down a three-stage pipeline. The compare is done per byte lane and
 registered, then joined and registered once more before the first mismatch latches its address.
-Done rises seven cycles after the last read, when the pipeline is empty. The delay line is a 1R1W
+Done rises seven cycles after the engine issues its last read, when the pipeline is empty. The delay line is a 1R1W
 macro, so its wrapper sends a BIST write to the write port and a BIST read to the read port.
 
 The engines are built for placement beside their SRAMs, since the first placement missed by 82 ps
