@@ -8,7 +8,7 @@ source constraints/nbic_top.sdc
 
 # Layout leaves scan_en free with test_mode at 0, so scan_en reaches the scan enables of the fabric
 # registers on ahb_clk. It is high only in test mode, where these registers run on core_clk, so no
-# mode has this path.
+# mode has this path, and sign-off's shift mode times them there.
 set_false_path -from [get_ports scan_en] -to [get_clocks ahb_clk]
 
 # scan_en switches only between shift and capture, while core_clk runs at the 10 ns shift period, and

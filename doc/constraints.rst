@@ -3,8 +3,8 @@ Timing constraints
 
 Each level has one body of constraints (``constraints/nbic_tile.sdc`` and
 ``constraints/nbic_top.sdc``) arranged by clock and interface, and a short file
-per mode that names the mode, sets the case analysis of ``test_mode`` and
-``scan_en`` and then sources the body. All times are in ps and all loads in fF,
+per mode that names the mode, sets the case analysis of the test controls and
+then sources the body. All times are in ps and all loads in fF,
 the units of the ASAP7 libraries. Every port budget counts from the mean clock
 arrival at the port registers, which ``at_mean_arrival`` from the sign-off
 command's SDC procedures supplies once the clock tree is built.
@@ -16,7 +16,7 @@ Modes
 Mode       test_mode  scan_en  core_clk period    Files
 =========  =========  =======  =================  ============================================
 func       0          0        741                ``nbic_top_func.sdc``, ``nbic_tile_func.sdc``
-shift      1          1        10000              ``nbic_top_shift.sdc``, ``nbic_tile_shift.sdc``
+shift      1          free     10000              ``nbic_top_shift.sdc``, ``nbic_tile_shift.sdc``
 capture    1          0        741                ``nbic_top_capture.sdc``, ``nbic_tile_capture.sdc``
 mbist      0          0        741                ``nbic_top_mbist.sdc``
 tap        0          0        741                ``nbic_top_tap.sdc``
@@ -195,10 +195,17 @@ the multicycle, and a tester program must keep to the same protocol.
 
 The two impl exceptions on ``scan_en`` hold by the modes themselves. Every
 mode that runs core_clk at 741 ps (func, capture, mbist and tap) sets
-``scan_en`` to 0 by case analysis, and the only mode with ``scan_en`` at 1 is
+``scan_en`` to 0 by case analysis, and the only mode in which it can be 1 is
 shift, which also sets ``test_mode``, so the fabric registers then run on
 core_clk and ``ahb_clk`` clocks none of them. In shift core_clk runs at 10 ns,
-and sign-off times the ``scan_en`` paths there in full. Layout gives them 13
+and sign-off times the ``scan_en`` paths there in full. The shift files leave
+``scan_en`` free, so its paths to the scan enable of every scan flop and the
+test enable of every clock gate, the fabric's included, are timed for setup
+and hold from the port budget (0 at the top, -20 to 400 ps at the tile), at
+both levels and in the flat check. ``scan_en`` switches in every pattern,
+between the last shift edge and the launch, so it needs both checks.
+``test_mode`` is static through a test, so every mode holds it by case
+analysis. The tile reads it nowhere, so its budget there times no path. Layout gives them 13
 core periods (9.63 ns), which is no looser than shift. Without the multicycle,
 the impl mode asked the enable to reach the tiles' ``scan_en`` pins within one
 741 ps cycle of the top tree's mean arrival, which no mode needs, and the path
