@@ -493,6 +493,15 @@ the same with ``core_rst_n`` in each ``core_clk`` cycle, alone and together with
   after the first core reset. A run fails when the clock was checked shut in
   1,000 edges or fewer or seen open in 100 or fewer.
 
+Last, the test sweeps ``core_rst_n`` alone, at its minimum length, over the
+acknowledge of a core-side access. The reset falls 4 to 20 ns after the address
+phase in 100 ps steps, around the acknowledge, which rises 8 to 10.2 ns after the
+address phase with ``core_clk`` at 741 ps and ``ahb_clk`` at 2.5 ns. At each step it makes two bin window accesses
+with ``BIN_LOCK`` at 0, one with each transfer tag, and a read of ``ALLOC_CFG``
+just after writing it. Every bin access must end with the two-cycle ERROR, and the
+register read with that ERROR or with OKAY and the written value. After each
+reset the test waits for ``RESET_STATUS`` to read 0x3 and goes on.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50

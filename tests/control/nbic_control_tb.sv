@@ -2,7 +2,7 @@
 `timescale 1ps/1ps
 module nbic_control_tb;
 
-  localparam int CORE_HALF = 370;
+  localparam int CORE_PERIOD = 741;
   localparam int AHB_HALF = 1250;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int CORE_RESET_CYCLES = 16;
@@ -36,7 +36,10 @@ module nbic_control_tb;
   logic core_rst_n = 1'b0;
   logic ahb_rst_n = 1'b0;
 
-  always #CORE_HALF core_clk = !core_clk;
+  always begin
+    #(CORE_PERIOD / 2) core_clk = 1'b1;
+    #(CORE_PERIOD - CORE_PERIOD / 2) core_clk = 1'b0;
+  end
 
   // The seed sets the phase of ahb_clk against core_clk.
   int seed = 1;
@@ -982,6 +985,161 @@ module nbic_control_tb;
     expect_read(tile_address(BUSY_TILE, OTHER_WORD), new_value, "read after recovery");
   endtask
 
+  // ERROR response shape
+  // The first cycle has hreadyout low with hresp high, and the second has both high.
+  logic error_first_cycle = 1'b0;
+  int error_responses = 0;
+  int error_short = 0;
+
+  always @(posedge ahb_clk) begin
+    error_first_cycle <= (hreadyout === 1'b0) && (hresp === 1'b1);
+    if ((hreadyout === 1'b1) && (hresp === 1'b1)) begin
+      if (error_first_cycle) begin
+        error_responses++;
+      end else begin
+        error_short++;
+      end
+    end
+  end
+
+  int acks_raised = 0;
+  realtime ack_rise_time;
+
+  always @(posedge xfer_ack) begin
+    acks_raised++;
+    ack_rise_time = $realtime;
+  end
+
+  // Core reset swept over the acknowledge of an access
+  localparam int SWEEP_FIRST = 4000;
+  localparam int SWEEP_LAST = 20000;
+  localparam int SWEEP_STEP = 100;
+  localparam int BIN_READ = 0;
+  localparam int BIN_WRITE = 1;
+  localparam int REGISTER_READ = 2;
+
+  int sweep_accesses = 0;
+  int sweep_errors = 0;
+  int sweep_wrong = 0;
+  int sweep_acknowledged = 0;
+  int sweep_tags [2] = '{0, 0};
+  int sweep_wrong_tags [2] = '{0, 0};
+  int sweep_bin_accesses = 0;
+  int sweep_bin_errors = 0;
+  int sweep_register_reads = 0;
+  int sweep_register_okay = 0;
+  realtime ack_earliest = 1.0e9;
+  realtime ack_latest = 0.0;
+
+  // One access with core_rst_n falling offset ps after its address phase. The reset lasts its
+  // minimum length, and the task returns with the bridge ready again.
+  task automatic reset_sweep_case(input int kind, input int offset, input bit tag);
+    int outcome;
+    logic [31:0] rdata;
+    logic [31:0] address;
+    logic [31:0] pattern;
+    realtime address_phase;
+    int acks_before;
+    int errors_before;
+    int short_before;
+    int errors_seen;
+    int short_seen;
+    bit wrong;
+
+    // Register value and tag
+    // The fabric side flips its tag at every core-side access, so a read in between sets the tag.
+    pattern = 32'h5A00_0000 + 32'(sweep_accesses);
+    if (kind == REGISTER_READ) begin
+      expect_write(ALLOC_CFG, pattern, OKAY, "register write before a swept reset");
+    end
+    if (xfer_tag == tag) begin
+      expect_read(MON_CTRL, 32'h0000_0E40, "register read between swept resets");
+    end
+    address = (kind == REGISTER_READ) ? ALLOC_CFG : BIN_BASE + 32'(4 * (sweep_accesses % 256));
+
+    acks_before = acks_raised;
+    errors_before = error_responses;
+    short_before = error_short;
+    address_phase = $realtime + AHB_HALF;
+    fork
+      begin
+        transfer(kind == BIN_WRITE, address, pattern, 3'b010, rdata, outcome);
+        @(negedge ahb_clk);
+        errors_seen = error_responses - errors_before;
+        short_seen = error_short - short_before;
+      end
+      begin
+        #(AHB_HALF + offset);
+        core_rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+
+    // Outcome
+    sweep_accesses++;
+    sweep_tags[xfer_tag]++;
+    check(xfer_tag == tag, "swept access ran with the other tag");
+    if (acks_raised != acks_before) begin
+      sweep_acknowledged++;
+      ack_earliest = (ack_rise_time - address_phase < ack_earliest) ? ack_rise_time - address_phase : ack_earliest;
+      ack_latest = (ack_rise_time - address_phase > ack_latest) ? ack_rise_time - address_phase : ack_latest;
+    end
+    if (outcome == ERROR) begin
+      sweep_errors++;
+    end
+    if (kind == REGISTER_READ) begin
+      sweep_register_reads++;
+      sweep_register_okay += int'(outcome == OKAY);
+      wrong = !((outcome == ERROR) || ((outcome == OKAY) && (rdata === pattern)));
+    end else begin
+      sweep_bin_accesses++;
+      sweep_bin_errors += int'(outcome == ERROR);
+      wrong = (outcome != ERROR);
+    end
+    wrong = wrong || ((outcome == ERROR) && ((errors_seen != 1) || (short_seen != 0)));
+    if (wrong) begin
+      sweep_wrong++;
+      sweep_wrong_tags[tag]++;
+      check(1'b0, "access at a swept core reset");
+      $display("  %s 0x%04h, tag %0d, reset at +%0d ps: outcome %0d, data 0x%08h, %0d ERROR, %0d short",
+               (kind == BIN_WRITE) ? "write" : "read", address[15:0], tag, offset, outcome, rdata, errors_seen,
+               short_seen);
+    end
+
+    // Recovery
+    idle_bus();
+    do begin
+      @(negedge ahb_clk);
+    end while (core_reset_n !== 1'b1);
+    wait_ready();
+  endtask
+
+  task automatic test_reset_sweep();
+    int step;
+
+    step = 0;
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset += SWEEP_STEP) begin
+      for (int tag = 0; tag < 2; tag++) begin
+        reset_sweep_case(((step + tag) % 2 == 0) ? BIN_READ : BIN_WRITE, offset, tag[0]);
+      end
+      reset_sweep_case(REGISTER_READ, offset, step[0]);
+      step++;
+    end
+    $display("core reset over the acknowledge: %0d accesses (tag 0: %0d, tag 1: %0d), %0d ERROR, %0d wrong %s",
+             sweep_accesses, sweep_tags[0], sweep_tags[1], sweep_errors, sweep_wrong,
+             $sformatf("(tag 0: %0d, tag 1: %0d)", sweep_wrong_tags[0], sweep_wrong_tags[1]));
+    $display("  reset %0d to %0d ps after the address phase in %0d ps steps, %0d after the acknowledge %s",
+             SWEEP_FIRST, SWEEP_LAST, SWEEP_STEP, sweep_acknowledged,
+             $sformatf("(acknowledge at %0.0f to %0.0f ps)", ack_earliest, ack_latest));
+    $display("  bin window: %0d accesses, %0d ERROR; register reads: %0d, %0d OKAY with their data", sweep_bin_accesses,
+             sweep_bin_errors, sweep_register_reads, sweep_register_okay);
+    check(sweep_wrong == 0, "core reset over the acknowledge");
+    check(sweep_tags[0] > 100 && sweep_tags[1] > 100, "swept accesses too few at one tag");
+    check(sweep_acknowledged > 100, "too few swept resets came after the acknowledge");
+    check(sweep_register_okay > 0 && sweep_register_okay < sweep_register_reads, "register reads not seen both ways");
+  endtask
+
   int alloc_before;
   int fabric_cycles;
   int core_cycles;
@@ -1004,7 +1162,7 @@ module nbic_control_tb;
     start_time = $time;
     expect_write(tile_address(BUSY_TILE, TARGET_WORD), 32'h0, OKAY, "timed write");
     fabric_cycles = int'(($time - start_time) / (2 * AHB_HALF));
-    core_cycles = int'(($time - start_time) / (2 * CORE_HALF));
+    core_cycles = int'(($time - start_time) / CORE_PERIOD);
     $display("tile write behind the allocator: %0d ahb_clk cycles, %0d core_clk cycles", fabric_cycles, core_cycles);
 
     // Fabric reset in every cycle of a tile transfer that waits behind the allocator
@@ -1029,6 +1187,7 @@ module nbic_control_tb;
 
     alloc_enable = 1'b0;
     repeat (20) @(negedge ahb_clk);
+    test_reset_sweep();
     $display("seed %0d, ahb_clk phase %0d ps", seed, ahb_phase);
     $display("interrupted writes: %0d landed, %0d not landed", writes_landed, writes_lost);
     $display("software writes seen at the tiles: %0d, allocator transfers: %0d", software_writes_seen, alloc_done);

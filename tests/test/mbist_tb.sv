@@ -428,6 +428,105 @@ module mbist_tb;
     end
   endtask
 
+  // Core reset swept over a status capture
+  // The delay runs from the fall of core_rst_in_n to the capture edge. A reset that falls more than
+  // three core cycles and two TCK cycles before the capture has crossed into TCK.
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CAPTURE_EARLIEST = -5000;
+  localparam int CAPTURE_LATEST = 55000;
+  localparam int CAPTURE_STEP = 1000;
+  localparam int RESET_CROSSED = 45000;
+  localparam logic [10:0] GROUP_PASSED = 11'b000_0000_0011;
+
+  int sweep_captures = 0;
+  int sweep_passed = 0;
+  int sweep_zero = 0;
+  int sweep_wrong = 0;
+  int sweep_wrong_groups = 0;
+  int passed_latest = CAPTURE_EARLIEST;
+  int zero_earliest = CAPTURE_LATEST;
+
+  task automatic reset_capture_case(input int delay);
+    logic [76:0] first_status;
+    logic [76:0] swept_status;
+    logic [76:0] last_status;
+    logic [127:0] bits;
+    logic [10:0] group;
+    bit passed;
+    bit zero;
+    int wrong_groups;
+
+    // Passed run with MBIST_STATUS left selected
+    run_mbist(first_status);
+    for (int i = 0; i < 7; i++) begin
+      check(first_status[11 * i +: 11] === GROUP_PASSED, $sformatf("SRAM %0d before a swept reset: %b", i,
+                                                         first_status[11 * i +: 11]));
+    end
+
+    // One Run-Test/Idle cycle, then the scan captures at its third edge, 70 ns after the start.
+    fork
+      begin
+        tap_move(1'b0);
+        shift_register(1'b0, 77, '0, bits);
+        swept_status = bits[76:0];
+      end
+      begin
+        #(7 * TCK_HALF - delay);
+        core_rst_in_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        core_rst_in_n = 1'b1;
+      end
+    join
+
+    // Swept capture
+    sweep_captures++;
+    passed = 1'b1;
+    zero = 1'b1;
+    wrong_groups = 0;
+    for (int i = 0; i < 7; i++) begin
+      group = swept_status[11 * i +: 11];
+      passed = passed && (group === GROUP_PASSED);
+      zero = zero && (group === '0);
+      wrong_groups += int'(group !== GROUP_PASSED && group !== '0);
+    end
+    if (wrong_groups > 0) begin
+      sweep_wrong++;
+      sweep_wrong_groups += wrong_groups;
+      check(1'b0, $sformatf("capture %0d ps after the core reset: %0d groups neither passed nor zero, status %h",
+                            delay, wrong_groups, swept_status));
+    end
+    if (delay < 0) begin
+      check(passed, $sformatf("capture %0d ps before the core reset lost the result", -delay));
+    end
+    if (delay > RESET_CROSSED) begin
+      check(zero, $sformatf("capture %0d ps after the core reset kept the result", delay));
+    end
+    if (passed) begin
+      sweep_passed++;
+      passed_latest = (delay > passed_latest) ? delay : passed_latest;
+    end
+    if (zero) begin
+      sweep_zero++;
+      zero_earliest = (delay < zero_earliest) ? delay : zero_earliest;
+    end
+
+    // Every field reads 0 after the reset.
+    shift_register(1'b0, 77, '0, bits);
+    last_status = bits[76:0];
+    check(last_status === '0, $sformatf("status after a core reset: %h", last_status));
+  endtask
+
+  task automatic test_reset_capture_sweep();
+    for (int delay = CAPTURE_EARLIEST; delay <= CAPTURE_LATEST; delay += CAPTURE_STEP) begin
+      reset_capture_case(delay);
+    end
+    $display("core reset over a status capture: %0d captures, %0d passed, %0d zero, %0d wrong (%0d groups)",
+             sweep_captures, sweep_passed, sweep_zero, sweep_wrong, sweep_wrong_groups);
+    $display("  captures %0d to %0d ps after the reset in %0d ps steps, passed up to %0d ps, zero from %0d ps",
+             CAPTURE_EARLIEST, CAPTURE_LATEST, CAPTURE_STEP, passed_latest, zero_earliest);
+    check(sweep_passed > 0 && sweep_zero > 0, "swept captures not seen both ways");
+  endtask
+
   logic [76:0] status;
   logic [3:0] captured;
   logic [127:0] out_bits;
@@ -511,6 +610,8 @@ module mbist_tb;
     end
     inject_decoder = 1'b0;
 
+    test_reset_capture_sweep();
+
     // A zero update starts nothing
     load_instruction(4'h8, captured);
     shift_register(1'b0, 1, 128'd0, out_bits);
@@ -569,7 +670,7 @@ module mbist_tb;
 
   // Watchdog
   initial begin
-    #(64'd400_000_000);
+    #(64'd1_000_000_000);
     $fatal(1, "TEST FAIL mbist_tb watchdog");
   end
 
