@@ -15,8 +15,8 @@ The monitor delivers bins in natural order (*Spectral monitor*). Bin ``k`` holds
 ``k/256`` of the chain's sample rate, and bins 128 to 255 are the negative frequencies
 ``(k - 256)/256``. A tone ``exp(j 2 pi F n / 65536)`` therefore peaks at bin ``F/256``, which is the
 sign convention of the notch's frequency word. The allocator seeds and retunes with ``F = 256 k``
-and takes the bin of a running notch as ``k = round(F / 256)`` modulo 256. For example, on a chain
-of 2,496 MS/s a carrier 39 MHz above the channel centre peaks at bin 4 and is seeded with
+and takes the bin of a running notch as ``k = (F + 128) >> 8`` modulo 256, so half a bin rounds
+up. For example, on a chain of 2,496 MS/s a carrier 39 MHz above the channel centre peaks at bin 4 and is seeded with
 F = 0x0400, and one 39 MHz below it peaks at bin 252 and is seeded with F = 0xFC00.
 
 Round
@@ -248,7 +248,7 @@ Registers
      - release when the powers differ by less than ``16 x margin`` in float units
    * - 31:21
      - (none)
-     - ignored
+     - read back as written, ignored by the allocator
 
 We suggest 0x00080513 to start: enable, tracking on, gain shift 4, guard 4, retune beyond one bin,
 and release below 3 dB.

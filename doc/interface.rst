@@ -143,8 +143,8 @@ Each chain is sampled at every rising edge of ``core_clk``. When ``dinK_valid``
 is high the pair on ``dinK`` is taken, and when it is low ``dinK`` is ignored
 and may be unknown. There is no back-pressure. Every pair taken leaves once, in
 order and whole, and ``doutK_valid`` is high for exactly the one cycle in which
-it is on ``doutK``. In other cycles ``doutK`` keeps its last value and must be
-ignored. The eight chains are independent, and each may have any pattern of
+it is on ``doutK``. In other cycles ``doutK`` must be ignored. It can change
+when an invalid pair leaves, in a flush or after a reset. The eight chains are independent, and each may have any pattern of
 valid cycles.
 
 Latency
@@ -180,7 +180,8 @@ Flush
 
 When ``dinK_valid`` has been low for 32 consecutive cycles, tile K takes the
 reception as ended and pushes invalid zero pairs through its sections until
-every valid pair has left. The last pair of a reception, on ``dinK`` in cycle
+every valid pair has left. The first zero pair enters in the 33rd consecutive
+cycle in which the tile's registered input valid is low. The last pair of a reception, on ``dinK`` in cycle
 ``t``, therefore leaves no later than cycle ``t + 35 + D``, which is 47 cycles
 at ``NOTCHES = 1`` and 59 at ``NOTCHES = 2``. A valid pair that arrives during
 the flush takes the place of the next zero pair and ends it.
@@ -371,6 +372,11 @@ bus with the software requester bit and word address ``r``. For example,
 an invalid depth reading. A write gets OKAY when the tile accepts it and ERROR
 when the tile refuses it.
 
+With the bridge and the tile bus idle, at the rated clocks, the tile takes the
+access's ``ctl_req`` at the 14th or 15th rising edge of ``core_clk`` after the
+``ahb_clk`` edge that ends the address phase. The phase of the two clocks
+decides which.
+
 Tile ports
 ----------
 
@@ -508,7 +514,9 @@ which are acknowledged with 0. Bits not listed read 0.
    * - 0x02
      - ``TILE_STATUS``
      - RO
-     - [0] receiving (the sample enable is high), [1] flushing
+     - [0] receiving (the sample enable is high), [1] flushing, the tile's flush
+       state, which is also 1 in the cycle in which an arriving valid pair ends a
+       flush
      - 0x00000000
    * - 0x10 + 8n
      - ``NOTCH_CTRL(n)``
@@ -585,11 +593,19 @@ has left, the owner writes another F and then the wanted one.
 
 A seed, retune or release switches the whole coefficient set at one sample
 index, and every output pair from that index on is computed with the new set.
-Switch pending is set by the write and clears when the first pair built with
-the new set leaves the section. A second seed, retune or release is stored at
-once and issued with the register values of that moment once the first has
-switched. The switch needs pairs to move, so while the input is stopped switch
-pending stays high.
+Switch pending is set by the write and clears in the second cycle after the
+advance that brings the first pair built with the new set into the section's
+last register, even if the input then stops. A second seed, retune or release
+is stored at once and issued with the register values of that moment in the
+cycle in which the first one's switch pending clears. The switch needs pairs to
+move until that pair reaches the section's last register, so while the input is
+stopped before then switch pending stays high.
+
+A load is issued in cycle 2 of its write on the tile's control bus, or, when
+stored, in the cycle in which the previous load's switch pending clears. Its
+set is armed 18 cycles after the issue, and the switch's sample index is that
+of the first pair that advances from then on, which is from cycle 20 of the
+write for a load that waits for nothing.
 
 Depth readings
 ~~~~~~~~~~~~~~
@@ -598,7 +614,10 @@ Each notch has an input and an output meter. Over a window of 2^K valid
 samples they sum ``I^2 + Q^2`` of the samples before and after the section, and
 at the window end both sums are copied together. A reading is one word holding
 both sums of one window, so it never mixes windows or tears across transfers.
-A read whose cycle 1 is the last cycle of a window gets the previous window.
+The output meter counts a pair as it leaves the section, and the reading is
+new from the third cycle after that advance. A read whose cycle 1 is the cycle
+of the advance that takes the window's last pair out of the section, or one of
+the two cycles after it, gets the previous window.
 
 Each power is an unsigned 16-bit float ``{e[5:0], m[9:0]}``. A sum S of 0 gives
 0. Otherwise, with p = floor(log2 S), e is p + 1 and m holds the ten bits below
@@ -610,8 +629,9 @@ the input field less the output field. A real reading has e of at most 40, so
 The reading turns invalid at a seed, retune or release and stays invalid until
 a full window has ended that started with the first pair built with the new set.
 ``NOTCH_STATUS`` bit 3 shows the same. After reset the first window of every
-notch counts. A write of ``TILE_CTRL`` restarts every window and keeps the
-current readings.
+notch counts. A write of ``TILE_CTRL`` restarts every window with the pair that
+advances in the write's request cycle. A window that would end with that
+advance is not published, and the reading keeps the window before it.
 
 TAP
 ---
@@ -830,10 +850,13 @@ fail and the first failing address, least significant bit first.
      - the word address of the first mismatching read, or 0 when there is none
 
 Every field reads 0 after the core reset and from the start of a run until the
-engine sets it. An engine changes pass, fail and the address only while its
-done is low, and done reaches Capture-DR two TCK edges after it rises, so a
-captured done of 1 means that the other ten bits of its group are final. The
-fields keep their values until the next start or core reset.
+engine sets it. The TAP takes pass, fail and the address of a group only while
+its synchronized done is 1, and 0 otherwise. An engine changes them only while
+its done is low and keeps them through a core reset, which clears done alone.
+Done reaches Capture-DR two TCK edges after it changes, so a captured done of 1
+means that the other ten bits of its group are final. A capture within two TCK
+edges after the core reset has cleared done reads the last run's result, and a
+later one reads 0. The results are kept until the next start.
 
 After a run in which all seven SRAMs pass, every group reads 011 followed by
 eight zeros (done, pass, fail, address), which is 0xC_0180_3006_00C0_1803
@@ -910,8 +933,8 @@ sequence, six for the monitor to drain, and three to switch the wrappers and
 start the engines. The allocator freezes within that time when it is idle,
 and otherwise after its open tile transfer and bin reads. The six elements
 issue one operation a cycle, 10 per word, so a 256-word SRAM takes 2,560
-cycles (1.90 us) and the delay line 640, and done rises six cycles after an
-engine's last operation, once its read pipeline is empty. Altogether that is
+cycles (1.90 us) and the delay line 640, and done rises seven cycles after
+the engine issues its last read, once its read pipeline is empty. Altogether that is
 about 1.91 us at 741 ps, and done reaches the TAP two TCK cycles (40 ns)
 later. The run time scales with the core period, while the scans scale with
 TCK.
@@ -973,7 +996,8 @@ seven rising edges after the fall. Every pair that has not left by then is lost,
 0 until pairs taken after the release come out. A core-side AHB access that is
 waiting gets ERROR unless its acknowledge had already crossed, and a write in
 flight is lost with the rest of the core state. A March run in progress ends, and
-``MBIST_STATUS`` reads 0 in every field until the next run.
+``MBIST_STATUS`` reads 0 in every field from the second TCK edge after the
+core domain enters reset until the next run sets it.
 
 After the release, the first pair taken is the one on ``dinK`` at the seventh
 rising edge of ``core_clk`` after the pin rises (two synchronizer edges and
@@ -1055,8 +1079,13 @@ says that their order is free.
      - the bus carries them in grant order, and a read sees every write granted
        before it
    * - a depth read and a window end
-     - the read returns one window's pair. A read whose cycle 1 is the window's
-       last cycle gets the previous window.
+     - the read returns one window's pair. A read whose cycle 1 is the cycle of
+       the advance that takes the window's last pair out of the section, or one
+       of the two cycles after it, gets the previous window.
+   * - a ``TILE_CTRL`` write and a window end
+     - every window restarts with the pair that advances in the write's request
+       cycle. A window that would end with that advance is not published, and
+       the reading keeps the window before it.
    * - a seed, retune or release while the previous one is switching
      - stored at once, issued when the previous one has switched
    * - a tracking update and a seed or retune

@@ -322,11 +322,23 @@ is the first in which a pair can use it. On a gap cycle no pair uses either
 set. A seed or retune goes through the same lookup, where no latency limit
 applies.
 
+Counted from the pair that started the round, with every cycle valid, the
+first pair that each stage computes with the round's set is the 26th valid pair
+after it at the zero, the 24th, 22nd and 20th at numerators 1 to 3, and the 18th
+at the recursion, since each stage works on the pair at its operand position (0,
+2, 4, 6 and 8) in cycle 15. Pairs 18 to 25 therefore mix the two sets, and the
+26th is the first built with the new set at every stage. It leaves the tile 26
+cycles after the starting pair. Each figure is one lower for every cycle of
+the round (cycles 0 to 14) in which no pair advances, because the round runs on
+the free clock.
+
 STEP_MAX is 256 integrator units, which is one frequency-word LSB per update
 (2 pi / 65536 rad, about 38 kHz at 2,496 MS/s). One round takes 15 cycles,
 so the notch can move by at most 38 kHz every 11.1 ns, and it pulls in half
-a monitor bin (128 words) in about 1.4 us. At mu = 0 nearly every step clamps,
-and each increment of mu halves the gain. A small gain (mu of about 8) is
+a monitor bin (128 words) in no less than 1.4 us. At mu = 0 nearly every step
+clamps, but a single pair's error changes sign often, so the word moves back
+and forth and the pull-in takes longer than that. Each increment of mu halves
+the gain. A small gain (mu of about 8) is
 needed for a deep notch, because a single pair gives a noisy error.
 
 The RTL contains an assertion, outside synthesis, that counts the cycles
@@ -340,8 +352,9 @@ A tracking update must never overtake a seed or retune that is still moving
 through the pipeline. From the load strobe until the marked pair reaches the
 phase detector (the ``switch_out`` cycle), tracking is not allowed: an open
 round is dropped, a lookup in flight for it is aborted, and the integrator
-holds. At ``switch_out`` the integrator takes the loaded word, and the marked
-pair itself may start the next round.
+holds. At ``switch_out`` the integrator takes the loaded word, and the first
+valid pair after the marked pair starts the next round. Tracking is not allowed
+in the ``switch_out`` cycle itself, because the section is still busy then.
 
 Mixed-set transient
 -------------------

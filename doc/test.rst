@@ -319,7 +319,11 @@ simulator, whose command line comes from the tool setup.
        bank 0 (a write to word 255 also writes word 0) that only the descending elements find, at
        address 0, the entry order against
        stand-ins of the monitor and allocator with random drain times, a start during core reset, a
-       core reset in mid-run and ``trst_n`` in Shift-DR. After the first core reset the sequence and
+       core reset in mid-run and ``trst_n`` in Shift-DR. A core reset alone is swept in 1 ns steps
+       over a status capture that follows a passed run, with the capture from 5 ns before the reset
+       to 55 ns after it.
+       Every group must read the passed result or 0, and 0 once the reset has crossed into TCK,
+       and a further scan must read 0. After the first core reset the sequence and
        engine clocks must not pulse in any edge that leaves ``mbist_active`` low, and the run fails
        unless they were checked shut and the engines' clocks seen running in more than 1,000 edges each.
    * - ``sync_tb``

@@ -33,7 +33,8 @@ every cycle valid, a pair appears on ``dout`` ``D + 2`` cycles after it was on
 with the same latency, so ``D`` never depends on how many notches are active.
 
 ``dout_valid`` is high for exactly one cycle per valid pair that leaves. In other
-cycles ``dout`` holds its last value and must be ignored.
+cycles ``dout`` must be ignored. It can change when an invalid pair leaves, in a
+flush or after a reset.
 
 Sample enable and clock gates
 -----------------------------
@@ -78,7 +79,8 @@ Idle flush
 The front-end delivers 208 valid cycles in every 225, so even with all 17 empty
 cycles of a frame in a row no gap within a reception is longer than 17 cycles.
 When the registered input valid has been low for 32 consecutive cycles, the
-reception has ended and the tile starts to flush. It pushes one
+reception has ended and the tile starts to flush. The first zero pair enters in
+the 33rd consecutive cycle in which the registered input valid is low. It pushes one
 invalid zero pair a cycle until every valid pair inside has left, then closes the
 gates again. The tile knows when that is from a count of the valid pairs between
 the input register and the output register. A valid pair arriving during a flush
@@ -157,7 +159,9 @@ Word addresses are in ``ctl_addr[6:0]``. Notch ``n`` (0 or 1) has its block at
    * - 0x02
      - TILE_STATUS
      - RO
-     - [0] receiving (sample enable high, gates open), [1] flushing
+     - [0] receiving (sample enable high, gates open), [1] flushing, the tile's
+       flush state, which is also 1 in the cycle in which an arriving valid pair
+       ends a flush
    * - 0x10+8n
      - NOTCH_CTRL(n)
      - RW
@@ -309,10 +313,9 @@ copies are kept as separate registers in synthesis. The logic sees a change of
 ``core_rst_n`` two cycles after the port, and below "in reset" means those
 delayed cycles.
 
-The minimum length of ``core_rst_n`` at the tile is one cycle, because the
-pipeline passes a one-cycle pulse unchanged, every flop with a reset clears in
-that cycle, and the sections reset their whole datapath in one cycle with the
-gates open. Outputs are known from the third cycle after the port first shows
+The minimum length of ``core_rst_n`` at the tile is two cycles, because the
+reset pipeline passes the pulse unchanged and each section needs two (*Notch
+section*, Datapath pipeline). Outputs are known from the third cycle after the port first shows
 the reset. The unit test resets the tile for one cycle in mid-traffic and after
 a start from unknown state.
 
