@@ -72,8 +72,13 @@ set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 0 [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
+# The tester drives scan_en like the scan data, so shift, the only mode that times it, gives it the same
+# half-period budget. The other modes hold it by case analysis.
+set scan_enable_budget [expr {$mode eq "shift" ? $scan_budget : 0}]
+set_input_delay {*}$core -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Resets
 # The TAP reset is asynchronous in every mode; it is bounded to one core period and has no removal check.

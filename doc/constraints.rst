@@ -87,7 +87,9 @@ tdo                         tck (fall)   10000      IEEE 1149.1 changes TDO on t
 scan_in*, scan_out*         core_clk     50% of     the shift budget, kept in every
                                          period     mode
 core_rst_n, ahb_rst_n       core_clk     100        shift and capture only
-scan_en, test_mode          core_clk     0
+scan_en                     core_clk     50% of     shift only, as the scan data; held
+                                         period     by case analysis in the other modes
+test_mode                   core_clk     0          held by case analysis in every mode
 ==========================  ===========  =========  ====================================
 
 Every -min is 0. In shift and capture the reset synchronizers are bypassed and
@@ -198,18 +200,20 @@ mode that runs core_clk at 741 ps (func, capture, mbist and tap) sets
 ``scan_en`` to 0 by case analysis, and the only mode in which it can be 1 is
 shift, which also sets ``test_mode``, so the fabric registers then run on
 core_clk and ``ahb_clk`` clocks none of them. In shift core_clk runs at 10 ns,
-and sign-off times the ``scan_en`` paths there in full. The shift files leave
-``scan_en`` free, so its paths to the scan enable of every scan flop and the
-test enable of every clock gate, the fabric's included, are timed for setup
-and hold from the port budget (0 at the top, -20 to 400 ps at the tile), at
-both levels and in the flat check. ``scan_en`` switches in every pattern,
-between the last shift edge and the launch, so it needs both checks.
-``test_mode`` is static through a test, so every mode holds it by case
-analysis. The tile reads it nowhere, so its budget there times no path. Layout gives them 13
+and sign-off times the ``scan_en`` paths there in full. Layout gives them 13
 core periods (9.63 ns), which is no looser than shift. Without the multicycle,
 the impl mode asked the enable to reach the tiles' ``scan_en`` pins within one
 741 ps cycle of the top tree's mean arrival, which no mode needs, and the path
 across half the strip missed it by 89 ps after the clock tree.
+
+The shift files leave ``scan_en`` free, so its paths to the scan enable of
+every scan flop and the test enable of every clock gate, the fabric's
+included, are timed for setup and hold from the port budget (0 to 5,000 ps at
+the top, -20 to 400 ps at the tile), at both levels and in the flat check.
+``scan_en`` switches in every pattern, between the last shift edge and the
+launch, so it needs both checks. ``test_mode`` is static through a test, so
+every mode holds it by case analysis. The tile reads it nowhere, so its budget
+there times no path.
 
 Every bound on a crossing is one core period, the specification's largest
 ``set_max_delay``, and is given with ``-ignore_clock_latency`` so that the
