@@ -446,7 +446,7 @@ module mbist_tb;
   int passed_latest = CAPTURE_EARLIEST;
   int zero_earliest = CAPTURE_LATEST;
 
-  task automatic reset_capture_case(input int delay);
+  task automatic reset_capture_case(input int delay, output bit run_passed);
     logic [76:0] first_status;
     logic [76:0] swept_status;
     logic [76:0] last_status;
@@ -458,9 +458,14 @@ module mbist_tb;
 
     // Passed run with MBIST_STATUS left selected
     run_mbist(first_status);
+    run_passed = 1'b1;
     for (int i = 0; i < 7; i++) begin
+      run_passed = run_passed && (first_status[11 * i +: 11] === GROUP_PASSED);
       check(first_status[11 * i +: 11] === GROUP_PASSED, $sformatf("SRAM %0d before a swept reset: %b", i,
                                                          first_status[11 * i +: 11]));
+    end
+    if (!run_passed) begin
+      return;
     end
 
     // One Run-Test/Idle cycle, then the scan captures at its third edge, 70 ns after the start.
@@ -517,8 +522,15 @@ module mbist_tb;
   endtask
 
   task automatic test_reset_capture_sweep();
+    bit run_passed;
+
+    // Without a passed run there is no result to lose, so the sweep stops at the first failed run.
     for (int delay = CAPTURE_EARLIEST; delay <= CAPTURE_LATEST; delay += CAPTURE_STEP) begin
-      reset_capture_case(delay);
+      reset_capture_case(delay, run_passed);
+      if (!run_passed) begin
+        check(1'b0, $sformatf("core reset sweep stopped at %0d ps: the run before the reset did not pass", delay));
+        break;
+      end
     end
     $display("core reset over a status capture: %0d captures, %0d passed, %0d zero, %0d wrong (%0d groups)",
              sweep_captures, sweep_passed, sweep_zero, sweep_wrong, sweep_wrong_groups);

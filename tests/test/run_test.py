@@ -66,6 +66,14 @@ def build_verilator(bench):
     return os.path.join(work, top)
 
 
+def failure_lines(text, first=20, last=25):
+    """The first errors name the check that failed, and the last lines how the run ended."""
+    lines = text.splitlines()
+    if len(lines) <= first + last:
+        return lines
+    return lines[:first] + ['...'] + lines[-last:]
+
+
 def run(bench, simulator, seed, rounds, binaries):
     top, list_name = BENCHES[bench]
     plusargs = ['+seed=%d' % seed]
@@ -85,7 +93,7 @@ def run(bench, simulator, seed, rounds, binaries):
         if line.startswith('clock gates:'):
             print('  ' + line)
     if not passed:
-        print('\n'.join(result.stdout.splitlines()[-25:]))
+        print('\n'.join(failure_lines(result.stdout)))
     return passed
 
 
