@@ -250,3 +250,51 @@ check-spares-bad  fails on the tile's DEF with group 003 taken out (2,278 cells
                   beyond 20 um) and with ``spare_grid_g003_inv1/A`` taken off
                   its tie net, as it must
 ================  ==============================================================
+
+Checks of release 1.2.1
+-----------------------
+
+``make checks`` ran in the build of release 1.2.1 (commit ``9304e1a``) after the tile's sixteenth
+and the top's eighteenth runs. Every check passed but the flat check, which missed setup at SS by
+6.3 ps (excerpt in ``signoff/checks-release121.txt``). The flat check now also times ``scan_en``
+in shift, which the shift constraints leave free.
+
+================  ==============================================================
+Check             Figures
+================  ==============================================================
+check-slvt        tile 24.5% of 52,697 cells, top 14.0% of 62,746
+check-holdbuf     tile 0.78%, top 2.56% (SRAM 0.12, boundary 1.21, scan 0.32,
+                  other 0.90) of cell area
+check-util        69.1% with the spares (target 68% +- 2)
+check-channels    11.880 um everywhere
+check-flat        **FAIL**: setup -6.3 ps at SS in func, mbist and tap and
+                  -6.0 ps in capture (total -37.4 ps), on nine scan-in paths
+                  from ``scan_in[6]`` to ``scan_in[21]`` into the first chain
+                  flops of tiles 1, 2, 3 and 5 (worst ``scan_in[12]`` to tile
+                  3's ``g_power[0].u_power.sample_sum[22]``, -2.4 ps the least);
+                  shift +176.2 ps at SS and +415.9 ps at FF; hold +9.7 ps at FF
+                  in every mode; insertion 428.9 and 280.1 ps, skew 81.9 and
+                  54.8 ps
+check-scan        36 chains shifted 6,580 cycles, every bit out as shifted in
+                  (longest 3,282), spare flops included
+check-bist        all 7 SRAMs done and passed 3.7 us after the start
+check-xprop       1,766 samples on the RTL and the netlist, none unknown
+check-capture     held and strobed as required; both bad-input runs fail
+check-flat-cut    fails on the shift constraints cut to 200 ps, as it must
+check-spares      tile 48 groups, 624 cells, 1.18%, farthest cell 18.5 um; top
+                  129 groups, 1,677 cells, 2.67%, farthest cell 19.9 um (limit
+                  20 um)
+check-spares-bad  fails on the tile's DEF with a group taken out (2,278 cells
+                  beyond 20 um) and with ``spare_grid_g003_inv1/A`` taken off
+                  its tie net, as it must
+================  ==============================================================
+
+The nine failing ends were listed by the same flat session of func at SS with a report of every
+end below 0 ps added: -6.3, -5.0, -5.0, -5.0, -4.1, -3.7, -3.3, -2.6 and -2.4 ps, from ``scan_in``
+12, 6, 8, 9, 13, 10, 14, 11 and 21. Sign-off's top run reads the same ports at the tiles' pins at
++21.4 to +23.9 ps through the tiles' timing views. The path is the top's port budget (half the
+period, 370.5 ps from the flat mean arrival of 417.1 ps), seven hold buffers and a port buffer on the
+top's side (151 ps), and six hold buffers and a port buffer inside the tile (147 ps), against a tile
+flop clocked at 368.6 ps. The views give the tile's part a setup arc that the top's ECO reads with
+more than its 10 ps margin, so it kept those hold cells. The row ``flat_timing`` of
+``signoff/pending`` lists the miss.

@@ -67,3 +67,5 @@ spares-top-third,finish,-3.0,-3.0,10.1,,0,9568.5
 spares-top-fourth,finish,15.7,0,10.2,,0,9721.4
 release12-tile,finish,0.6,0.0,5.3,,0,7585.3
 release12-top,finish,-0.0,0.0,10.1,,0,9746.3
+release121-tile,finish,0.6,0.0,5.3,,0,7585.3
+release121-top,finish,-0.0,0.0,8.4,,0,9883.0

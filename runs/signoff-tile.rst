@@ -309,3 +309,42 @@ passing), ``signoff run signoff/nbic_tile.toml --release`` ended ``SIGNOFF PASS`
 passed, the record among them (its 15 figures equal ``runs/signoff.csv``; the mutant draws again
 28 of 30 and 18 of 20; excerpt in ``signoff/nbic_tile-release12.txt``). This is the tile of
 release 1.2.
+
+Sixteenth run and release 1.2.1
+-------------------------------
+
+Release 1.2.1 changes the top's RTL and the shift constraints of both levels (``reset-crossings.rst``).
+The tile's RTL and layout inputs did not change, and its final DEF came out byte for byte as in the
+candidate run before it. The sixteenth run came from ``make signoff SIGNOFF_ARGS=--record`` in a
+clean checkout of commit ``4d09ce3`` with ``build/`` empty, whose tile inputs equal those of the
+release commit ``9304e1a``. It ended ``SIGNOFF PASS`` with 27 checks passed and the record written
+(excerpt in ``signoff/nbic_tile-sixteenth.txt``).
+
+==========================  ==============  ==============
+Figure                      Release 1.2     Release 1.2.1
+==========================  ==============  ==============
+Power at the workload       21.65 mW        21.65 mW
+Setup at SS                 +2.1 ps         +2.1 ps
+Hold at FF                  +5.1 ps         +5.2 ps
+Cell area                   7,534 um2       7,534 um2
+Wire length                 200,792 um      200,792 um
+Timed ends                  35,205          41,046
+Exceptions                  6               5
+Branch coverage             98.5%           98.5%
+==========================  ==============  ==============
+
+With ``scan_en`` free in shift, its budget of -20 to 400 ps applies for the first time, and its
+5,841 ends (every scan flop's enable, the clock gates' test enables and the spare flops) have
++8,360 ps of setup at SS and +74.8 ps of hold at FF. That added 5,841 timed ends and took one case
+analysis out of the exceptions. The worst hold end of every mode is ``ctl_addr[6]`` into the
+register file at +5.2 ps at FF.
+
+Port skew reads 22.0 ps against 6.4 ps, on the same clock tree, because every register that
+``scan_en`` reaches is now a register on a port path. The limit is 37.05 ps.
+
+After the top's eighteenth run, ``make checks``, ``make views`` and ``make prove`` in the same
+checkout and build (``make prove`` all ten EQUIVALENT, ``make views`` PASS, and ``make checks``
+passing but for the flat check, ``checks.rst``), ``signoff run signoff/nbic_tile.toml --release``
+ended ``SIGNOFF PASS`` with 28 checks passed, the record among them (its 15 figures equal
+``runs/signoff.csv``; the mutant draws 28 of 30 and 18 of 20; excerpt in
+``signoff/nbic_tile-release121.txt``). This is the tile of release 1.2.1.

@@ -658,3 +658,46 @@ passing; the ten proofs are in ``tools/prove-verdicts.txt``), ``signoff run sign
 pending row: 25 of 30 caught against 26, the same draw and survivors (excerpt in
 ``signoff/nbic_top-release12.txt``). The top of release 1.2 is therefore not signed off; the tile is
 (``signoff-tile.rst``, fifteenth run).
+
+Eighteenth run and release 1.2.1
+--------------------------------
+
+Release 1.2.1 mends two reset crossings in the top's RTL and leaves ``scan_en`` free in shift
+(``reset-crossings.rst``). A candidate run on the new layout failed one item of the sdc check: with
+``scan_en`` timed, sign-off asked for its budget in shift, and then took the budget of 0 ns that the
+constraints held as one that helps the design. The top's constraints now give ``scan_en`` the scan
+data's half-period budget in shift, and its configuration asks for 50% of the period. That changed
+the top's constraint files, so the top was synthesized and laid out again, and its final DEF came
+out byte for byte as the candidate's, since the constraints that layout reads ask for the same
+numbers.
+
+The eighteenth run came from ``signoff run signoff/nbic_top.toml --record`` on commit ``9304e1a``,
+in the checkout whose build had started empty at ``4d09ce3``. It ended ``SIGNOFF OPEN`` with 28
+checks passed and only the mutant draw over all modules open, as listed in ``signoff/pending``
+(excerpt in ``signoff/nbic_top-eighteenth.txt``).
+
+==========================  ==================  ==================
+Figure                      Release 1.2         Release 1.2.1
+==========================  ==================  ==================
+Power with the tiles        254.02 mW           253.81 mW
+Setup at SS                 +1.5 ps             0.0 ps at a borrowing latch, +20.5 ps between registers
+Hold at FF                  +9.3 ps             +9.1 ps
+Port skew                   32.8 ps             27.3 ps
+IR drop                     1.16%               1.52%
+Timed ends                                      153,240
+Branch coverage             98.8%               98.8%
+Mutants, all and control    83.3%, 70.0%        83.3%, 70.0%
+==========================  ==================  ==================
+
+The worst setup end in every mode but shift is lockup latch ``scan_lockup_3_0``, which reads 0.0 ps
+because it borrows; the flat check reads the path out of it at +61.2 ps in capture. Every path
+between registers has +20.5 ps or more (``u_tile_arbiter.return_rdata[16]``), and the tiles' scan
+inputs +21.4 ps or more. In shift, ``scan_en`` reaches 13,146 ends with +1,356 ps of setup at SS against its budget of 5 ns and
++51.7 ps of hold at FF, the fabric's scan enables with +217.1 ps and the clock gates' test enables
+with +200.7 ps. The crossings check passed with the new reasons of the bridge's and the MBIST
+engines' held data.
+
+The draw over all modules and its survivors are those of releases 1.1 and 1.2 (4, 6, 9, 10 and
+11), and the mutant check again proved none equivalent and tried no survivor ("the design is too
+large"), so the 'tool:' row stays. The rtl check notes that 1,078 of its 41,595 compare points rest
+on random cycles.

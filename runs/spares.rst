@@ -104,3 +104,12 @@ the strip's cells and port buffers, 28 for the north margin and 15 after the tre
 cover at 14 um added 15. What was not tried: north margin rows cut back to the spans of the output
 buffers, which would let fewer groups cover them, and a smaller group for the north margin, which
 the mix does not allow.
+
+Release 1.2.1
+-------------
+
+The top was laid out again for its new RTL with the same flow and settings. Its cover came out at
+129 groups, 1,677 cells (2.67% of its standard cells, 208.8 um2), with the farthest cell 19.9 um
+from a complete group, and the tile's, whose layout did not change, at 48 groups as before
+(``make check-spares`` in the build of release 1.2.1, ``checks.rst``). The group lists and
+pictures in this folder are those of release 1.2.1. ``make spare-cost`` was not run again.
