@@ -701,3 +701,11 @@ The draw over all modules and its survivors are those of releases 1.1 and 1.2 (4
 11), and the mutant check again proved none equivalent and tried no survivor ("the design is too
 large"), so the 'tool:' row stays. The rtl check notes that 1,078 of its 41,595 compare points rest
 on random cycles.
+
+After ``make checks``, ``make views`` and ``make prove`` in the same checkout and build (views and
+the ten proofs passing, the checks passing but for the flat check, ``checks.rst``), ``signoff run
+signoff/nbic_top.toml --release`` ended ``SIGNOFF FAIL`` with 29 checks passed, the record among
+them (its 17 figures equal ``runs/signoff.csv``), and the mutant draw over all modules failed,
+since the release bars admit no pending row: 25 of 30 caught against 26, the same draw and
+survivors (excerpt in ``signoff/nbic_top-release121.txt``). The top of release 1.2.1 is therefore
+not signed off; the tile is (``signoff-tile.rst``, sixteenth run).
