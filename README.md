@@ -1,18 +1,20 @@
 # Narrowband interference canceller
 
-**Release 1.2, built from commit `0cbc5cd`: spare cells at both levels; the
-tile is signed off, the top is not.** Both levels now carry groups of spare
-cells for metal-only changes (48 groups in the tile, 125 in the top), placed by
-the layout flow and stitched into the scan chains, with every standard cell
-within 20 um of a complete group (`make check-spares`). From a clean checkout
-with `build/` empty, both levels were rebuilt to GDS and run through sign-off
-with `--record`; the tile's `--release` run ended SIGNOFF PASS. The top keeps
-every target of release 1.1 and is open, as in 1.1, on its mutant draw over all
-modules alone (a 'tool:' row in `signoff/pending`), so its record run ended
-SIGNOFF OPEN and its `--release` run SIGNOFF FAIL on that item alone. The top's
-spares take 2.7% of its cells, over the 1% to 2% planned (below). Release 1.0.1
-(commit `d92093e`) stays the last release signed off at both levels. The section
-Release 1.2 below gives the figures and what is open.
+**Release 1.2.1, built from commit `9304e1a`: two reset crossings mended in
+the top's RTL and `scan_en` timed in sign-off; the tile is signed off, the top
+is not.** A lone core reset could turn an access whose answer is ERROR into
+OKAY, and a capture of MBIST_STATUS could read done without its result. Both
+came from held data that the other clock reads under a synchronized flag being
+cleared by its own domain's reset, and both are mended (`runs/reset-crossings.rst`).
+Shift mode now leaves `scan_en` free at both levels, so sign-off and the flat
+check time its paths for setup and hold. Both levels were laid out again in a
+new run, with no ECO, and signed off in every mode: the tile's record and
+`--release` runs ended SIGNOFF PASS, and the top's record run SIGNOFF OPEN on
+its listed mutant draw alone, as in 1.1 and 1.2. One target is missed: the flat
+check reads -6.3 ps of setup at SS on nine scan-in paths into four tiles, which
+sign-off passes (`signoff/pending`, below). Release 1.0.1 (commit `d92093e`)
+stays the last release signed off at both levels. The section Release 1.2.1
+gives the figures and what is open.
 
 This block removes Wi-Fi carriers in the 6 GHz band from the eight receive
 chains of a UWB ranging and sensing SoC before the samples reach the ranging
@@ -28,6 +30,109 @@ the shared logic and seven SRAMs.
 ![Routed top level](runs/finish-nbic_top.png)
 
 ![Spare groups of the top](runs/spares-nbic_top.png)
+
+## Release 1.2.1
+
+Release 1.2.1 is built from commit `9304e1a`; the commits after it change the
+MBIST unit bench's reporting, `signoff/pending`, records and documents only.
+The build started from a clean checkout of `4d09ce3` with `build/` empty, where
+`make signoff SIGNOFF_ARGS=--record` built both levels and ran the tile's
+sixteenth sign-off run, which ended SIGNOFF PASS; it was stopped before the
+top's run, because the top's candidate runs had failed one item of the sdc
+check (first no budget for `scan_en` in shift, then a budget of 0 ns, which
+sign-off takes as one that helps). Commits `469d38c` and `9304e1a` gave
+`scan_en` the scan data's budget in shift, which changed the top's constraint files, so `make flow` in the same
+checkout synthesized and laid out the top again from its RTL, and the tile,
+whose inputs had not changed, kept its layout. Both final DEFs came out byte
+for byte as in the candidate runs before them. Then `signoff run
+signoff/nbic_top.toml --record` (the top's eighteenth run) ended SIGNOFF OPEN
+with only its mutant draw over all modules open, and `make checks` passed but
+for the flat check. In the same checkout and build, `make views` passed, `make prove` found all ten netlists EQUIVALENT (`tools/prove-verdicts.txt`), `signoff run signoff/nbic_tile.toml --release` ended SIGNOFF PASS (28 checks, the record among them), and `signoff run signoff/nbic_top.toml --release` ended SIGNOFF FAIL with 29 checks passed, the record among them, and the mutant draw failed, since the release bars admit no pending row. `signoff lock` finds the 69 locked files equal to the project's own. Every figure below comes from these runs
+(`runs/signoff-tile.rst`, sixteenth run; `runs/signoff-top.rst`, eighteenth
+run; `runs/checks.rst` and `runs/reset-crossings.rst`), with excerpts in
+`runs/signoff/`. A run of `.ci/run` on a clean clone of commit `ce2fdc2`
+passed in 98 minutes, on a machine that was running sign-off beside it, rebuilt
+both levels' final DEFs byte for byte equal to the release's, and proved all
+ten netlists equivalent to the RTL.
+
+What changed since release 1.2 (`runs/reset-crossings.rst`):
+
+* The core side of the bridge keeps the acknowledge's tag and error out of the
+  core reset, as it kept the read data. The fabric side reads them while its
+  synchronized acknowledge is high, which lasts up to two fabric cycles after
+  the reset has cleared the acknowledge, and a refused access whose tag was 0
+  had then completed with OKAY and stale data.
+* The March engines keep pass, fail and the failing address through the core
+  reset (a clear or start still clears them), and the TAP captures a group's
+  other fields only while its synchronized done is 1, and zeros otherwise. A
+  capture within two TCK edges after a core reset had read done 1 with pass 0.
+* The control and MBIST unit benches sweep a core reset over a refused access's
+  acknowledge (both tags) and over a status capture after a passed run. On the
+  RTL before the mend they found 42 to 43 of 483 accesses answered OKAY and 40
+  of 61 captures reading done without pass; on the mended RTL none.
+* The shift mode files of both levels leave `scan_en` free, so its paths to
+  every scan flop's enable and every clock gate's test enable, the fabric's
+  registers' included, are timed for setup and hold in sign-off and in the flat
+  check. At the top it has the scan data's budget of half the shift period.
+* The documents correct four statements that the design does not meet and give
+  eleven rules where a reader looks for them (the interface, tile, notch
+  section, allocator, control and test documents).
+
+| Target | Limit | Tile, release 1.2.1 | Top, release 1.2.1 | Release 1.2 (tile, top) |
+|---|---|---|---|---|
+| Power at the sign-off workload (goal) | 22.6 mW tile, 277.0 mW top | 21.65 mW | 253.81 mW with the tiles | 21.65 mW, 254.02 mW |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +2.1 ps (every mode) | 0.0 ps at lockup latch `scan_lockup_3_0`, which borrows; +20.5 ps or more between registers (every mode) | +2.1 ps, +1.5 ps |
+| Hold at FF | 0 ps | +5.2 ps | +9.1 ps | +5.1 ps, +9.3 ps |
+| `scan_en` in shift, setup at SS and hold at FF | 0 ps | +8,360 ps, +74.8 ps (5,841 ends) | +1,356 ps against a 5 ns budget, +51.7 ps (13,146 ends) | not timed |
+| Flat setup and hold over both levels, every mode | 0 ps | | **setup -6.3 ps at SS** (miss, nine scan-in paths into tiles 1, 2, 3 and 5 in the 741 ps modes; +176.2 ps in shift); hold +9.7 ps at FF | setup 0.0 ps at a borrowing latch, hold +9.3 ps |
+| Clock insertion from the port | 650 ps over both levels | 174.9 ps inside the tile | 428.9 ps at SS, 280.1 ps at FF (flat) | 429.9 ps, 279.3 ps |
+| Clock skew | 120 ps over both levels | 30.9 ps | 81.9 ps at SS, 54.8 ps at FF (flat) | 82.0 ps, 50.9 ps |
+| Port skew at port registers | 37.05 ps | 22.0 ps (every register now counts, as `scan_en` reaches them all) | 27.3 ps | 6.4 ps, 32.8 ps |
+| SLVT share of cells | 28% | 24.5% | 14.0% | 24.5%, 12.7% |
+| Hold buffers | under 7% of cell area | 0.78% | 2.56% | 0.78%, 2.30% |
+| Tile utilization, spares counted | 68% (the project's check holds 2 points either way) | 69.1% | | 69.1% |
+| Channels between tiles | 12 um | | 11.88 um | 11.88 um |
+| Spares: groups, share of cells, farthest cell from a complete group | 20 um | 48, 1.18%, 18.5 um | 129, 2.67% (planned 1% to 2%), 19.9 um | 48, 125 groups |
+| Scan through all 36 chains, BIST through the TAP, four-state reset, capture protocol | pass | pass | pass (36 chains, longest 3,282, 7 SRAMs in 3.7 us) | pass |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.261% | 1.52% | 0.261%, 1.16% |
+| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | clean |
+| Branch coverage | 90% | 98.5% | 98.8% | 98.5%, 98.8% |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | **83.3%** (open), 70.0% | 93.3% and 90.0%, 83.3% and 70.0% |
+| Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | the same |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass; `make prove` EQUIVALENT | sign-off's equiv and rtl checks pass; `make prove` EQUIVALENT | the same |
+| Cells after synthesis | about 320,000 in all (plan) | 48,398 | 45,439 of its own | 48,398, 45,115 |
+
+The tile's layout is that of release 1.2 as far as its recorded figures go
+(area, wire length, power and slack are equal), since neither its RTL nor its
+layout inputs changed. Its record run counts 41,046 timed ends against 35,205
+and 5 exceptions against 6, because the shift file no longer sets `scan_en`.
+The top was laid out again for its new RTL, which moved its spare cover to 129
+groups and its IR drop to 1.52%.
+
+Open, and why:
+
+* Flat timing misses setup at SS by up to 6.3 ps in func, capture, mbist and tap
+  on nine scan-in paths from the top's `scan_in` ports into the first chain
+  flops of tiles 1, 2, 3 and 5 (`signoff/pending`, row `flat_timing`). The
+  top's sign-off reads the same paths at the tiles' pins through their timing
+  views at +21.4 ps or more, 28.6 ps more than flat timing reads the worst of
+  them, and the top's timing ECO trims hold cells only on ends within 10 ps of
+  setup as the views give it, so it kept seven hold buffers on the worst path
+  (+68 ps of hold at FF there). These paths carry scan data only in shift,
+  where flat timing reads +176.2 ps, but the project times scan ports in every
+  mode and this is a miss. Trimming those hold cells needs another layout run,
+  which this release did not make.
+* The top's mutant draw over all modules catches 25 of 30 against 26, as in
+  releases 1.1 and 1.2 (`signoff/pending`, a 'tool:' row, tried again with
+  signoff 1.6d in the eighteenth run: at the top's size sign-off proves no
+  mutant and tries no survivor). Every survivor is caught by its unit bench
+  (`make check-mutants`). The top's record run is therefore SIGNOFF OPEN and
+  its `--release` run SIGNOFF FAIL, and the top of release 1.2.1 is not signed
+  off.
+* The top's spares take 2.67% of its standard cells, over the 1% to 2%
+  planned, for the reason given under release 1.2.
+* The new layout needed no ECO of metal or cells, so no ECO script or patch of
+  this change is in the tree.
 
 ## Release 1.2
 
