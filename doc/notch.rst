@@ -349,7 +349,9 @@ Tracking against loads
 ----------------------
 
 A tracking update must never overtake a seed or retune that is still moving
-through the pipeline. From the load strobe until the marked pair reaches the
+through the pipeline. The section's load strobe comes in the cycle after the
+issue (cycle 3 of a write), so a round whose load cycle is the issue cycle
+still loads its set. From the load strobe until the marked pair reaches the
 phase detector (the ``switch_out`` cycle), tracking is not allowed: an open
 round is dropped, a lookup in flight for it is aborted, and the integrator
 holds. At ``switch_out`` the integrator takes the loaded word, and the first
