@@ -70,7 +70,8 @@ synth: synth-tile synth-top
 # Layout
 # The views and pictures are read after the stages, so their scripts stay out of the stamps.
 after_stages := %/views.tcl flow/picture.tcl
-stage_scripts.nbic_tile := $(filter-out $(after_stages),$(sort $(wildcard flow/tile/*.tcl flow/*.tcl))) flow/gds_merge.py flow/spare_cover.py
+# The mean clock figures serve the tile's views and the top's stages, not the tile's stages.
+stage_scripts.nbic_tile := $(filter-out $(after_stages) flow/clock_mean.tcl,$(sort $(wildcard flow/tile/*.tcl flow/*.tcl))) flow/gds_merge.py flow/spare_cover.py
 stage_scripts.nbic_top := $(filter-out $(after_stages),$(sort $(wildcard flow/top/*.tcl flow/*.tcl))) flow/gds_merge.py flow/spare_cover.py
 
 # $(1) level, $(2) stage, $(3) the stage before it
@@ -92,14 +93,16 @@ endef
 # or when the layout is written again.
 view_dir := $(BUILD)/nbic_tile/views
 tile_views := $(view_dir)/nbic_tile.lef $(foreach corner,slow typical fast,$(view_dir)/nbic_tile_$(corner).lib)
-tile_view_inputs := flow/tile/views.tcl flow/tile/settings.tcl flow/common.tcl constraints/nbic_tile_view.sdc \
+# The top's layout reads the tile with the derated views and register clock figures of the slow and fast corners.
+tile_flat_views := $(foreach corner,slow fast,$(view_dir)/nbic_tile_$(corner)_flat.lib $(view_dir)/nbic_tile_$(corner)_clock.txt)
+tile_view_inputs := flow/tile/views.tcl flow/tile/settings.tcl flow/common.tcl flow/clock_mean.tcl constraints/nbic_tile_view.sdc \
 	constraints/nbic_tile.sdc tools/stage.tcl tools/tools.mk
-stage_views.nbic_top-floorplan := $(tile_views)
+stage_views.nbic_top-floorplan := $(tile_views) $(tile_flat_views)
 
 $(view_dir)/views.stamp: $(call output,nbic_tile,$(last.nbic_tile)) FORCE
 	$(call stamp,$(BUILD)/nbic_tile/$(last.nbic_tile).stamp $(tile_view_inputs),)
 
-$(tile_views) &: $(view_dir)/views.stamp $(call output,nbic_tile,$(last.nbic_tile))
+$(tile_views) $(tile_flat_views) &: $(view_dir)/views.stamp $(call output,nbic_tile,$(last.nbic_tile))
 	CORNER=SS $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_slow.log)
 	CORNER=TT $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_typical.log)
 	CORNER=FF $(call place_route,nbic_tile,$(BUILD)/nbic_tile,flow/tile/views.tcl,$(BUILD)/nbic_tile/views_fast.log)

@@ -2,17 +2,18 @@
 
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/flat_reading.tcl
 source $flow_dir/vt_cap.tcl
 source $flow_dir/top/repair.tcl
 source $flow_dir/top/tile_clock.tcl
 
 set ::clock_tree_built 1
+set ::flat_input_budgets 1
 set tile_views $build_dir/../$tile_cell/views
 read_kit_lef
 read_lef $tile_views/$tile_cell.lef
 read_kit_corners
-read_liberty -corner slow $tile_views/${tile_cell}_slow.lib
-read_liberty -corner fast $tile_views/${tile_cell}_fast.lib
+read_tile_timing {slow fast}
 read_stage route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -58,6 +59,8 @@ run_hook before_hold_repair
 # their delays stays over the hold margin. Port buffers and cells that drive more than one pin stay.
 # Hold repair also strings plain buffers, named hold*: eight of them left a scan input into tile 2
 # 5 ps short of setup at SS with 175 ps of hold to spare at FF.
+# The ends at the tiles' boundary are read as flat timing reads them (flat_reading.tcl), so that an
+# end into a tile is judged on its flat figures here too.
 set block [ord::get_db_block]
 set trimmed {}
 foreach setup_path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \

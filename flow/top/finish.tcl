@@ -2,14 +2,14 @@
 
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/flat_reading.tcl
 
 set ::clock_tree_built 1
 set tile_views $build_dir/../$tile_cell/views
 read_kit_lef
 read_lef $tile_views/$tile_cell.lef
 read_kit_corners
-read_liberty -corner slow $tile_views/${tile_cell}_slow.lib
-read_liberty -corner fast $tile_views/${tile_cell}_fast.lib
+read_tile_timing {slow fast}
 read_stage eco
 
 filler_placement $filler_cells
