@@ -93,11 +93,12 @@ endef
 # or when the layout is written again.
 view_dir := $(BUILD)/nbic_tile/views
 tile_views := $(view_dir)/nbic_tile.lef $(foreach corner,slow typical fast,$(view_dir)/nbic_tile_$(corner).lib)
-# The top's layout reads the tile with the derated views and register clock figures of the slow and fast corners.
+# The top's timing ECO reads the tile with the derated views and register clock figures of the slow and fast corners.
 tile_flat_views := $(foreach corner,slow fast,$(view_dir)/nbic_tile_$(corner)_flat.lib $(view_dir)/nbic_tile_$(corner)_clock.txt)
 tile_view_inputs := flow/tile/views.tcl flow/tile/settings.tcl flow/common.tcl flow/clock_mean.tcl constraints/nbic_tile_view.sdc \
 	constraints/nbic_tile.sdc tools/stage.tcl tools/tools.mk
-stage_views.nbic_top-floorplan := $(tile_views) $(tile_flat_views)
+stage_views.nbic_top-floorplan := $(tile_views)
+stage_views.nbic_top-eco := $(tile_flat_views)
 
 $(view_dir)/views.stamp: $(call output,nbic_tile,$(last.nbic_tile)) FORCE
 	$(call stamp,$(BUILD)/nbic_tile/$(last.nbic_tile).stamp $(tile_view_inputs),)

@@ -1,19 +1,21 @@
-# The tiles as flat timing reads them
+# The tiles as flat timing reads them, in the timing ECO and the final report
 #
 # The top's stages see each tile through its timing view, and flat timing, which the layout must also
 # meet, reads the ends at the tiles' boundary worse in two ways:
 # - It derates the tile's own paths, so an input's setup and hold checks are harder by 5% of the tile's
-#   data and clock latency there (14 ps on the scan inputs at SS). The stages therefore read the views
-#   written with the derates, and take the top's derates off the tile, which those views already carry.
+#   data and clock latency there (14 ps on the scan inputs at SS). The ECO therefore reads the views
+#   written with the derates, and takes the top's derates off the tile, which those views already carry.
 # - It counts the tiles' registers into the mean clock arrival that the port budgets count from, and
-#   they arrive later than the top's own (by 12 to 15 ps at SS on the layouts of release 1.2.1). In
-#   the timing ECO and after it, the late side of every core_clk input budget moves by that difference,
-#   so that an input's setup reads as in flat timing. The early side stays, where flat timing reads more
-#   slack. Before the ECO the difference is no guide: the tile clock tree is balanced on the extracted
-#   routes only in the ECO, and on the global routes the tiles' registers read 57 ps later than the
-#   top's, which the balance then takes out. The ECO, which sets flat_input_budgets to 1, moves them.
-# Repair, hold repair and the timing ECO's trim of hold cells then judge the boundary on flat figures.
-# Sign-off still reads the plain views, which give these ends at least as much slack.
+#   they arrive later than the top's own (by 12 to 15 ps at SS on the layouts of release 1.2.1). The
+#   ECO moves the late side of every core_clk input budget by that difference, so that an input's setup
+#   reads as in flat timing. The early side stays, where flat timing reads more slack.
+# The ECO's trim of hold cells and its setup and hold repair then judge every end at the boundary on
+# flat figures, whichever stage put its hold cells there. The stages before it read the plain views:
+# read from the floorplan on, the derated views gave a layout whose fabric registers in capture spread
+# 18 ps at SS against 11.5, and a fabric path in capture missed setup by 22.6 ps after the ECO. Nor is
+# the difference of the mean arrivals a guide before the ECO balances the tile clock tree on the
+# extracted routes: on the global routes the tiles' registers read 57 ps later than the top's.
+# Sign-off reads the plain views, which give these ends at least as much slack.
 
 source $flow_dir/clock_mean.tcl
 

@@ -2,14 +2,13 @@
 
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
-source $flow_dir/top/flat_reading.tcl
 source $flow_dir/scan_swap.tcl
 
 set tile_views $build_dir/../$tile_cell/views
 read_kit_lef
 read_lef $tile_views/$tile_cell.lef
 read_kit_liberty $corner
-read_tile_timing $view_corner 0
+read_liberty $tile_views/${tile_cell}_$view_corner.lib
 read_verilog $build_dir/synth.v
 link_design $design
 read_constraints $project_dir/constraints/${design}_impl.sdc

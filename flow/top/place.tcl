@@ -2,7 +2,6 @@
 
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
-source $flow_dir/top/flat_reading.tcl
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/vt_cap.tcl
 source $flow_dir/spares.tcl
@@ -11,7 +10,7 @@ set tile_views $build_dir/../$tile_cell/views
 read_kit_lef
 read_lef $tile_views/$tile_cell.lef
 read_kit_liberty $corner
-read_tile_timing $view_corner 0
+read_liberty $tile_views/${tile_cell}_$view_corner.lib
 read_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

@@ -2,7 +2,6 @@
 
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/top/settings.tcl
-source $flow_dir/top/flat_reading.tcl
 source $flow_dir/vt_cap.tcl
 source $flow_dir/top/repair.tcl
 
@@ -11,7 +10,8 @@ set tile_views $build_dir/../$tile_cell/views
 read_kit_lef
 read_lef $tile_views/$tile_cell.lef
 read_kit_corners
-read_tile_timing {slow fast}
+read_liberty -corner slow $tile_views/${tile_cell}_slow.lib
+read_liberty -corner fast $tile_views/${tile_cell}_fast.lib
 read_stage cts
 set_extraction_rules_file $extraction_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
