@@ -42,6 +42,16 @@ cell, clock uncertainty or derate, because the top applies all three to the
 tile's arcs, and a second copy in the view would count them twice (the driving
 cell alone adds about 25 ps to every arc).
 
+The check arcs of those views carry no derate inside the tile, and the top's
+mean clock arrival leaves the tiles' registers out, so flat timing reads the
+ends at the tiles' boundary worse than the views do (28.6 ps on a scan input
+of release 1.2.1). The top's timing ECO therefore reads views of the slow and
+fast corners written with the derates, takes the top's derates off the tiles,
+and moves the late side of each ``core_clk`` input budget by the difference
+between the mean arrival with the tiles' registers counted and its reference,
+so that it trims and adds hold cells on the figures of flat timing. Sign-off
+and the hand-off read the views above.
+
 The hand-off constraints are these files as the timer reads them on the final
 layout, written out plainly, so that an integrator needs neither the sign-off
 helper nor our Tcl. Each port budget then counts from the register whose clock

@@ -298,3 +298,39 @@ top's side (151 ps), and six hold buffers and a port buffer inside the tile (147
 flop clocked at 368.6 ps. The views give the tile's part a setup arc that the top's ECO reads with
 more than its 10 ps margin, so it kept those hold cells. The row ``flat_timing`` of
 ``signoff/pending`` lists the miss.
+
+Release 1.2.2
+-------------
+
+``make checks`` ran in the build of release 1.2.2 (commit ``6a4e9ea``) after the tile's seventeenth
+and the top's nineteenth runs, and every check passed (excerpt in
+``signoff/checks-release122.txt``). The top's routed database is that of release 1.2.1; its timing
+ECO now reads the tiles as flat timing does and took out 105 hold cells (``flat-timing.rst``,
+section The tiles' boundary as flat timing reads it).
+
+================  ==============================================================
+Check             Figures
+================  ==============================================================
+check-slvt        tile 24.5% of 52,697 cells, top 13.9% of 62,681
+check-holdbuf     tile 0.78%, top 2.49% (SRAM 0.12, boundary 1.16, scan 0.30,
+                  other 0.90) of cell area
+check-util        69.1% with the spares (target 68% +- 2)
+check-channels    11.880 um everywhere
+check-flat        every mode: setup 0.0 ps at SS at lockup latch
+                  ``scan_lockup_3_0``, which borrows (func, capture, mbist,
+                  tap), +176.2 ps in shift; hold +9.7 ps at FF; insertion
+                  429.0 and 280.2 ps, skew 81.9 and 54.8 ps; the scan inputs
+                  into the tiles +62.7 ps or more at SS
+check-scan        36 chains shifted 6,580 cycles, every bit out as shifted in
+                  (longest 3,282), spare flops included
+check-bist        all 7 SRAMs done and passed 3.7 us after the start
+check-xprop       1,766 samples on the RTL and the netlist, none unknown
+check-capture     held and strobed as required; both bad-input runs fail
+check-flat-cut    fails on the shift constraints cut to 200 ps, as it must
+check-spares      tile 48 groups, 624 cells, 1.18%, farthest cell 18.5 um; top
+                  129 groups, 1,677 cells, 2.68%, farthest cell 19.9 um (limit
+                  20 um)
+check-spares-bad  fails on the tile's DEF with a group taken out (2,278 cells
+                  beyond 20 um) and with ``spare_grid_g003_inv1/A`` taken off
+                  its tie net, as it must
+================  ==============================================================

@@ -225,3 +225,77 @@ In the clean build of release 1.1 (commit ``655c5f9``), ``make checks`` read
 every mode's worst paths, insertion and skew exactly as in the candidate's
 table above, since both final DEFs are byte for byte the candidate's (excerpt
 in ``signoff/flat-release11.txt``).
+
+The tiles' boundary as flat timing reads it
+-------------------------------------------
+
+On the layouts of release 1.2.1 the flat check read nine scan-in paths into
+tiles 1, 2, 3 and 5 at -2.4 to -6.3 ps of setup at SS in func, mbist and tap
+(-6.0 ps in capture), where sign-off's top run read them at the tiles' pins
+through the timing views at +21.4 ps or more. A flat session of that layout
+(func, SS, sign-off's parasitics) split the 28.6 ps of the worst path,
+``scan_in[12]`` into tile 3's ``g_power[0].u_power.sample_sum[22]``:
+
+- 14.6 ps inside the tile. The views' setup and hold checks carry no derate,
+  and flat timing derates the tile's data path (147.2 ps late) and its clock
+  path to the flop (147.5 ps early). A view of the tile written with the
+  derates puts +13.8 to +14.7 ps on the scan input's setup table.
+- 14.1 ps at the port. Flat timing counts the tiles' 47,200 registers (mean
+  midpoint 390.8 ps) into the mean clock arrival that port budgets count from,
+  and the top's 12,381 come earlier (375.2 ps), so the reference that flat
+  timing picks arrives at 417.1 ps late against sign-off's 402.8 ps.
+
+The top's timing ECO, which trims hold cells only on ends within 10 ps of
+setup, had read these ends through the views and kept seven hold buffers on the
+worst path (+68 ps of hold at FF there).
+
+The tile's view sessions at SS and FF now also write a view with the derates
+and the count and mean clock latency of the registers behind the tile's clock
+pin (5,825 registers, 159.1 ps at SS). The top's ECO reads the derated views,
+takes the top's derates off the tile, and moves the late side of every
+``core_clk`` input budget by the difference between the flat mean arrival,
+reckoned from its own registers, the tiles' clock pins and those figures, and
+its reference (``flow/top/flat_reading.tcl``). A session with this reading on
+the ECO database of release 1.2.1 read the nine ends at -1.8 to -7.0 ps
+(``scan_in[12]`` -6.4 ps), within 1 ps of the flat check on most of them.
+
+Attempts:
+
+1. The derated views from the floorplan on, and the moved budgets from the
+   tree on. On the global routes the tiles' registers read 57 ps later than
+   the top's (the tile clock tree is balanced on extracted routes only in the
+   ECO), so the budgets moved by 61.6 ps and repair chased -122.6 ps on the
+   scan inputs. Stopped at detailed routing.
+2. The same, with the budgets moved in the ECO alone. The boundary was met
+   after the ECO (+5.6 ps at SS in the layout mode, 87 hold cells taken out),
+   but the layout differed from the floorplan on: its tree spread the fabric
+   registers in capture over 18.4 ps at SS against 11.5, and the fabric path
+   from ``u_ahb_slave.phase[1]`` to ``hrdata[22]`` in capture ended at
+   -22.6 ps (TNS -527.6 ps). Not taken to sign-off.
+3. The stages up to routing read the plain views, so the routed database is
+   that of release 1.2.1, and the ECO alone reads the tiles as flat timing
+   does. It took out 105 hold cells (40 before), ended at 0.0 ps of setup at
+   the borrowing lockup latch and +10.0 ps of hold, with no router violation.
+   This is the layout of release 1.2.2.
+
+On that layout (the top's nineteenth sign-off run, whose netlists and
+parasitics it reads) ``make check-flat`` passes in every mode:
+
+=======  ======================================  =========================
+Mode     Setup, SS                               Hold, FF
+=======  ======================================  =========================
+func     0.0 ps at ``scan_lockup_3_0``, which    +9.7 ps
+         borrows
+capture  0.0 ps, the same; out of the latches    +9.7 ps
+         +61.2 ps
+shift    +176.2 ps                               +9.7 ps
+mbist    0.0 ps, as func                         +9.7 ps
+tap      0.0 ps, as func                         +9.7 ps
+=======  ======================================  =========================
+
+Insertion and skew are 429.0 ps and 81.9 ps at SS and 280.2 ps and 54.8 ps at
+FF. A flat session of func at SS on the same data reads the latch's data pin
+at +22.7 ps, the worst path between registers at +56.6 ps (inside tiles 1 to
+5, ``u_notch.dout[37]`` to the pair power), and every scan input into a tile at
++62.7 ps or more (``scan_in[24]`` into tile 6); the nine ends of release 1.2.1
+read +135.1 to +143.9 ps (``scan_in[12]`` +143.9 ps).

@@ -348,3 +348,14 @@ passing but for the flat check, ``checks.rst``), ``signoff run signoff/nbic_tile
 ended ``SIGNOFF PASS`` with 28 checks passed, the record among them (its 15 figures equal
 ``runs/signoff.csv``; the mutant draws 28 of 30 and 18 of 20; excerpt in
 ``signoff/nbic_tile-release121.txt``). This is the tile of release 1.2.1.
+
+Seventeenth run (release 1.2.2)
+-------------------------------
+
+Release 1.2.2 changes the top's timing ECO only. The tile's RTL, constraints and layout scripts are
+those of release 1.2.1, and its layout and slow, typical and fast views came out byte for byte as
+in that release; its view sessions now also write views with the derates and the register clock
+figures that the top's ECO reads. ``signoff run signoff/nbic_tile.toml --record -j 6`` on commit
+``0ccc4ce`` ended ``SIGNOFF PASS`` with 27 checks passed and every figure as in the sixteenth run:
+21.65 mW, +2.1 ps of setup at SS, +5.2 ps of hold at FF, 41,046 timed ends, 98.5% of branches
+(excerpt in ``signoff/nbic_tile-seventeenth.txt``).

@@ -709,3 +709,43 @@ them (its 17 figures equal ``runs/signoff.csv``), and the mutant draw over all m
 since the release bars admit no pending row: 25 of 30 caught against 26, the same draw and
 survivors (excerpt in ``signoff/nbic_top-release121.txt``). The top of release 1.2.1 is therefore
 not signed off; the tile is (``signoff-tile.rst``, sixteenth run).
+
+Nineteenth run and release 1.2.2
+--------------------------------
+
+Release 1.2.2 meets the flat check's setup on the tiles' scan inputs, which release 1.2.1 missed
+by up to 6.3 ps (``flat-timing.rst``, section The tiles' boundary as flat timing reads it). The
+RTL, the constraints and the tile are those of release 1.2.1, and the top's stages up to routing
+build its routed database again. The timing ECO now reads each tile through a view written with
+the derates and moves the late side of the ``core_clk`` input budgets to the flat mean clock
+arrival, so it judges the ends at the tiles' boundary on flat figures: it took out 105 hold cells
+where it had taken 40.
+
+The nineteenth run came from ``signoff run signoff/nbic_top.toml --record`` on commit ``6a4e9ea``.
+It ended ``SIGNOFF OPEN`` with 28 checks passed and only the mutant draw over all modules open, as
+listed in ``signoff/pending`` (excerpt in ``signoff/nbic_top-nineteenth.txt``).
+
+==========================  ==================  ==================
+Figure                      Release 1.2.1       Release 1.2.2
+==========================  ==================  ==================
+Power with the tiles        253.81 mW           253.81 mW
+Setup at SS                 0.0 ps at a         0.0 ps at a
+                            borrowing latch,    borrowing latch,
+                            +20.5 ps between    +20.5 ps between
+                            registers           registers
+Tiles' scan inputs, SS      +21.4 ps            +37.0 ps
+Hold at FF                  +9.1 ps             +9.1 ps
+Port skew                   27.3 ps             27.3 ps
+IR drop                     1.52%               1.52%
+Cell area                   9,674.9 um2         9,667.8 um2
+Wire length                 677,062 um          677,023 um
+Timed ends                  153,237             153,237
+Branch coverage             98.8%               98.8%
+Mutants, all and control    83.3%, 70.0%        83.3%, 70.0%
+==========================  ==================  ==================
+
+The worst setup end in every mode but shift is still lockup latch ``scan_lockup_3_0``, which
+borrows, and the worst path between registers ``u_tile_arbiter.return_rdata[16]`` at +20.5 ps. The
+worst hold end at FF is ``scan_in[33]`` into a spare flop at +9.1 ps. The mutant check again proved
+none equivalent and tried no survivor ("the design is too large"), with the draw and survivors of
+releases 1.1 to 1.2.1 (4, 6, 9, 10 and 11), so the 'tool:' row stays.

@@ -13,7 +13,7 @@ nbic_tile,synth_cells,48398
 nbic_tile,timed_endpoints,41046
 nbic_tile,wire_length_um,200792
 nbic_top,bench_samples_per_cycle,16
-nbic_top,cell_area_um2,9674.85
+nbic_top,cell_area_um2,9667.81
 nbic_top,core_area_um2,161808
 nbic_top,die_area_um2,164229
 nbic_top,excepted_endpoints,2454
@@ -22,8 +22,8 @@ nbic_top,hold_slack_ns,0.009071
 nbic_top,max_delays_ns,0.741
 nbic_top,multicycles,7
 nbic_top,period_ns,0.741
-nbic_top,power_mw,253.806
+nbic_top,power_mw,253.805
 nbic_top,setup_slack_ns,0
 nbic_top,synth_cells,45439
 nbic_top,timed_endpoints,153237
-nbic_top,wire_length_um,677062
+nbic_top,wire_length_um,677023
