@@ -359,3 +359,9 @@ figures that the top's ECO reads. ``signoff run signoff/nbic_tile.toml --record 
 ``0ccc4ce`` ended ``SIGNOFF PASS`` with 27 checks passed and every figure as in the sixteenth run:
 21.65 mW, +2.1 ps of setup at SS, +5.2 ps of hold at FF, 41,046 timed ends, 98.5% of branches
 (excerpt in ``signoff/nbic_tile-seventeenth.txt``).
+
+After the top's nineteenth run and ``make checks``, ``make views`` and ``make prove`` in the same
+build, ``signoff run signoff/nbic_tile.toml --release --out build/signoff-release/nbic_tile`` ended
+``SIGNOFF PASS`` with 28 checks passed, the record among them (its 15 figures equal
+``runs/signoff.csv``; excerpt in ``signoff/nbic_tile-release122.txt``). This is the tile of release
+1.2.2.

@@ -749,3 +749,11 @@ borrows, and the worst path between registers ``u_tile_arbiter.return_rdata[16]`
 worst hold end at FF is ``scan_in[33]`` into a spare flop at +9.1 ps. The mutant check again proved
 none equivalent and tried no survivor ("the design is too large"), with the draw and survivors of
 releases 1.1 to 1.2.1 (4, 6, 9, 10 and 11), so the 'tool:' row stays.
+
+After ``make checks`` (every check passing, ``checks.rst``), ``make views`` (PASS) and ``make prove``
+(all ten EQUIVALENT) in the same checkout and build, ``signoff run signoff/nbic_top.toml --release
+--out build/signoff-release/nbic_top`` ended ``SIGNOFF FAIL`` with 29 checks passed, the record among
+them (its 17 figures equal ``runs/signoff.csv``), and the mutant draw over all modules failed, since
+the release bars admit no pending row: 25 of 30 caught against 26, the same draw and survivors
+(excerpt in ``signoff/nbic_top-release122.txt``). The top of release 1.2.2 is therefore not signed
+off; the tile is (``signoff-tile.rst``, seventeenth run).
