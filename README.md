@@ -1,20 +1,18 @@
 # Narrowband interference canceller
 
-**Release 1.2.1, built from commit `9304e1a`: two reset crossings mended in
-the top's RTL and `scan_en` timed in sign-off; the tile is signed off, the top
-is not.** A lone core reset could turn an access whose answer is ERROR into
-OKAY, and a capture of MBIST_STATUS could read done without its result. Both
-came from held data that the other clock reads under a synchronized flag being
-cleared by its own domain's reset, and both are mended (`runs/reset-crossings.rst`).
-Shift mode now leaves `scan_en` free at both levels, so sign-off and the flat
-check time its paths for setup and hold. Both levels were laid out again in a
-new run, with no ECO, and signed off in every mode: the tile's record and
-`--release` runs ended SIGNOFF PASS, and the top's record run SIGNOFF OPEN on
-its listed mutant draw alone, as in 1.1 and 1.2. One target is missed: the flat
-check reads -6.3 ps of setup at SS on nine scan-in paths into four tiles, which
-sign-off passes (`signoff/pending`, below). Release 1.0.1 (commit `d92093e`)
-stays the last release signed off at both levels. The section Release 1.2.1
-gives the figures and what is open.
+**Release 1.2.2, built from commit `6a4e9ea`: the top's timing ECO reads the
+tiles as flat timing does, and flat timing is met again in every mode; the tile
+is signed off, the top is not.** Release 1.2.1 missed flat setup by 6.3 ps on
+nine scan-in paths into four tiles, because the top's ECO judged them through
+the tiles' timing views, which carry no derate inside the tile and leave the
+tiles' registers out of the mean clock arrival that port budgets count from.
+The ECO now reads views written with the derates and budgets moved to the flat
+mean arrival, and took out the hold cells that flat timing could not afford.
+The RTL, the constraints and the tile are those of release 1.2.1. The tile's
+record and `--release` runs ended SIGNOFF PASS, and the top's record run
+SIGNOFF OPEN on its listed mutant draw alone, as in 1.1 to 1.2.1. Release 1.0.1
+(commit `d92093e`) stays the last release signed off at both levels. The
+section Release 1.2.2 gives the figures and what is open.
 
 This block removes Wi-Fi carriers in the 6 GHz band from the eight receive
 chains of a UWB ranging and sensing SoC before the samples reach the ranging
@@ -30,6 +28,102 @@ the shared logic and seven SRAMs.
 ![Routed top level](runs/finish-nbic_top.png)
 
 ![Spare groups of the top](runs/spares-nbic_top.png)
+
+## Release 1.2.2
+
+Release 1.2.2 is built from commit `6a4e9ea`; the commits after it change
+records, documents, `signoff/pending` and `tools/` notes only. Its build began
+from that of release 1.2.1 (commit `9304e1a`): the top's stages up to routing,
+which read nothing that the new commit changed, were taken from that build
+rather than run again (their stamps count every script of the level, the ECO's
+too), and `make flow` ran the tile's views and the top's timing ECO and final
+stage anew. A run of `.ci/run` on a clean clone of `6a4e9ea`, with `build/`
+empty, passed in about 90 minutes beside these runs; it rebuilt the top's
+routed DEF byte for byte equal to release 1.2.1's and both final DEFs equal to
+release 1.2.2's, and proved all ten netlists equivalent to the RTL. Then `signoff run signoff/nbic_tile.toml --record` (the tile's seventeenth
+run) ended SIGNOFF PASS, `signoff run signoff/nbic_top.toml --record` (the
+top's nineteenth) ended SIGNOFF OPEN with only its mutant draw over all
+modules open, and `make checks` passed every check, the flat check among them.
+In the same checkout and build, `make views` passed, `make prove` found all ten
+netlists EQUIVALENT (`tools/prove-verdicts.txt`), and the `--release` runs,
+each in a folder of its own, ended SIGNOFF PASS for the tile (28 checks, the
+record among them) and SIGNOFF FAIL for the top (29 checks passed, the record
+among them, and the mutant draw failed, since the release bars admit no
+pending row). `signoff lock` finds the 74 locked files equal to the project's
+own. Every figure below comes from these runs (`runs/signoff-tile.rst`,
+seventeenth run; `runs/signoff-top.rst`, nineteenth run; `runs/checks.rst` and
+`runs/flat-timing.rst`), with excerpts in `runs/signoff/`.
+
+What changed since release 1.2.1 (`runs/flat-timing.rst`, section The tiles'
+boundary as flat timing reads it):
+
+* The tile's view sessions at SS and FF also write a timing view with the
+  derates and the count and mean clock latency of the registers behind the
+  tile's clock pin. The hand-off views and the tile's layout are unchanged,
+  byte for byte.
+* The top's timing ECO reads those views, takes the top's derates off the
+  tiles, and moves the late side of every `core_clk` input budget by the
+  difference between the flat mean clock arrival, with the tiles' registers
+  counted, and its own reference (`flow/top/flat_reading.tcl`). Its trim of
+  hold cells and its setup and hold repair so judge every end at the tiles'
+  boundary on flat figures. It took out 105 hold cells where it had taken 40,
+  and the nine scan-in paths that flat timing read at -2.4 to -6.3 ps now read
+  +135.1 to +143.9 ps; every scan input into a tile reads +62.7 ps or more.
+* The stages before the ECO read the plain views, as before. Read from the
+  floorplan on, the derated views gave a layout whose fabric path in capture
+  missed setup by 22.6 ps after the ECO, and the budgets moved before the ECO
+  chased a difference of 57 ps that only the ECO's balance of the tile clock
+  tree takes out (`runs/flat-timing.rst`, attempts 1 and 2).
+* The notch section document says that the section's load strobe comes in the
+  cycle after the issue (cycle 3 of a write), so a tracking round whose load
+  cycle is the issue cycle still loads its set.
+
+| Target | Limit | Tile, release 1.2.2 | Top, release 1.2.2 | Release 1.2.1 (tile, top) |
+|---|---|---|---|---|
+| Power at the sign-off workload (goal) | 22.6 mW tile, 277.0 mW top | 21.65 mW | 253.81 mW with the tiles | 21.65 mW, 253.81 mW |
+| Setup at SS, 5% OCV, 22 ps uncertainty | 0 ps | +2.1 ps (every mode) | 0.0 ps at lockup latch `scan_lockup_3_0`, which borrows; +20.5 ps or more between registers; the tiles' scan inputs +37.0 ps or more (every mode) | +2.1 ps, 0.0 ps |
+| Hold at FF | 0 ps | +5.2 ps | +9.1 ps | +5.2 ps, +9.1 ps |
+| `scan_en` in shift, setup at SS and hold at FF | 0 ps | +8,360 ps, +74.8 ps (5,841 ends) | +1,356 ps against a 5 ns budget, +51.5 ps (13,146 ends) | the same, +51.7 ps at the top |
+| Flat setup and hold over both levels, every mode | 0 ps | | setup 0.0 ps at SS at the borrowing latch, scan inputs into the tiles +62.7 ps or more; +176.2 ps in shift; hold +9.7 ps at FF | **setup -6.3 ps** (miss), hold +9.7 ps |
+| Clock insertion from the port | 650 ps over both levels | 174.9 ps inside the tile | 429.0 ps at SS, 280.2 ps at FF (flat) | 428.9 ps, 280.1 ps |
+| Clock skew | 120 ps over both levels | 30.9 ps | 81.9 ps at SS, 54.8 ps at FF (flat) | the same |
+| Port skew at port registers | 37.05 ps | 22.0 ps | 27.3 ps | the same |
+| SLVT share of cells | 28% | 24.5% | 13.9% | 24.5%, 14.0% |
+| Hold buffers | under 7% of cell area | 0.78% | 2.49% | 0.78%, 2.56% |
+| Tile utilization, spares counted | 68% (the project's check holds 2 points either way) | 69.1% | | 69.1% |
+| Channels between tiles | 12 um | | 11.88 um | 11.88 um |
+| Spares: groups, share of cells, farthest cell from a complete group | 20 um | 48, 1.18%, 18.5 um | 129, 2.68% (planned 1% to 2%), 19.9 um | 48; 129, 2.67% |
+| Scan through all 36 chains, BIST through the TAP, four-state reset, capture protocol | pass | pass | pass (36 chains, longest 3,282, 7 SRAMs in 3.7 us) | pass |
+| Static IR drop at the simulated load | 0.4% tile, 2.0% top | 0.261% | 1.52% | the same |
+| Router DRC, DRC deck and LVS | clean | 0, 0, pass | 0, 0, pass | clean |
+| Branch coverage | 90% | 98.5% | 98.8% | the same |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | **83.3%** (open), 70.0% | the same |
+| Die area (goal) | 11,450 um2 tile, 164,500 um2 top | 11,432 um2 | 164,229 um2 | the same |
+| Equivalence of each netlist with the RTL | proved | sign-off's equiv and rtl checks pass; `make prove` EQUIVALENT | sign-off's equiv and rtl checks pass; `make prove` EQUIVALENT | the same |
+| Cells after synthesis | about 320,000 in all (plan) | 48,398 | 45,439 of its own | the same |
+
+Open, and why:
+
+* The top's mutant draw over all modules catches 25 of 30 against 26, as in
+  releases 1.1 to 1.2.1 (`signoff/pending`, a 'tool:' row, tried again with
+  signoff 1.6d in the nineteenth run: at the top's size sign-off proves no
+  mutant and tries no survivor). Every survivor is caught by its unit bench
+  (`make check-mutants`). The top's record run is therefore SIGNOFF OPEN and
+  its `--release` run SIGNOFF FAIL, and the top of release 1.2.2 is not signed
+  off.
+* The top's spares take 2.68% of its standard cells, over the 1% to 2%
+  planned, for the reason given under release 1.2.
+* The stages before the ECO still add hold cells judged through the plain
+  views; the ECO judges them all again on flat figures and takes out those
+  that flat setup cannot afford, but a stage's repair before it can spend
+  setup there that the ECO then has to win back.
+* The ECO moves only the late side of the input budgets to the flat mean
+  arrival. Flat timing also reads the early side of the output budgets from
+  that later reference, which is stricter for hold at the outputs; the flat
+  check reads hold at +9.7 ps at FF over every end, outputs included.
+* The mend is a new layout run of the top's ECO, with no ECO of metal or cells
+  on the routed layout, so no ECO script or patch of this change is in the
+  tree.
 
 ## Release 1.2.1
 
@@ -121,7 +215,7 @@ Open, and why:
   (+68 ps of hold at FF there). These paths carry scan data only in shift,
   where flat timing reads +176.2 ps, but the project times scan ports in every
   mode and this is a miss. Trimming those hold cells needs another layout run,
-  which this release did not make.
+  which this release did not make; release 1.2.2 met it.
 * The top's mutant draw over all modules catches 25 of 30 against 26, as in
   releases 1.1 and 1.2 (`signoff/pending`, a 'tool:' row, tried again with
   signoff 1.6d in the eighteenth run: at the top's size sign-off proves no
